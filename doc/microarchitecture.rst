@@ -1,0 +1,88 @@
+Microarchitecture
+=================
+
+The RTL is one module a file under ``rtl/``. Every unit runs on the core clock and the
+synchronized core reset, except the APB side of ``mre_apb``. Registers with a reset are
+reset asynchronously to 0 (no register resets to 1, since flip-flops with an asynchronous
+set are not in the cell list). Datapath registers have no reset.
+
+Modules
+-------
+
+================================  ==========================================================
+module                            contents
+================================  ==========================================================
+``mre``                           top: port registers, units, macros, clock muxes and resets
+``mre_ctrl``                      frame control, sync events, half select, frame counts
+``mre_ingest``                    centroid input, skid buffer, per-camera write counts
+``mre_fetch``                     bank port A arbiter: line unit, triangulation, ingest
+``mre_bank``                      wrapper of one 2P 512x32 centroid bank
+``mre_line``                      search sequencer and line unit
+``mre_lane``                      one candidate lane (``LANES`` copies)
+``mre_group``                     group builder, claimed and release bits
+``mre_tri``                       triangulation
+``mre_track``                     track unit with its two tables
+``mre_out``                       marker output register stage
+``mre_cal``                       calibration store and its arbiter
+``mre_table``                     1P 256x64 table with a writer and a reader (group table,
+                                  point list)
+``mre_sram_1p256x64``             wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+``mre_sram_1p512x32``             wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
+``mre_apb``                       APB slave, clock crossing and register file
+``mre_sync``                      two-flop synchronizer
+``mre_reset_sync``                reset synchronizer with the test-mode bypass
+``mre_clock_mux``                 clock select for test mode (kit cell)
+``mre_clock_gate``                integrated clock gate (sg13g2_slgcp_1)
+================================  ==========================================================
+
+SRAM wrappers
+-------------
+
+Every wrapper registers the macro's inputs and outputs next to the macro. A request in cycle
+``n`` is captured by the input register at the end of cycle ``n``, the macro reads at the
+end of cycle ``n + 1``, the output register captures at the end of cycle ``n + 2``, and the
+read data is valid in cycle ``n + 3``. The output register loads only on a read, so the data
+holds until the next read. Bit masks are tied to ones except in the calibration RAM, BIST
+inputs are tied off, and ``A_DLY``/``B_DLY`` are tied to 1.
+
+Bank port B has no request of its own: the lane address register of the search is the
+wrapper's input register.
+
+Request interfaces
+------------------
+
+The fetch port, the calibration store and the table reader use one protocol. A client holds
+``req`` with its address until ``ack`` is high in the same cycle. The data returns with a
+one-cycle ``valid`` pulse exactly three cycles after the ``ack`` cycle, in request order.
+
+Internal signals
+----------------
+
+=======================================  =============  =============================================
+signal                                   from -> to     meaning
+=======================================  =============  =============================================
+``frame_start``                          ctrl -> all    one-cycle pulse at the start of a frame
+``rd_half``, ``wr_half``                 ctrl           bank halves of the frame and of ingest
+``frame_counts[63:0]``                   ctrl -> line   ``n[c]`` at bits ``8c+7..8c`` (0 to 128)
+``frame_number[31:0]``                   ctrl -> track  number of the running frame
+``busy``                                 ctrl           a frame is running
+``line_fetch_*``, ``tri_fetch_*``        -> fetch       source and member reads of the read half
+``fetch_data[31:0]``                     fetch          ``{y, x}``
+``line_cal_*``, ``tri_cal_*``,           -> cal         calibration reads (APB also writes)
+``apb_cal_*``
+``bank_b_addr[35:0]``, ``bank_b_ren``    line -> banks  port B address register of each bank
+``bank_b_data[127:0]``                   banks -> lanes registered port B read data
+``gtab_wr_*``                            group -> table group entries, written in order
+``group_count[8:0]``                     group -> tri   groups written in this frame
+``search_done``                          group -> tri   every source done and every group written
+``release_valid``, ``release_camera``,   tri -> group   one release bit a cycle
+``release_index``
+``tri_done_count[8:0]``                  tri -> group   groups finished, releases issued
+``plist_wr_*``                           tri -> table   points, written in order
+``point_count[8:0]``                     tri -> track   points written in this frame
+``tri_done``                             tri -> track   search done and every group finished
+``mout_*``                               track -> out   beats to the output register
+``frame_done``                           out -> ctrl    trailer beat transferred
+``cfg_*``                                apb -> units   configuration registers
+``evt_*``                                units -> apb   counter and status events
+=======================================  =============  =============================================
