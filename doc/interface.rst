@@ -55,8 +55,10 @@ fetches and the two-entry buffer behind it is full, and while the core is in res
 
 A sync event is a rising edge of ``clk`` at which ``frame_sync`` is high, where it was low
 at the previous edge. A beat transferred at the same edge as a sync event belongs to the
-frame after the sync (it is beat 0 of its camera, or later if the sync was discarded, as
-below). Beats at earlier edges belong to the frame before it.
+frame after the sync. Every sync event clears the write counts, so that beat is beat 0 of
+its camera. Beats at earlier edges belong to the frame before it. A sync event at the same
+edge as the transfer of a frame's trailer beat finds the engine idle and starts the next
+frame; one at an earlier edge is an overrun.
 
 Marker output
 -------------
@@ -69,7 +71,8 @@ time: the engine stays busy and stalls behind it, and sync events meanwhile are 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Bits not listed read as 0 and ignore writes.
+Registers are 32 bits wide at word addresses, and address bits 1..0 are ignored. Bits not
+listed read as 0 and ignore writes.
 Writes honour ``apb_strb``. A read or write of an unmapped address completes with OKAY,
 reads 0 and has no effect. A write to a read-only register has no effect.
 
@@ -77,7 +80,7 @@ reads 0 and has no effect. A write to a read-only register has no effect.
 address    name              access  reset      bits
 =========  ================  ======  =========  =========================================
 0x000      CTRL              RW      0          0 ENABLE
-0x004      STATUS            RO      0          0 BUSY, 1 CAL_OPEN (ENABLE and BUSY clear),
+0x004      STATUS            RO      0x2        0 BUSY, 1 CAL_OPEN (ENABLE and BUSY clear),
                                                 2 WRITE_HALF
 0x008      IRQ_STATUS        W1C     0          0 FRAME_DONE, 1 OVERRUN, 2 BEAT_DROP,
                                                 3 GROUP_DROP, 4 UNTRACKED
@@ -108,7 +111,8 @@ address    name              access  reset      bits
 
 ``irq`` is high while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is set. FRAME_DONE is
 set when a trailer beat is transferred, OVERRUN on an overrun, BEAT_DROP, GROUP_DROP and
-UNTRACKED with each increment of the matching counter. A write of 1 clears a status bit; an
+UNTRACKED on each event that the matching counter counts, also once the counter has
+saturated. A write of 1 clears a status bit; an
 event in the same cycle sets it again.
 
 Calibration access

@@ -65,10 +65,16 @@ projection matrix P_c    ``252 + 12c``  word ``252 + 12c + 4r + k`` holds ``P[r]
 unused                   348 .. 511   stored and read back, not used by the engine
 =======================  ===========  ==================================================
 
-F maps a source centroid of camera a, as ``[x, y, 1]`` in 1/16 pixel, to its epipolar line
-in camera b in the same units. P maps ``[X, Y, Z, 1]`` in 1/4 mm to ``[u w, v w, w]`` with
-``u`` and ``v`` in 1/16 pixel. Both are defined up to scale, and software scales each matrix
-so that its entries use most of the 24-bit range.
+Both kinds of matrix act on homogeneous vectors whose last coordinate is ``H = 2^14``
+rather than 1, which is about the size of the other coordinates (a 4 m volume is 16,000
+quarter millimetres, a 1280-pixel image 20,480 sixteenths). The entries of each matrix then
+have similar magnitudes and keep their precision in 24 bits.
+
+F maps a source centroid of camera a, as ``[x, y, H]`` in 1/16 pixel, to its epipolar line
+``l`` in camera b, on which a candidate satisfies ``l . [x, y, H] = 0``. P maps
+``[X, Y, Z, H]`` in 1/4 mm to ``[U w, V w, w]`` with ``U`` and ``V`` in pixels, so that the
+centroid is ``u = 16 U``, ``v = 16 V``. Both are defined up to scale, and software scales
+each matrix so that its largest entry is near ``2^23``.
 
 Search
 ------
@@ -83,17 +89,19 @@ Line
 
 With ``x, y`` the source centroid and ``F`` the signed 24-bit entries of F_ab::
 
-    l_r  = F[r][0] x + F[r][1] y + F[r][2]            r = 0, 1, 2
+    l_r  = F[r][0] x + F[r][1] y + F[r][2] H         r = 0, 1, 2
     sh   = normalizing shift of {l_0, l_1} to 16 bits
-    m_0  = l_0 >> sh,  m_1 = l_1 >> sh,  m_2 = sat(l_2 >> sh, 36)
+    m_0  = l_0 >> sh,  m_1 = l_1 >> sh,  m_2 = sat((l_2 H) >> sh, 36)
     s    = m_0^2 + m_1^2
     r    = floor(sqrt(s))
     T    = DIST_THRESHOLD * r
 
 The line is degenerate, and matches nothing, when ``sh = 0`` and ``s < LINE_FLOOR``. This
 is the floor on ``l_0^2 + l_1^2`` before normalization: with ``sh > 0`` that sum is at
-least ``2^30``, above any value of the 30-bit register. It rejects a source at or near the
-epipole, where the line vanishes and every candidate would match.
+least ``2^30``, above any value of the 30-bit register. It rejects a source at the epipole
+of camera b, where ``F [x, y, H]`` vanishes and every candidate would match. A line
+through a source near, but not at, the epipole keeps its threshold in proportion (``T``
+scales with ``r``) and is tested normally.
 
 Candidate test
 ~~~~~~~~~~~~~~
@@ -153,8 +161,8 @@ Triangulation
 Groups are triangulated in table order. A group's active views are its members. For each
 active view c with centroid ``(u, v)`` and the signed 24-bit entries ``P`` of P_c::
 
-    A[0][k] = u P[2][k] - P[0][k]        k = 0 .. 3
-    A[1][k] = v P[2][k] - P[1][k]
+    A[0][k] = u P[2][k] - 16 P[0][k]     k = 0 .. 3
+    A[1][k] = v P[2][k] - 16 P[1][k]
     sv      = normalizing shift of the eight A values to 18 bits
     B[q][k] = A[q][k] >> sv
 
@@ -175,15 +183,16 @@ The solve uses the adjugate of the symmetric matrix N::
     D   = N00 K00 + N01 K01 + N02 K02
     Q_j = K_j0 h0 + K_j1 h1 + K_j2 h2             j = 0 .. 2
 
-The solve fails when ``D < DET_FLOOR * 2^16`` (a negative or small determinant) or when
-``|Q_j| >= 2^17 D`` for any ``j``. Otherwise ``X_j = Q_j / D``, rounded toward zero, which
-lies within signed 18 bits. A failed solve drops the group.
+The rows state ``A[q][0] X0 + A[q][1] X1 + A[q][2] X2 + A[q][3] H = 0``, so the solution
+is ``H Q / D``. The solve fails when ``D < DET_FLOOR * 2^16`` (a negative or small
+determinant) or when ``|H Q_j| >= 2^17 D`` for any ``j``. Otherwise ``X_j = H Q_j / D``,
+rounded toward zero, which lies within signed 18 bits. A failed solve drops the group.
 
 Each active view is then reprojected::
 
-    w  = P[2][0] X0 + P[2][1] X1 + P[2][2] X2 + P[2][3]
-    pu = P[0] . [X, 1],  pv = P[1] . [X, 1]
-    e  = max(|pu - u w|, |pv - v w|)
+    w  = P[2][0] X0 + P[2][1] X1 + P[2][2] X2 + P[2][3] H
+    pu = P[0] . [X0, X1, X2, H],  pv = P[1] . [X0, X1, X2, H]
+    e  = max(|16 pu - u w|, |16 pv - v w|)
     err = 4096                        if w <= W_FLOOR (W_FLOOR unsigned 32 bit)
     err = min(4095, floor(e / w))     otherwise
 

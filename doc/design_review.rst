@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. A second set of cases came from a later reading of the plan. Each row gives
+the failing case, its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named as in the testbench's run list.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two markers seen by cameras 0, 1 and 2 lie on one camera-0 epipolar line in camera
+       2. Both groups take the wrong camera-2 view, both fail reprojection, and both
+       markers are lost in every frame.
+     - serious
+     - Failing views are removed and the group is solved again. Claims of removed members
+       and dropped groups are released, and the next camera's sources wait for them.
+     - bench run ``review``: both markers leave as tracked points with the model's views
+   * - R2
+     - A reflection seen by camera 0 alone matches one view of a marker seen by cameras 4
+       and 6. A two-view pair always reprojects exactly, and a test on ``|w'|`` passed it
+       even behind a camera.
+     - serious
+     - A view passes only with ``w`` above W_FLOOR. Points outside the capture-volume box
+       are dropped and their claims released. The specification states that a false
+       two-view match inside the volume cannot be detected.
+     - bench run ``review``: a point behind a camera and one outside the box
+   * - R3
+     - A core register read has been acknowledged when ``rst_n`` clears the returned data,
+       and the access ends OKAY with 0. Likewise ``presetn`` clears a request that the
+       core is acting on.
+     - serious
+     - Held request data and returned read data have no reset. The interface specification
+       gives the outcome of each reset in each cycle of a crossing.
+     - bench runs ``reset_core``, ``reset_apb`` and ``reset_crossing``
+   * - R4
+     - The enable is cleared mid-frame while camera 1's sources read F_12, a calibration
+       write is accepted, and one source reads a mix of old and new matrices.
+     - serious
+     - Calibration is open only while the engine is disabled and idle (CAL_OPEN). A frame in
+       progress completes.
+     - bench run ``apb``: PSLVERR until the trailer, then OKAY
+   * - R5
+     - Scan shift passes chain data through the reset synchronizers, whose last stage resets
+       the domain, so a pattern such as 0011 cannot pass.
+     - serious
+     - In test mode the reset synchronizer passes the pin reset, held inactive by the
+       tester.
+     - scan shift simulation of every chain with a pattern containing 0011 (after scan
+       stitching)
+   * - R6
+     - A source at the epipole gives a vanishing line, so every candidate matches, and the
+       ghost's reprojection can pass at the camera centre.
+     - serious
+     - LINE_FLOOR on ``l_0^2 + l_1^2`` before normalization and W_FLOOR on ``w``, both in
+       the model.
+     - bench run ``review``: a centroid at an epipole
+   * - R7
+     - A one-byte APB write to a calibration word writes all 32 bits.
+     - serious
+     - The calibration RAM's bit mask follows ``apb_strb``; registers honour the strobes.
+     - bench run ``apb``: partial strobes read back
+   * - R8
+     - The channels between facing banks are about 685 x 241 um; two lanes with wrappers
+       and hold buffers would fill a channel to about 69% against 52% for the block. The
+       cell estimate was low.
+     - serious
+     - The lanes sit together with the line unit in the centre west; the channels hold only
+       the bank wrappers, ties and ingest writes. The estimate is corrected.
+     - first placement: density and congestion in the channels; cell count at the first
+       synthesis
+   * - R9
+     - Hold is signed off at the slow corner too, where the macros' input hold is 0.85 to
+       1.05 ns. A macro clock tap 0.3 to 0.5 ns early leaves hold misses on 416 data pins.
+     - minor
+     - The macro clock tap is about 0.8 ns early at the slow corner, and hold is repaired
+       at both corners.
+     - clock tree stage report of macro clock arrival against the registers
+   * - R10
+     - The column below the keep-out is about 570 um wide and a 256x64 macro is 784 um
+       wide; the ``clk`` pin beside the keep-out needs room.
+     - minor
+     - The southeast macros reach about 214 um west of the keep-out's column, and the group
+       table ends at least 40 um short of the keep-out.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Cameras 0 to 3 in one plane; a marker seen by 0, 1 and 2 picks up a false camera-3
+       view 100 pixels off. The least-squares point has errors of about 0, 35, 35 and 50
+       pixels, so removing every failing view at once leaves one view and loses the
+       marker.
+     - serious
+     - Only the view with the largest error is removed before each new solve, until all
+       pass or two views remain.
+     - bench run ``review``: a four-view group with one false view
+   * - S2
+     - Releases applied during a camera's scan make the groups depend on triangulation
+       latency and on ``LANES``.
+     - serious
+     - Release bits are recorded during the scan and applied at the camera boundary, after
+       the camera's last group is triangulated.
+     - bench run ``review``: a dropped group whose release matters to a later camera
+   * - S3
+     - Syncs while the engine is disabled did nothing, so the first frame after enable held
+       centroids of several old frames.
+     - serious
+     - Every sync that does not start a frame clears the write counts.
+     - bench run ``frames``: syncs while disabled
+   * - S4
+     - A core reset during a calibration write can leave the new word in the RAM while the
+       access reports PSLVERR, and a reset can upset the RAM's inputs at a clock edge.
+     - serious
+     - A core reset leaves the calibration RAM undefined; software reloads it before
+       enable.
+     - bench run ``reset_crossing`` reloads the calibration after each core reset
+   * - S5
+     - With all 256 track slots valid, a point with no track in its gate has no defined
+       track number.
+     - serious
+     - Such a point leaves with the untracked bit set and track 0, counts in the trailer
+       and in UNTRACKED, and changes no track.
+     - bench run ``frames``: more than 256 live tracks
