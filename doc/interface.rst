@@ -151,8 +151,11 @@ access while the core is in reset           PSLVERR, read data 0, no effect
                                             core's synchronizer output, and otherwise not
 first access after ``presetn`` rises        completes normally, after any abandoned request
                                             has been acknowledged and released
-first access after ``rst_n`` rises          completes normally once the APB domain's copy of
-                                            the core reset has released (two ``pclk`` edges)
+access after ``rst_n`` rises                the APB domain sees the core reset end at the
+                                            second rising ``pclk`` edge after ``rst_n`` rises.
+                                            An access answered before that edge gets
+                                            PSLVERR; the first one after it completes
+                                            normally
 ==========================================  =================================================
 
 Requests that meet on one resource
