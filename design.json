@@ -28,25 +28,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20},
-    {"port": "test_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mre_tb",
-    "files": ["tb/mre_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mre_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=review",
       "+test=frames",
       "+test=apb",
+      "+test=apb +clk_stretch=4",
       "+test=backpressure",
       "+test=reset_core +case=workload +replay=review",
       "+test=reset_apb +case=workload",
@@ -62,7 +89,15 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/mre_func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/mre_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -710,12 +710,16 @@ def backpressure(cal):
     scene = scenes.Scene(seed=41, markers=80)
     observed, positions = scene_frame(scene)
     send_frame(case, scenes.centroid_lists(observed))
-    for index, percent in enumerate((50, 50, 90, 0)):
+    for index, percent in enumerate((50, 50, 90, 100, 0)):
         case.ready(percent)
         case.sync()
         next_observed, next_positions = scene_frame(scene)
-        if index < 3:
+        if index < 4:
             send_frame(case, scenes.centroid_lists(next_observed))
+        # a long stop fills the output stage and stalls the track unit behind it
+        if percent == 100:
+            case.idle(30000)
+            case.ready(0)
         case.wait()
         FIGURES.frame(case, "ready low %d%%" % percent, truth(41, positions), observed)
         observed, positions = next_observed, next_positions

@@ -62,8 +62,13 @@ module mre_tb;
   // clocks
   real clk_period = 8.474;
 
+  int clk_stretch = 1;
+
+  // +clk_stretch=N slows clk N times against pclk, so that core responses lag the apb side
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.474;
+    if (!$value$plusargs("clk_stretch=%d", clk_stretch)) clk_stretch = 1;
+    clk_period = clk_period * clk_stretch;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
