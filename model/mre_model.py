@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
-LANES = 4
+LANES = 2
 CAMERAS = 8
 CENTROIDS = 128
 GROUP_TABLE_SIZE = 256
