@@ -1,0 +1,101 @@
+BUILD := build
+LANES ?= 2
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIBS := $(sort $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib))
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/mre_func.sdc
+SDC_SHIFT := constraints/mre_shift.sdc
+SDC_FILES := constraints/mre_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
+
+CELLS_DIR := $(BUILD)/cells
+BANNED_LIST := $(CELLS_DIR)/banned.txt
+SIGNOFF_CONFIG := signoff/mre.toml
+SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
+
+.DEFAULT_GOAL := synth
+.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place bench ci signoff signoff-rtl signoff-early FORCE
+FORCE:
+
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
+# changes, so a stage that depends on FILE is redone for a change of content and never for a date.
+define stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2 | cut -d' ' -f1; echo '$3'; } | sha256sum > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+include $(wildcard tools/*.mk)
+-include flow/flow.mk
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_FINAL ?= gds
+PLACED_DB := $(FLOW_BUILD)/4_place_global.odb
+PLACED_DEF := $(FLOW_BUILD)/4_place_global.def
+PLACED_NETLIST := $(FLOW_BUILD)/4_place_global.v
+
+# cell list
+$(CELLS_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,scripts/cell_list.tcl $(STDCELL_LIBS),$(STDCELL_LIBS))
+
+$(BANNED_LIST): $(CELLS_DIR)/inputs.sha
+	tclsh scripts/cell_list.tcl $(CELLS_DIR) $(STDCELL_LIBS) > $(CELLS_DIR)/cell_list.log || { cat $(CELLS_DIR)/cell_list.log; exit 1; }
+	@tail -n +$$(( $(words $(STDCELL_LIBS)) + 1 )) $(CELLS_DIR)/cell_list.log
+
+cells: $(BANNED_LIST)
+
+# banned cells in every netlist of the flow
+banned-check: $(BANNED_LIST)
+	tclsh scripts/banned_report.tcl $(BANNED_LIST) $(wildcard $(SYNTH_NETLIST) $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.def)
+
+# both scripts must fail on these inputs
+bad-input-check: $(BANNED_LIST)
+	@if tclsh scripts/cell_list.tcl $(CELLS_DIR)/bad tests/cases/truncated_cells.lib; then echo "cell list accepted a truncated library"; exit 1; fi
+	@if tclsh scripts/banned_report.tcl $(BANNED_LIST) tests/cases/banned_cells.v; then echo "report passed a netlist with banned cells"; exit 1; fi
+	@echo "both scripts failed on their bad inputs, as they must"
+
+# netlist of the globally placed block, and its equivalence with the rtl
+$(PLACED_NETLIST): $(PLACED_DB)
+	NETLIST_DB=$< NETLIST_VERILOG=$@ $(PNR) tools/write_netlist.tcl > $(FLOW_BUILD)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/write_netlist.log; exit 1; }
+
+$(FLOW_BUILD)/equiv.sha: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call stamp,$@,tools/equiv.sh tools/equiv.yaml tools/remove_port.tcl $(PLACED_NETLIST) $(RTL_FILES),lanes $(LANES) $(RTL_FILES) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/equiv.passed: $(FLOW_BUILD)/equiv.sha
+	tools/equiv.sh $(FLOW_BUILD)/equiv $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+	cp $< $@
+
+equiv-place: $(FLOW_BUILD)/equiv.passed
+
+# rtl checks of sign-off
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_RTL_CHECKS)
+
+# constraints and taps of the placed block
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+bench: sim-bench
+
+# every level to the layout, then the whole sign-off
+signoff: $(FLOW_FINAL)
+	signoff run $(SIGNOFF_CONFIG)
+
+# every ci step runs, and the run fails if any of them failed
+CI_STEPS := cells signoff-rtl synth place-global banned-check equiv-place signoff-early check-floorplan
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; tail -n 40 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	  echo "$$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
