@@ -1,0 +1,317 @@
+Physical plan
+=============
+
+``mre`` is laid out as one flat block on IHP SG13G2, a rectangle 1.5 times wider than tall.
+The nine SRAM macros stand along the edges with their pin edges turned towards the logic
+that uses them, the logic fills the middle, and the northeast corner is a keep-out that
+holds the hub's PLL and its guard ring. Signals and the supply grid use Metal1 to
+TopMetal1. TopMetal2 belongs to the chip. The layout flow is in ``flow/``, its settings in
+``flow/settings.tcl`` and the check that holds a placed design to this plan in
+``scripts/check_floorplan.tcl``.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist for a utilization of 52%, where
+utilization is the area of the standard cells and macros over the core area outside the
+keep-out. The core lies 7.68 um (16 sites) inside the die at the west and east edges and
+7.56 um (two rows) at the south and north edges, so that it starts on the cell grid and
+the pins on the die edge stay clear of the outermost rails. The keep-out is a quarter of
+the die width by a third of its height.
+
+With die height ``H``, width ``1.5 H``, margins ``mx = 7.68`` and ``my = 7.56`` um, the
+usable core is
+
+.. code-block:: text
+
+   (1.5 H - 2 mx) (H - 2 my) - (0.375 H - mx) (H / 3 - my) = (cells + macros) / 0.52
+
+which is solved for ``H``. The core is then rounded to whole sites (0.48 um) and rows
+(3.78 um), and the keep-out corner is rounded outwards to the same grid, so that the
+keep-out is never smaller than its share.
+
+======================================  =====================================
+quantity                                value at the first synthesis
+======================================  =====================================
+standard cells (53,248 cells)           859,313 um²
+macros (nine)                           1,055,043 um²
+usable core needed                      3,681,452 um²
+die                                     2472.00 x 1648.08 um
+core                                    (7.68, 7.56) to (2464.32, 1640.52)
+keep-out                                (1853.76, 1096.20) to the die corner
+usable core                             3,679,256 um²
+utilization                             52.03%
+======================================  =====================================
+
+The outline follows the netlist until RTL freeze. Its width and height are then written
+into ``die_size`` in the flow settings and stay fixed, and the floorplan check holds each
+later netlist to 52% within one point.
+
+Scan flops, repair buffers and the clock tree come on top of the synthesized cells. The
+scan flops alone add 122,000 um² (8,422 flops, 14.5 um² each), which raises the
+utilization to 55%.
+
+Floorplan
+---------
+
+Every macro of the kit has all its signal pins on one long edge, the south edge in R0.
+MX turns that edge north. Each macro is placed so that its pin edge faces the logic that
+uses it, flush with the core edge wherever it touches one.
+
+=================  ===================================  ==============================================
+region             place                                contents
+=================  ===================================  ==============================================
+west strip         60 um along the west edge            ingest, next to the ``cin_`` pins, reaching
+                                                        both channels' west mouths
+west column        east of the west strip,              from the south: bank 0 (MX), channel A,
+                   685.49 um wide                       bank 2 (R0), bank 1 (MX), channel B,
+                                                        bank 3 (R0)
+channels A and B   between each facing pair of banks,   bank wrappers, their tie cells and the
+                   376.94 um tall                       ingest write path
+centre west        east of the channels' mouths         lanes, line unit, fetch arbiter and group
+                                                        builder
+south centre       on the south edge                    calibration RAM (MX), APB interface
+north centre       on the north edge                    group table (R0), its east end 40 um from the
+                                                        keep-out
+centre                                                  triangulation
+southeast          below the keep-out, flush with       position table (MX) on the south edge, the
+                   the east edge                        track channel, velocity table (R0), point
+                                                        list (R0) under the keep-out
+keep-out           northeast quarter of the width by    nothing, on any layer from Metal1 to TopMetal1
+                   the top third of the height
+=================  ===================================  ==============================================
+
+===============================  ===================================  ======  ====================  ====================
+instance                         macro                                orient  lower left (um)       pin edge faces
+===============================  ===================================  ======  ====================  ====================
+``u_bank0.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      MX      (67.68, 7.56)         channel A
+``u_bank2.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 604.27)       channel A
+``u_bank1.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      MX      (67.68, 824.04)       channel B
+``u_bank3.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 1420.75)      channel B
+``u_cal.u_ram.u_macro``          RM_IHPSG13_1P_512x32_c2_bm_bist      MX      (1008.19, 7.56)       centre
+``u_group_table.u_ram.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1029.28, 1521.74)    centre
+``u_track.u_pos_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      MX      (1679.84, 7.56)       track channel
+``u_track.u_vel_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1679.84, 406.34)     track channel
+``u_point_list.u_ram.u_macro``   RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1679.84, 977.42)     southeast and centre
+===============================  ===================================  ======  ====================  ====================
+
+The macros are found by their master and by the unit in their instance path (``u_bank0``
+to ``u_bank3``, ``u_cal``, ``u_group_table``, ``u_point_list``, ``u_pos_table`` and
+``u_vel_table``), and their positions are computed from the outline, so the same script
+serves any outline.
+
+Banks
+~~~~~
+
+The banks stand in two facing pairs, so that each channel collects the pins of both ports
+of two banks, and the bank wrappers sit between the pins they drive. Bank 2 and bank 1
+abut with their pinless edges. Bank 0 is flush with the south core edge and bank 3 with
+the north one, and the two channels share the rest of the column height:
+``(1632.96 - 4 x 219.77) / 2 = 376.94`` um each.
+
+The column starts 60 um east of the core edge. Ingest needs about 22,000 um² at 52%
+(11,400 um² of cells), which is 14 um of that strip. The rest keeps vertical tracks on
+Metal2 and Metal4 free between the two channels' west mouths, which the bank column cannot
+offer, because the banks block Metal1 to Metal4.
+
+Lanes read port B of their bank through the channels' east mouths. The lane pipeline gives
+that wire a cycle of its own, so the lanes and the line unit may sit together in the centre
+west. The channels are open to the placer, which fills their free rows with the logic
+nearest to the banks. At the first placement that was part of the four lanes in channel A
+and part of the group builder's claimed and released bits in channel B. A trial global
+route found no overflow in the channels, and 4 tracks of overflow on TopMetal1 where lane
+nets leave channel A across the bank column. A density cap of 30% on both channels kept
+that logic out but cost 0.6 ns of worst slack, so the channels carry no cap.
+
+Calibration and group table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration RAM is read by the line unit and triangulation and written over APB. It
+sits on the south edge, centred between the bank column and the southeast tables, with its
+pins facing north. The APB pins are on the south edge beside it.
+
+The group table is written by the group builder and read by triangulation. It sits on the
+north edge with its pins facing south. Its east end stays 40 um west of the keep-out, which
+leaves the ``clk`` pin room between the table and the PLL.
+
+Southeast tables
+~~~~~~~~~~~~~~~~
+
+The 256x64 tables are 784.48 um wide and cannot be turned, and the column below the
+keep-out is 610.56 um wide, so the three tables reach 173.92 um west of the keep-out's
+column. The position table lies on the south edge (MX) and the velocity table (R0) faces it
+across the track channel, which holds the track unit, the marker output stage and the
+``mout_`` pins. The channel is 280 um tall. The track unit (51,000 um²), the output stage
+(10,200 um²) and the wrappers of the two tables (17,200 um²) need 150,600 um² at 52%,
+which is 192 um of the tables' width, and the two pin-edge halos add 80 um.
+
+The point list is written by triangulation and read by the track unit. It lies under the
+keep-out with its pins facing south, towards both.
+
+Halos
+~~~~~
+
+Every pin edge has a placement blockage 40 um deep along its full length, so that the
+router can fan out of the pins. Rows are cut 10 um away from the other macro edges. The
+keep-out has no rows, a placement blockage and a routing obstruction on every layer from
+Metal1 to TopMetal1.
+
+Pins
+----
+
+Pins are placed by group on their edges, on Metal2 on the south and north edges and on
+Metal3 on the west and east edges, at least two tracks apart and 20 um clear of the die
+corners. Within its edge a pin goes where its logic was placed. South pins stay off the
+edges of the macros that touch the south edge (bank 0, the calibration RAM and the
+position table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - ports
+     - edge
+     - place
+   * - ``cin_valid``, ``cin_ready``, ``cin_data``, ``cin_camera``
+     - west
+     - along the west strip
+   * - ``mout_valid``, ``mout_ready``, ``mout_data``, ``mout_last``
+     - east
+     - the track channel, below the keep-out
+   * - ``apb_*``, ``pclk``, ``presetn``, ``frame_sync``, ``irq``, ``rst_n``, ``test_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - clear of the macros on the edge
+   * - ``clk``
+     - north
+     - between the group table and the keep-out
+   * - ``VDD``, ``VSS``
+     - top
+     - TopMetal1 straps
+
+Power grid
+----------
+
+The grid has one supply pair, ``VDD`` and ``VSS``. The macros' ``VDD!`` and ``VDDARRAY!``
+join ``VDD`` and their ``VSS!`` joins ``VSS``.
+
+=========  ===========  ========  ========================  ===========================================
+layer      shape        width     pitch (each net)          connects to
+=========  ===========  ========  ========================  ===========================================
+Metal1     rails        0.44 um   every row                 TopMetal1, by via stacks
+Metal5     horizontal   2.0 um    30.24 um (8 rows)         TopMetal1, and the macros' Metal4 pins
+TopMetal1  vertical     3.2 um    75.6 um (20 rows)         Metal1 and Metal5, and the block's pins
+=========  ===========  ========  ========================  ===========================================
+
+The ``VDD`` and ``VSS`` straps of a layer alternate at half the pitch. The Metal5 straps
+lie midway between two rails, clear of the via stacks from Metal1 to TopMetal1. They cross
+every macro, whose supply pins are upright Metal4 stripes, and a macro grid adds the vias
+between the two. The ``VDD!`` section of a 1P macro's stripe is 38.8 um tall (47.0 um on
+the 2P banks), so a pitch of 30.24 um puts at least one whole ``VDD`` strap across each.
+
+The TopMetal1 straps carry the block's supply pins. The chip feeds them from its TopMetal2
+straps, and the static IR drop is judged with the supplies fed where those straps cross the
+pins. The assumed chip strap pitch is given in the integration notes. No strap enters the
+keep-out, and nothing is drawn on TopMetal2.
+
+Clock structure
+---------------
+
+``clk`` enters on the north edge beside the keep-out, where the PLL sits, and ``pclk`` and
+``test_clk`` enter on the south edge. A clock mux (a kit cell) gives each domain
+``test_clk`` while ``test_mode`` is high. Every tree is rooted at its mux output.
+
+The 13 macro clock pins (port A and port B of each bank, and the five single-port macros)
+are taken from a level of the core tree about 0.8 ns above the register leaves at the slow
+corner, about 0.4 ns at the fast corner. The wrapper registers drive the macro inputs
+directly, and the macros' input hold is 0.85 to 1.05 ns at the slow corner against 0.34 to
+0.41 ns at the fast one, so the slow corner sets the tap. The early clock adds about
+0.8 ns of hold margin on every macro input, which would otherwise take hold buffers, and
+adds the same to the macro read paths. The macro input setup keeps more than
+5 ns. Hold is repaired at both corners with buffers only, since the delay cells are not in
+the cell list, and hold buffers must stay under 8% of the standard-cell area.
+
+Scan chains
+-----------
+
+Every flip-flop of both domains is on one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, shifted by ``test_clk`` while ``scan_en`` is high.
+
+After the floorplan each flop is replaced by its scan twin of the same drive, with its nets
+joined again and ``SCE`` on ``scan_en``:
+
+====================  =====================
+flop                  scan flop
+====================  =====================
+``sg13g2_dfrbpq_1``   ``sg13g2_sdfrbpq_1``
+``sg13g2_dfrbpq_2``   ``sg13g2_sdfrbpq_2``
+``sg13g2_dfrbp_1``    ``sg13g2_sdfrbp_1``
+``sg13g2_dfrbp_2``    ``sg13g2_sdfrbp_2``
+====================  =====================
+
+The chains are stitched by location after a first global placement. The flops are cut
+into eight strips of equal count from west to east, and each chain runs north along the
+west half of its strip and back south along the east half, so that both its ends lie near
+the south edge. The strips take the ``scan_in`` and ``scan_out`` pins in the order of their
+positions on that edge.
+
+A flop whose output feeds only the ``D`` input of one other flop, as a synchronizer's first
+stage does, is stitched right ahead of that flop. The first stage of a synchronizer then
+drives nothing but its second stage, and no chain can end on it. At the first placement
+270 flops were kept so, and the chains held 1,052 and 1,053 flops.
+
+The chains cross between the clock domains freely, because both domains shift on
+``test_clk``. Hold between the two trees in shift mode is repaired like any other hold
+path, since the cell list has no lockup latch. ``scan_en`` gets its buffer tree from the
+fanout limit of 8 when the placement is legalized.
+
+Layout flow
+-----------
+
+Each stage is a Tcl script run by the router through ``flow/stage.tcl``, which reads the
+kit, starts from the netlist or from the previous stage's database, and writes
+``build/flow/N_stage.odb`` and a DEF. A stage is redone when the content of its inputs
+changes.
+
+=====  ==================  ==================  ===================================================
+stage  make target         script              steps
+=====  ==================  ==================  ===================================================
+1      ``floorplan``       ``floorplan.tcl``   outline, rows, tracks, keep-out, macros, halos,
+                                               pins, routing layers (Metal2 to TopMetal1)
+2      ``scan``            ``scan.tcl``        scan flops
+3      ``pdn``             ``pdn.tcl``         power grid
+4      ``place-global``    ``place.tcl``       timing-driven global placement, scan chains,
+                                               incremental global placement
+5      ``place``           ``legalize.tcl``    drive limits, legal placement
+=====  ==================  ==================  ===================================================
+
+Global placement is timing-driven and aims at a density of 0.62. Without timing, the
+legalized placement of the first netlist read -1.07 ns of worst slack against -0.62 ns.
+
+``make check-floorplan`` runs the floorplan check on stages 1 and 5 and fails on any
+miss. ``make place-picture`` draws the placed layout into ``build/flow/place.png``.
+
+=========================================  ==================================================
+item                                       target held by the check
+=========================================  ==================================================
+outline                                    width over height 1.5, within 0.5%
+utilization at the floorplan               52%, within one point
+keep-out                                   a quarter of the width and a third of the height,
+                                           rounded outwards by at most a site and a row,
+                                           closed on Metal1 to TopMetal1, without rows, with
+                                           no cell, pin or supply wire in it
+pins                                       every port on the edge of its group, ``mout_``
+                                           below the keep-out, ``clk`` within 40 um of it,
+                                           supply pins on TopMetal1, nothing on TopMetal2
+macros                                     position and orientation as in the region table,
+                                           the group table 40 um clear of the keep-out, and
+                                           40 um in front of every pin edge inside the core
+                                           and free of cells and macros
+scan                                       every flop a scan flop on one of 8 chains from
+                                           ``scan_in`` to ``scan_out``, lengths within 1% of
+                                           the longest, no chain ending on a flop that only
+                                           feeds another flop
+settings                                   utilization, aspect ratio, keep-out shares and
+                                           layers, halo, clearance, chain count and signal
+                                           layers as above
+=========================================  ==================================================

@@ -1,0 +1,214 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# scan flops
+# The kit has no scan twin with the plain flop's pins, so each flop is made anew
+# under its own name and its nets are joined again.
+set scan_enable [port_net $scan_enable_port]
+set swapped 0
+foreach inst [$block getInsts] {
+  set plain [[$inst getMaster] getName]
+  if {![dict exists $scan_cell_map $plain]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_cell_map $plain]] $name]
+  dict for {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops replaced by scan flops"
+
+# chains, once the cells have places
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# the one flop whose D the net feeds alone, through buffers, or nothing
+proc sole_follower {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1 || [llength [$net getBTerms]] != 0} {
+    return ""
+  }
+  set sink [lindex $sinks 0]
+  set inst [$sink getInst]
+  if {[is_buffer $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [sole_follower [$iterm getNet]]
+      }
+    }
+    return ""
+  }
+  if {[[$sink getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
+    return $inst
+  }
+  return ""
+}
+
+proc placed_flops_exist {} {
+  foreach inst [scan_flops] {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc already_stitched {} {
+  set net [[[ord::get_db_block] findBTerm "$::scan_in_port\[0\]"] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
+}
+
+if {[placed_flops_exist] && ![already_stitched]} {
+  # A flop whose output goes only to the next flop's D (a synchronizer's first
+  # stage among them) is kept right ahead of that flop in its chain. The first
+  # stage then drives nothing else, and no chain can end on it.
+  set follower {}
+  set leader {}
+  foreach inst [scan_flops] {
+    set next [sole_follower [[$inst findITerm Q] getNet]]
+    if {$next ne "" && $next ne $inst && ![dict exists $leader $next]} {
+      dict set follower $inst $next
+      dict set leader $next $inst
+    }
+  }
+
+  # units of one flop or one run of followers, each at its first flop
+  # Flops with a leader come last, so that only a ring of followers starts a unit there.
+  set starts {}
+  set ringed {}
+  foreach inst [scan_flops] {
+    if {[dict exists $leader $inst]} {
+      lappend ringed $inst
+    } else {
+      lappend starts $inst
+    }
+  }
+  set units {}
+  set total 0
+  set taken [dict create]
+  foreach inst [concat $starts $ringed] {
+    set unit {}
+    set next $inst
+    while {$next ne "" && ![dict exists $taken $next]} {
+      dict set taken $next 1
+      lappend unit $next
+      set next [expr {[dict exists $follower $next] ? [dict get $follower $next] : ""}]
+    }
+    if {[llength $unit] == 0} {
+      continue
+    }
+    set box [[lindex $unit 0] getBBox]
+    lappend units [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $unit]
+    incr total [llength $unit]
+  }
+
+  puts "scan: [dict size $leader] flops kept right behind the flop that alone feeds them"
+
+  # strips of equal length from west to east, cut between units
+  set units [lsort -integer -index 0 $units]
+  set strips {}
+  set strip {}
+  set count 0
+  set chain 1
+  foreach entry $units {
+    lappend strip $entry
+    incr count [llength [lindex $entry 2]]
+    if {$chain < $scan_chains && $count >= round(double($total) * $chain / $scan_chains)} {
+      lappend strips $strip
+      set strip {}
+      incr chain
+    }
+  }
+  lappend strips $strip
+
+  # each chain runs north along the west half of its strip and back south along the east half
+  set chains {}
+  foreach strip $strips {
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set flops {}
+    foreach entry [concat $west $east] {
+      lappend flops {*}[lindex $entry 2]
+    }
+    lappend chains $flops
+  }
+
+  # scan ports in order along the south edge, one pair for each strip
+  set pairs {}
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set term [$block findBTerm "$scan_in_port\[$index\]"]
+    lappend pairs [list [[[lindex [$term getBPins] 0] getBBox] xMin] $index]
+  }
+  set pairs [lsort -integer -index 0 $pairs]
+
+  # stitch
+  foreach flops $chains pair $pairs {
+    set index [lindex $pair 1]
+    set previous [port_net "$scan_in_port\[$index\]"]
+    foreach inst $flops {
+      [$inst findITerm SCD] connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+    set out [$block findBTerm "$scan_out_port\[$index\]"]
+    set tie [$out getNet]
+    $out disconnect
+    $out connect $previous
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+      set drivers {}
+      set loads 0
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach inst $drivers {
+          odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $tie
+      }
+    }
+    puts "scan: chain $index has [llength $flops] flops"
+  }
+}

@@ -1,0 +1,74 @@
+# inputs
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(FLOW_BUILD)
+set netlist $::env(FLOW_NETLIST)
+set sdc_func $::env(FLOW_SDC)
+set banned_list $::env(FLOW_BANNED)
+set threads 4
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bank_cell RM_IHPSG13_2P_512x32_c2_bm_bist
+set calibration_cell RM_IHPSG13_1P_512x32_c2_bm_bist
+set table_cell RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_cells [list $bank_cell $calibration_cell $table_cell]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach cell $macro_cells {
+  lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+}
+
+# cells that repair must not add, beside the banned ones
+set dont_use_extra {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+# die width and height in um once the outline is frozen, else derived from the netlist
+set die_size {}
+set core_margin_x 7.68
+set core_margin_y 7.56
+set keepout_width_share 0.25
+set keepout_height_share [expr {1.0 / 3.0}]
+set site CoreSite
+set west_strip 60.0
+set track_channel 280.0
+set pin_edge_halo 40.0
+set side_halo 10.0
+set group_table_clearance 40.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_spacing_tracks 2
+set pin_corner_avoidance 20.0
+set signal_layers Metal2-TopMetal1
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# cells and tracks share a 0.48 um by 0.42 um grid, which the kit's own tracks miss
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set strap5_width 2.0
+set strap5_pitch 30.24
+set strap5_offset 1.89
+set strap_top_width 3.2
+set strap_top_pitch 75.6
+set strap_top_offset 16.0
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_cell_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
