@@ -385,6 +385,7 @@ module mre #(
   ) u_group (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .srch_res_valid   (srch_res_valid),
     .srch_res_match   (srch_res_match),

@@ -3,6 +3,7 @@ module mre_group #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 frame_start,
 
   input  logic                 srch_res_valid,
@@ -32,9 +33,8 @@ module mre_group #(
 
   localparam int PAIRS = (LANES + 1) / 2;
 
-  // claimed and release bits of cameras 1 to 7
+  // claimed bits of cameras 1 to 7
   logic [127:0] claimed [1:7];
-  logic [127:0] released [1:7];
 
   typedef enum logic [2:0] {
     BOUNDARY_RUN,
@@ -325,30 +325,60 @@ module mre_group #(
   end
 
   // bit updates
-  // written as plain and-or terms per bit, with no hold mux, since these 1792
-  // flip-flops dominate the area
-  logic [127:0] claim_bit;
-  logic [127:0] release_bit;
-  logic         apply;
-  logic         clear;
+  // each 32-bit word of claimed and release bits has its own clock gate, which
+  // opens for a clear or for a set within the word. The set pattern is shared
+  // by every word, which is exact because no claim meets a clear and no release
+  // meets a clear (both clears wait until every group has been triangulated)
+  logic [31:0] claim_pattern;
+  logic [31:0] release_pattern;
+  logic        apply;
+  logic        clear;
 
-  assign claim_bit = 128'd1 << line_index;
-  assign release_bit = 128'd1 << release_index;
+  assign claim_pattern = {32{claim}} & (32'd1 << line_index[4:0]);
+  assign release_pattern = {32{release_valid}} & (32'd1 << release_index[4:0]);
   assign apply = boundary_state == BOUNDARY_APPLY;
   assign clear = apply || frame_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int camera = 1; camera < 8; camera++) begin
-        claimed[camera] <= '0;
-        released[camera] <= '0;
+  for (genvar camera = 1; camera < 8; camera++) begin : cameras
+    for (genvar word = 0; word < 4; word++) begin : words
+      logic        claim_enable;
+      logic        release_enable;
+      logic        claim_clk;
+      logic        release_clk;
+      logic [31:0] claimed_word;
+      logic [31:0] released_word;
+
+      assign claimed[camera][32 * word +: 32] = claimed_word;
+
+      assign claim_enable = clear || claim && line_camera == 3'(camera) && line_index[6:5] == 2'(word);
+      assign release_enable = clear || release_valid && release_camera == 3'(camera) && release_index[6:5] == 2'(word);
+
+      mre_clock_gate claim_gate (
+        .clk         (clk),
+        .enable      (claim_enable),
+        .test_enable (scan_en),
+        .gated_clk   (claim_clk)
+      );
+
+      mre_clock_gate release_gate (
+        .clk         (clk),
+        .enable      (release_enable),
+        .test_enable (scan_en),
+        .gated_clk   (release_clk)
+      );
+
+      always_ff @(posedge claim_clk or negedge rst_n) begin
+        if (!rst_n)
+          claimed_word <= '0;
+        else
+          claimed_word <= (claimed_word & ~({32{apply}} & released_word) & ~{32{frame_start}}) | claim_pattern;
       end
-    end else begin
-      for (int camera = 1; camera < 8; camera++) begin
-        claimed[camera] <= (claimed[camera] & ~({128{apply}} & released[camera]) & ~{128{frame_start}})
-                         | ({128{claim && line_camera == 3'(camera)}} & claim_bit);
-        released[camera] <= (released[camera] & ~{128{clear}})
-                          | ({128{release_valid && release_camera == 3'(camera)}} & release_bit);
+
+      always_ff @(posedge release_clk or negedge rst_n) begin
+        if (!rst_n)
+          released_word <= '0;
+        else
+          released_word <= (released_word & ~{32{clear}}) | release_pattern;
       end
     end
   end

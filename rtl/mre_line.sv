@@ -41,7 +41,7 @@ module mre_line #(
   input  logic                 srch_cam_go
 );
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 8;
 
   // line unit
   logic               job_valid;
@@ -97,7 +97,7 @@ module mre_line #(
 
   // step pipeline by age
   logic [DEPTH:1]     pipe_result;
-  logic [5:1]         pipe_first;
+  logic [6:1]         pipe_first;
   logic [DEPTH:1]     pipe_line_end;
   logic [DEPTH:1]     pipe_source_end;
   logic [DEPTH:1]     pipe_camera_end;
@@ -147,7 +147,7 @@ module mre_line #(
   assign camera_end_issue = scan_active && scan_marker && scan_camera_end;
   assign job_take = job_valid && !camera_wait && !camera_end_issue && (!scan_active || scan_last)
                   && (job_marker || !claim_hazard);
-  assign job_free = pipe_result[5] && pipe_first[5];
+  assign job_free = pipe_result[6] && pipe_first[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +224,7 @@ module mre_line #(
       pipe_search_end <= '0;
     end else begin
       pipe_result <= {pipe_result[DEPTH-1:1], issue_step};
-      pipe_first <= {pipe_first[4:1], scan_first};
+      pipe_first <= {pipe_first[5:1], scan_first};
       pipe_line_end <= {pipe_line_end[DEPTH-1:1], issue_step && scan_last};
       pipe_source_end <= {pipe_source_end[DEPTH-1:1], issue_step && scan_last && scan_source_end};
       pipe_camera_end <= {pipe_camera_end[DEPTH-1:1], camera_end_issue};
@@ -262,10 +262,9 @@ module mre_line #(
     if (pipe_result[3] && pipe_first[3]) begin
       coefficient_x <= job_coefficient_x;
       coefficient_y <= job_coefficient_y;
-    end
-    if (pipe_result[4] && pipe_first[4])
       offset <= job_offset;
-    if (pipe_result[5] && pipe_first[5]) begin
+    end
+    if (pipe_result[6] && pipe_first[6]) begin
       threshold <= job_threshold;
       degenerate <= job_degenerate;
     end
@@ -274,7 +273,7 @@ module mre_line #(
   // lanes
   logic lane_enable;
 
-  assign lane_enable = |pipe_result[6:3];
+  assign lane_enable = |pipe_result[7:3];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic [1:0]  bank;

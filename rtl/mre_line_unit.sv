@@ -272,7 +272,7 @@ module mre_line_unit (
   logic               issue_valid;
   logic               issue_square;
   logic [1:0]         issue_row;
-  logic               issue_first;
+  logic               issue_row_end;
   logic               issue_last;
 
   logic               square_issue;
@@ -291,12 +291,12 @@ module mre_line_unit (
         default: multiplier_operand <= 16'h4000;
       endcase
       issue_row <= receive_row;
-      issue_first <= receive_column == 2'd0;
+      issue_row_end <= receive_column == 2'd2;
       issue_last <= receive_row == 2'd2 && receive_column == 2'd2;
     end else begin
       multiplier_word <= {8'd0, square_operand};
       multiplier_operand <= square_operand;
-      issue_first <= root_state == ROOT_SQUARE_X;
+      issue_row_end <= root_state == ROOT_SQUARE_Y;
       issue_last <= root_state == ROOT_SQUARE_Y;
     end
   end
@@ -311,19 +311,90 @@ module mre_line_unit (
     end
   end
 
-  logic signed [31:0] partial_low;
-  logic signed [31:0] partial_high;
-  logic               partial_valid;
-  logic               partial_square;
-  logic [1:0]         partial_row;
-  logic               partial_first;
-  logic               partial_last;
+  // radix-4 booth rows of the operand, each with its sign bit inverted, so that
+  // one constant row removes the 2^24 that every row carries
+  localparam int DIGITS = 9;
+  localparam logic [41:0] ROW_BIAS = 42'h2aa_ab00_0000;
+
+  function automatic logic [24:0] booth_row(input logic signed [23:0] word, input logic [2:0] window);
+    logic        one;
+    logic        two;
+    logic [24:0] multiple;
+    one = window[1] ^ window[0];
+    two = window[2] ? !window[1] && !window[0] : window[1] && window[0];
+    if (one)
+      multiple = 25'(word);
+    else if (two)
+      multiple = 25'(word) << 1;
+    else
+      multiple = 25'd0;
+    booth_row = multiple ^ {!window[2], {24{window[2]}}};
+  endfunction
+
+  logic [17:0] operand_window;
+  logic [41:0] rows [DIGITS+1];
+
+  assign operand_window = {2'b00, multiplier_operand};
+
+  always_comb begin
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [2:0] bits;
+      bits = digit == 0 ? {operand_window[1:0], 1'b0} : operand_window[2 * digit + 1 -: 3];
+      rows[digit] = 42'(booth_row(multiplier_word, bits)) << (2 * digit);
+      if (digit > 0)
+        rows[digit][2 * digit - 2] = operand_window[2 * digit - 1];
+    end
+    rows[DIGITS] = ROW_BIAS;
+  end
+
+  // carry-save tree, ten rows to two in five levels
+  logic [41:0] tree_sum;
+  logic [41:0] tree_carry;
+
+  always_comb begin
+    logic [41:0] level [DIGITS+1];
+    logic [41:0] next [DIGITS+1];
+    int count;
+    int kept;
+    level = rows;
+    count = DIGITS + 1;
+    for (int depth = 0; depth < 5; depth++) begin
+      next = level;
+      kept = 0;
+      for (int group = 0; group < (DIGITS + 1) / 3; group++) begin
+        if (3 * group + 2 < count) begin
+          next[kept] = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
+          next[kept + 1] = ((level[3 * group] & level[3 * group + 1]) | (level[3 * group] & level[3 * group + 2])
+                         | (level[3 * group + 1] & level[3 * group + 2])) << 1;
+          kept = kept + 2;
+        end
+      end
+      for (int row = 0; row < DIGITS + 1; row++) begin
+        if (row >= 3 * (count / 3) && row < count) begin
+          next[kept] = level[row];
+          kept = kept + 1;
+        end
+      end
+      level = next;
+      count = kept;
+    end
+    tree_sum = level[0];
+    tree_carry = level[1];
+  end
+
+  logic [41:0] partial_sum;
+  logic [41:0] partial_carry;
+  logic        partial_valid;
+  logic        partial_square;
+  logic [1:0]  partial_row;
+  logic        partial_row_end;
+  logic        partial_last;
 
   always_ff @(posedge clk) begin
-    partial_low <= multiplier_word * $signed({1'b0, multiplier_operand[7:0]});
-    partial_high <= multiplier_word * $signed({1'b0, multiplier_operand[15:8]});
+    partial_sum <= tree_sum;
+    partial_carry <= tree_carry;
     partial_row <= issue_row;
-    partial_first <= issue_first;
+    partial_row_end <= issue_row_end;
     partial_last <= issue_last;
   end
 
@@ -337,22 +408,140 @@ module mre_line_unit (
     end
   end
 
-  logic signed [39:0] product;
+  // a row is summed in three 14-bit segments, one cycle apart, each with the
+  // two carries of the segment below. A segment restarts from zero after the
+  // last product of a row, so that no clear waits in front of its adder
+  function automatic logic [15:0] segment_add(input logic [13:0] accumulator, input logic [13:0] sum_row,
+                                              input logic [13:0] carry_row, input logic row_carry_in,
+                                              input logic adder_carry_in);
+    logic [13:0] half_sum;
+    logic [13:0] half_carry;
+    logic [14:0] total;
+    half_sum = accumulator ^ sum_row ^ carry_row;
+    half_carry = (accumulator & sum_row) | (accumulator & carry_row) | (sum_row & carry_row);
+    total = 15'(half_sum) + 15'({half_carry[12:0], row_carry_in}) + 15'(adder_carry_in);
+    segment_add = {half_carry[13], total};
+  endfunction
 
-  assign product = 40'(partial_low) + (40'(partial_high) <<< 8);
+  logic [13:0] low_accumulator;
+  logic [15:0] low_total;
 
-  // accumulate, then normalize
+  assign low_total = segment_add(low_accumulator, partial_sum[13:0], partial_carry[13:0], 1'b0, 1'b0);
+
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      case (partial_row)
-        2'd0: line_x <= (partial_first ? 42'sd0 : line_x) + 42'(product);
-        2'd1: line_y <= (partial_first ? 42'sd0 : line_y) + 42'(product);
-        default: line_offset <= (partial_first ? 56'sd0 : line_offset) + (56'(product) <<< 14);
-      endcase
-    end else if (source_state == SOURCE_SHIFT && wide) begin
-      line_x <= wide_by_eight ? line_x >>> 8 : line_x >>> 1;
-      line_y <= wide_by_eight ? line_y >>> 8 : line_y >>> 1;
-      line_offset <= wide_by_eight ? line_offset >>> 8 : line_offset >>> 1;
+    if (frame_start || partial_row_end && (partial_valid || partial_square))
+      low_accumulator <= 14'd0;
+    else if (partial_valid || partial_square)
+      low_accumulator <= low_total[13:0];
+  end
+
+  // middle segment
+  logic [27:0] middle_sum;
+  logic [27:0] middle_carry;
+  logic [1:0]  middle_carry_in;
+  logic        middle_valid;
+  logic        middle_square;
+  logic [1:0]  middle_row;
+  logic        middle_row_end;
+  logic        middle_last;
+
+  always_ff @(posedge clk) begin
+    middle_sum <= partial_sum[41:14];
+    middle_carry <= partial_carry[41:14];
+    middle_carry_in <= low_total[15:14];
+    middle_row <= partial_row;
+    middle_row_end <= partial_row_end;
+    middle_last <= partial_last;
+  end
+
+  logic [13:0] middle_accumulator;
+  logic [15:0] middle_total;
+
+  assign middle_total = segment_add(middle_accumulator, middle_sum[13:0], middle_carry[13:0], middle_carry_in[1],
+                                    middle_carry_in[0]);
+
+  always_ff @(posedge clk) begin
+    if (frame_start || middle_row_end && (middle_valid || middle_square))
+      middle_accumulator <= 14'd0;
+    else if (middle_valid || middle_square)
+      middle_accumulator <= middle_total[13:0];
+  end
+
+  // high segment
+  logic [13:0] high_sum;
+  logic [13:0] high_carry;
+  logic [1:0]  high_carry_in;
+  logic        high_valid;
+  logic        high_square;
+  logic [1:0]  high_row;
+  logic        high_row_end;
+  logic        high_last;
+
+  always_ff @(posedge clk) begin
+    high_sum <= middle_sum[27:14];
+    high_carry <= middle_carry[27:14];
+    high_carry_in <= middle_total[15:14];
+    high_row <= middle_row;
+    high_row_end <= middle_row_end;
+    high_last <= middle_last;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle_square <= 1'b0;
+      high_valid <= 1'b0;
+      high_square <= 1'b0;
+    end else begin
+      middle_valid <= partial_valid;
+      middle_square <= partial_square;
+      high_valid <= middle_valid;
+      high_square <= middle_square;
+    end
+  end
+
+  logic [13:0] high_accumulator;
+  logic [13:0] high_total;
+
+  assign high_total = 14'(segment_add(high_accumulator, high_sum, high_carry, high_carry_in[1], high_carry_in[0]));
+
+  always_ff @(posedge clk) begin
+    if (frame_start || high_row_end && (high_valid || high_square))
+      high_accumulator <= 14'd0;
+    else if (high_valid || high_square)
+      high_accumulator <= high_total;
+  end
+
+  // row registers, then normalize
+  always_ff @(posedge clk) begin
+    if (source_state == SOURCE_SHIFT) begin
+      if (wide) begin
+        line_x <= wide_by_eight ? line_x >>> 8 : line_x >>> 1;
+        line_y <= wide_by_eight ? line_y >>> 8 : line_y >>> 1;
+        line_offset <= wide_by_eight ? line_offset >>> 8 : line_offset >>> 1;
+      end
+    end else begin
+      if (partial_valid && partial_row_end) begin
+        case (partial_row)
+          2'd0: line_x[13:0] <= low_total[13:0];
+          2'd1: line_y[13:0] <= low_total[13:0];
+          default: line_offset[27:0] <= {low_total[13:0], 14'd0};
+        endcase
+      end
+      if (middle_valid && middle_row_end) begin
+        case (middle_row)
+          2'd0: line_x[27:14] <= middle_total[13:0];
+          2'd1: line_y[27:14] <= middle_total[13:0];
+          default: line_offset[41:28] <= middle_total[13:0];
+        endcase
+      end
+      if (high_valid && high_row_end) begin
+        case (high_row)
+          2'd0: line_x[41:28] <= high_total;
+          2'd1: line_y[41:28] <= high_total;
+          default: line_offset[55:42] <= high_total;
+        endcase
+      end
     end
   end
 
@@ -360,7 +549,7 @@ module mre_line_unit (
     if (!rst_n)
       collect_done <= 1'b0;
     else
-      collect_done <= partial_valid && partial_last;
+      collect_done <= high_valid && high_last;
   end
 
   // offset saturated to 36 bits
@@ -379,6 +568,15 @@ module mre_line_unit (
   logic [16:0] remainder;
   logic [15:0] root;
   logic [3:0]  root_count;
+
+  // threshold as high * 2^17 + carry * 2^17 + low, so that no carry runs
+  // through all 32 bits in one cycle
+  logic [16:0] threshold_low;
+  logic [1:0]  threshold_carry;
+  logic [14:0] threshold_high;
+  logic [18:0] threshold_added;
+
+  assign threshold_added = {threshold_low, 1'b0} + 19'(cfg_dist_threshold);
 
   logic [18:0] widened;
   logic [18:0] subtrahend;
@@ -419,7 +617,7 @@ module mre_line_unit (
 
         ROOT_SUM: begin
           root_count <= 4'd0;
-          if (partial_square && partial_last)
+          if (high_square && high_last)
             root_state <= ROOT_ITERATE;
         end
 
@@ -458,28 +656,38 @@ module mre_line_unit (
     if (root_state == ROOT_SUM) begin
       remainder <= 17'd0;
       root <= 16'd0;
-      job_threshold <= 32'd0;
-      if (partial_square) begin
-        square_sum <= (partial_first ? 32'd0 : square_sum) + 32'(product);
-        if (partial_last)
-          job_degenerate <= held_shift_zero && (32'(product) + square_sum < 32'(cfg_line_floor));
-      end
+      threshold_low <= 17'd0;
+      threshold_carry <= 2'd0;
+      threshold_high <= 15'd0;
     end
 
+    if (partial_square && partial_last)
+      square_sum[13:0] <= low_total[13:0];
+    if (middle_square && middle_last)
+      square_sum[27:14] <= middle_total[13:0];
+    if (high_square && high_last)
+      square_sum[31:28] <= high_total[3:0];
+
     if (root_state == ROOT_ITERATE) begin
+      if (root_count == 4'd0)
+        job_degenerate <= held_shift_zero && square_sum < 32'(cfg_line_floor);
       square_sum <= square_sum << 2;
+      threshold_high <= 15'(threshold_high + 15'(threshold_carry)) << 1;
       if (root_bit) begin
         remainder <= trial;
         root <= {root[14:0], 1'b1};
-        job_threshold <= {job_threshold[30:0], 1'b0} + 32'(cfg_dist_threshold);
+        threshold_low <= threshold_added[16:0];
+        threshold_carry <= threshold_added[18:17];
       end else begin
         remainder <= {remainder[14:0], square_sum[31:30]};
         root <= {root[14:0], 1'b0};
-        job_threshold <= {job_threshold[30:0], 1'b0};
+        threshold_low <= {threshold_low[15:0], 1'b0};
+        threshold_carry <= {1'b0, threshold_low[16]};
       end
     end
   end
 
+  assign job_threshold = {15'(threshold_high + 15'(threshold_carry)), threshold_low};
   assign job_valid = root_state == ROOT_READY;
   assign job_coefficient_x = held_coefficient_x;
   assign job_coefficient_y = held_coefficient_y;
