@@ -19,7 +19,8 @@ module                            contents
 ``mre_bank``                      wrapper of one 2P 512x32 centroid bank
 ``mre_line``                      search sequencer and line unit
 ``mre_lane``                      one candidate lane (``LANES`` copies)
-``mre_group``                     group builder, claimed and release bits
+``mre_group``                     group builder, claimed and release bits (a clock gate a
+                                  32-bit word)
 ``mre_tri``                       triangulation
 ``mre_track``                     track unit with its two tables
 ``mre_out``                       marker output register stage

@@ -122,8 +122,10 @@ Lanes and cycles
 ``LANES`` (L, 2 to 4) lanes test L candidates a cycle: lane ``l`` takes candidate
 ``L t + l`` at step ``t``. A line takes ``ceil(n[b] / L)`` steps. The line unit delivers a
 line at least every 32 cycles and computes the next line while the lanes scan the current
-one. The match flag of a candidate is registered six cycles after its bank read is launched
-(the limit is seven).
+one. The match flag of a candidate is registered seven cycles after its bank read is
+launched, which is the limit: the bank wrapper registers the data, the lane registers its
+operands, two stages reduce both products and the offset to a carry-save pair, one stage adds
+them, and the last compares ``d`` against ``T`` and ``-T`` and registers the flag and ``e_j``.
 
 Grouping
 --------
@@ -259,8 +261,9 @@ the number of point beats of the frame.
 Throughput
 ----------
 
-With eight cameras at 128 centroids the scans take ``28 x 128 x 128 / L`` cycles (114,688
-at L = 4, 152,918 at L = 3, 229,376 at L = 2). Triangulation and tracking overlap the search
+With eight cameras at 128 centroids the scans take ``28 x 128 x ceil(128 / L)`` cycles
+(114,688 at L = 4, 154,112 at L = 3, 229,376 at L = 2). ``LANES`` is 2, the value whose cell
+count came nearest the planned 31,000 at the first synthesis. Triangulation and tracking overlap the search
 through the group table and the point list. The waits at the six camera boundaries depend on
 triangulation, whose time grows with the number of views and removals. The testbench
 measures the worst frame of its sustained workload, from the sync event to the trailer beat,
