@@ -50,17 +50,17 @@ module mre_tri (
     TABLE_REQUEST,
     TABLE_WAIT,
     VIEW,
-    ROWS_NORM,
-    ROWS_NORM_WAIT,
+    ROWS_SCAN,
+    ROWS_SCAN_WAIT,
     ROWS,
     ROWS_WAIT,
     PRODUCTS,
-    SUMS_NORM,
-    SUMS_NORM_WAIT,
+    SUMS_SCAN,
+    SUMS_SCAN_WAIT,
     SUMS,
     SUMS_WAIT,
-    COFACTORS_NORM,
-    COFACTORS_NORM_WAIT,
+    COFACTORS_SCAN,
+    COFACTORS_SCAN_WAIT,
     COFACTORS,
     COFACTORS_WAIT,
     DETERMINANT,
@@ -107,15 +107,15 @@ module mre_tri (
   } base_t;
 
   typedef enum logic [2:0] {
-    DEST_NONE,
-    DEST_MASK,
-    DEST_FILE,
-    DEST_DETERMINANT,
-    DEST_QUOTIENT,
-    DEST_W,
-    DEST_E,
-    DEST_ERROR
-  } dest_t;
+    TARGET_NONE,
+    TARGET_MASK,
+    TARGET_FILE,
+    TARGET_DETERMINANT,
+    TARGET_QUOTIENT,
+    TARGET_W,
+    TARGET_E,
+    TARGET_ERROR
+  } target_t;
 
   state_t state;
   logic [4:0] step;
@@ -284,10 +284,10 @@ module mre_tri (
   logic        negate;
   logic        high_part;
   logic        last;
-  dest_t       dest;
-  logic [3:0]  dest_index;
+  target_t       target;
+  logic [3:0]  target_index;
 
-  logic        pipe_empty;
+  logic        pipeline_empty;
   logic        w_pending;
   logic        divide_pending;
   logic        divider_accept;
@@ -315,7 +315,7 @@ module mre_tri (
     endcase
   end
 
-  // file: N00 N01 N02 h0 N11 N12 h1 N22 h2 at 0..8, K00 K01 K02 K11 K12 K22 at 9..14
+  // file holds N00 N01 N02 h0 N11 N12 h1 N22 h2 at 0 to 8 and K00 K01 K02 K11 K12 K22 at 9 to 14
   logic [3:0] cofactor_a;
   logic [3:0] cofactor_b;
 
@@ -373,12 +373,12 @@ module mre_tri (
     negate = 1'b0;
     high_part = 1'b0;
     last = 1'b0;
-    dest = DEST_NONE;
-    dest_index = 4'd0;
+    target = TARGET_NONE;
+    target_index = 4'd0;
 
     case (state)
       // A[q][k] = u P[2][k] - 16 P[q][k]
-      ROWS_NORM,
+      ROWS_SCAN,
       ROWS: begin
         issue = 1'b1;
         a_select = step[2] ? A_V : A_U;
@@ -388,8 +388,8 @@ module mre_tri (
         c_negate = 1'b1;
         c_index = {1'b0, step[2:0]};
         last = 1'b1;
-        dest = (state == ROWS) ? DEST_FILE : DEST_MASK;
-        dest_index = {1'b0, step[2:0]};
+        target = (state == ROWS) ? TARGET_FILE : TARGET_MASK;
+        target_index = {1'b0, step[2:0]};
       end
 
       PRODUCTS: begin
@@ -403,17 +403,17 @@ module mre_tri (
         negate = (pair_k == 2'd3) ^ removing;
       end
 
-      SUMS_NORM,
+      SUMS_SCAN,
       SUMS: begin
         issue = 1'b1;
         base_select = BASE_SUM;
         sum_write = 1'b1;
         last = 1'b1;
-        dest = (state == SUMS) ? DEST_FILE : DEST_MASK;
-        dest_index = step[3:0];
+        target = (state == SUMS) ? TARGET_FILE : TARGET_MASK;
+        target_index = step[3:0];
       end
 
-      COFACTORS_NORM,
+      COFACTORS_SCAN,
       COFACTORS: begin
         issue = 1'b1;
         a_select = A_FILE;
@@ -423,8 +423,8 @@ module mre_tri (
         base_select = step[0] ? BASE_ACCUMULATOR : BASE_ZERO;
         negate = step[0];
         last = step[0];
-        dest = (state == COFACTORS) ? DEST_FILE : DEST_MASK;
-        dest_index = 4'd9 + 4'(step[3:1]);
+        target = (state == COFACTORS) ? TARGET_FILE : TARGET_MASK;
+        target_index = 4'd9 + 4'(step[3:1]);
       end
 
       DETERMINANT: begin
@@ -435,7 +435,7 @@ module mre_tri (
         b_index = 4'd9 + {2'b00, step[1:0]};
         base_select = (step == 5'd0) ? BASE_ZERO : BASE_ACCUMULATOR;
         last = (step == 5'd2);
-        dest = DEST_DETERMINANT;
+        target = TARGET_DETERMINANT;
       end
 
       QUOTIENT: begin
@@ -446,8 +446,8 @@ module mre_tri (
         b_index = right_index;
         base_select = (step == 5'd0) ? BASE_ZERO : BASE_ACCUMULATOR;
         last = (step == 5'd2);
-        dest = DEST_QUOTIENT;
-        dest_index = {2'b00, axis};
+        target = TARGET_QUOTIENT;
+        target_index = {2'b00, axis};
       end
 
       // w, then 16 pu - u w, then 16 pv - v w
@@ -477,7 +477,7 @@ module mre_tri (
             c_shift = (step[3:0] == 4'd2) ? SHIFT_14 : SHIFT_18;
             base_select = BASE_ACCUMULATOR;
             last = (step[3:0] == 4'd2);
-            dest = DEST_W;
+            target = TARGET_W;
           end
           4'd6, 4'd11: begin
             issue = !w_pending;
@@ -493,7 +493,7 @@ module mre_tri (
             negate = 1'b1;
             high_part = 1'b1;
             last = 1'b1;
-            dest = DEST_E;
+            target = TARGET_E;
           end
           default: begin
             issue = divider_accept && !divide_pending;
@@ -503,8 +503,8 @@ module mre_tri (
             negate = 1'b1;
             high_part = 1'b1;
             last = 1'b1;
-            dest = DEST_ERROR;
-            dest_index = {1'b0, view_camera};
+            target = TARGET_ERROR;
+            target_index = {1'b0, view_camera};
           end
         endcase
       end
@@ -558,20 +558,20 @@ module mre_tri (
   base_t      base_1;
   base_t      base_2;
   base_t      base_3;
-  logic [2:0] sign_1;
-  logic [2:0] sign_2;
-  logic [2:0] sign_3;
+  logic [2:0] mode_1;
+  logic [2:0] mode_2;
+  logic [2:0] mode_3;
   logic [4:0] route_1;
   logic [4:0] route_2;
   logic [4:0] route_3;
-  dest_t      dest_1;
-  dest_t      dest_2;
-  dest_t      dest_3;
-  dest_t      dest_4;
+  target_t      target_1;
+  target_t      target_2;
+  target_t      target_3;
+  target_t      target_4;
   logic       last_4;
   logic [3:0] index_4;
 
-  assign pipe_empty = (valid == 4'd0);
+  assign pipeline_empty = (valid == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -581,7 +581,7 @@ module mre_tri (
     end
   end
 
-  // sign_n holds sum_write, negate and high_part; route_n holds last and the destination index
+  // mode_n holds sum_write, negate and high_part, route_n holds last and the target index
   always_ff @(posedge datapath_clk) begin
     operand_a <= select_a;
     operand_b <= select_b;
@@ -590,16 +590,16 @@ module mre_tri (
     base_1 <= base_select;
     base_2 <= base_1;
     base_3 <= base_2;
-    sign_1 <= {sum_write, negate, high_part};
-    sign_2 <= sign_1;
-    sign_3 <= sign_2;
-    route_1 <= {last, dest_index};
+    mode_1 <= {sum_write, negate, high_part};
+    mode_2 <= mode_1;
+    mode_3 <= mode_2;
+    route_1 <= {last, target_index};
     route_2 <= route_1;
     route_3 <= route_2;
-    dest_1 <= dest;
-    dest_2 <= dest_1;
-    dest_3 <= dest_2;
-    dest_4 <= dest_3;
+    target_1 <= target;
+    target_2 <= target_1;
+    target_3 <= target_2;
+    target_4 <= target_3;
     {last_4, index_4} <= route_3;
   end
 
@@ -619,20 +619,20 @@ module mre_tri (
   logic signed [61:0] total;
 
   always_comb begin
-    addend = sign_3[0] ? (62'(product) <<< 23) : 62'(product);
+    addend = mode_3[0] ? (62'(product) <<< 23) : 62'(product);
     case (base_3)
       BASE_ACCUMULATOR: base_value = accumulator;
       BASE_SUM: base_value = 62'(sum[0]);
       default: base_value = 62'd0;
     endcase
-    total = sign_3[1] ? (base_value - addend) : (base_value + addend);
+    total = mode_3[1] ? (base_value - addend) : (base_value + addend);
   end
 
   // the sums rotate one place per operation, so the head is always the next sum used
   always_ff @(posedge datapath_clk) begin
     if (valid[2]) begin
       accumulator <= total;
-      if (sign_3[2]) begin
+      if (mode_3[2]) begin
         for (int i = 0; i < 8; i++) begin
           sum[i] <= sum[i + 1];
         end
@@ -643,55 +643,55 @@ module mre_tri (
 
   // write back
   logic        write_back;
-  logic        norm_done;
+  logic        shift_done;
   logic [60:0] magnitude;
   logic [48:0] sign_change;
-  logic [48:0] norm_mask;
-  logic [4:0]  norm_shift;
+  logic [48:0] width_mask;
+  logic [4:0]  shift_amount;
   logic [23:0] shifted;
-  logic [4:0]  norm_width;
-  logic [4:0]  norm_next;
+  logic [4:0]  shift_width;
+  logic [4:0]  shift_next;
   logic [60:0] e_value;
   logic        behind;
   logic        det_fail;
   logic        point_fail;
 
   assign write_back = valid[3] && last_4;
-  assign norm_done = pipe_empty && (state == ROWS_NORM_WAIT || state == SUMS_NORM_WAIT || state == COFACTORS_NORM_WAIT);
+  assign shift_done = pipeline_empty && (state == ROWS_SCAN_WAIT || state == SUMS_SCAN_WAIT || state == COFACTORS_SCAN_WAIT);
   assign magnitude = accumulator[61] ? 61'(-accumulator) : accumulator[60:0];
   assign sign_change = accumulator[48:0] ^ accumulator[49:1];
-  assign shifted = 24'($signed(accumulator[49:0]) >>> norm_shift);
+  assign shifted = 24'($signed(accumulator[49:0]) >>> shift_amount);
 
-  // smallest shift that brings every value seen into norm_width bits
+  // smallest shift that brings every value seen into shift_width bits
   always_comb begin
     logic [5:0] top;
     top = 6'd1;
     for (int i = 0; i < 49; i++) begin
-      if (norm_mask[i]) begin
+      if (width_mask[i]) begin
         top = 6'(i + 2);
       end
     end
-    norm_width = (state == ROWS_NORM_WAIT) ? 5'd18 : 5'd24;
-    norm_next = (top > 6'(norm_width)) ? 5'(top - 6'(norm_width)) : 5'd0;
+    shift_width = (state == ROWS_SCAN_WAIT) ? 5'd18 : 5'd24;
+    shift_next = (top > 6'(shift_width)) ? 5'(top - 6'(shift_width)) : 5'd0;
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (norm_done) begin
-      norm_shift <= norm_next;
-      norm_mask <= 49'd0;
+    if (shift_done) begin
+      shift_amount <= shift_next;
+      width_mask <= 49'd0;
     end else if (state == TABLE_WAIT) begin
-      norm_mask <= 49'd0;
-    end else if (write_back && dest_4 == DEST_MASK) begin
-      norm_mask <= norm_mask | sign_change;
+      width_mask <= 49'd0;
+    end else if (write_back && target_4 == TARGET_MASK) begin
+      width_mask <= width_mask | sign_change;
     end
 
-    if (write_back && dest_4 == DEST_FILE) begin
+    if (write_back && target_4 == TARGET_FILE) begin
       file[index_4] <= shifted;
     end
-    if (write_back && dest_4 == DEST_W) begin
+    if (write_back && target_4 == TARGET_W) begin
       w_value <= accumulator[42:0];
     end
-    if (write_back && dest_4 == DEST_E) begin
+    if (write_back && target_4 == TARGET_E) begin
       e_value <= magnitude;
     end
   end
@@ -707,9 +707,9 @@ module mre_tri (
   logic        divisor_load;
   logic [47:0] divisor_value;
 
-  assign divider_start = write_back && (dest_4 == DEST_QUOTIENT || dest_4 == DEST_ERROR);
-  assign divisor_load = write_back && (dest_4 == DEST_DETERMINANT || dest_4 == DEST_ERROR);
-  assign divisor_value = (dest_4 == DEST_ERROR) ? 48'(w_value) : accumulator[47:0];
+  assign divider_start = write_back && (target_4 == TARGET_QUOTIENT || target_4 == TARGET_ERROR);
+  assign divisor_load = write_back && (target_4 == TARGET_DETERMINANT || target_4 == TARGET_ERROR);
+  assign divisor_value = (target_4 == TARGET_ERROR) ? 48'(w_value) : accumulator[47:0];
 
   mre_tri_divider u_divider (
     .clk              (clk),
@@ -718,7 +718,7 @@ module mre_tri (
     .divisor_load     (divisor_load),
     .divisor_value    (divisor_value),
     .start            (divider_start),
-    .error_mode       (dest_4 == DEST_ERROR),
+    .error_mode       (target_4 == TARGET_ERROR),
     .numerator        (magnitude),
     .negative         (accumulator[61]),
     .tag              (index_4[2:0]),
@@ -761,18 +761,18 @@ module mre_tri (
       worst_camera <= 3'd0;
       any_fail <= 1'b0;
     end else begin
-      if (issue && dest == DEST_W && last) begin
+      if (issue && target == TARGET_W && last) begin
         w_pending <= 1'b1;
-      end else if (write_back && dest_4 == DEST_W) begin
+      end else if (write_back && target_4 == TARGET_W) begin
         w_pending <= 1'b0;
       end
-      if (issue && last && (dest == DEST_QUOTIENT || dest == DEST_ERROR)) begin
+      if (issue && last && (target == TARGET_QUOTIENT || target == TARGET_ERROR)) begin
         divide_pending <= 1'b1;
       end else if (divider_start) begin
         divide_pending <= 1'b0;
       end
 
-      if (write_back && dest_4 == DEST_W) begin
+      if (write_back && target_4 == TARGET_W) begin
         behind <= accumulator[61] || (accumulator <= 62'(cfg_w_floor));
       end
 
@@ -780,7 +780,7 @@ module mre_tri (
         det_fail <= 1'b0;
         point_fail <= 1'b0;
       end else begin
-        if (write_back && dest_4 == DEST_DETERMINANT) begin
+        if (write_back && target_4 == TARGET_DETERMINANT) begin
           det_fail <= accumulator[61] || (accumulator < 62'({cfg_det_floor, 16'd0}));
         end
         if (divider_finish && !result_error_mode && quotient[17]) begin
@@ -818,7 +818,7 @@ module mre_tri (
   // sequencer
   logic drained;
 
-  assign drained = pipe_empty && divider_idle;
+  assign drained = pipeline_empty && divider_idle;
   assign members = {gtab_rd_data[63], gtab_rd_data[55], gtab_rd_data[47], gtab_rd_data[39],
                     gtab_rd_data[31], gtab_rd_data[23], gtab_rd_data[15], gtab_rd_data[7]};
   assign pass_start = (state == TABLE_WAIT && gtab_rd_valid)
@@ -894,21 +894,21 @@ module mre_tri (
         VIEW: begin
           step <= 5'd0;
           if (pass_mask == 8'd0) begin
-            state <= SUMS_NORM;
+            state <= SUMS_SCAN;
           end else if (view_ready) begin
-            state <= ROWS_NORM;
+            state <= ROWS_SCAN;
           end
         end
 
-        ROWS_NORM: begin
+        ROWS_SCAN: begin
           if (step == 5'd7) begin
-            state <= ROWS_NORM_WAIT;
+            state <= ROWS_SCAN_WAIT;
           end
         end
 
-        ROWS_NORM_WAIT: begin
+        ROWS_SCAN_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             state <= ROWS;
           end
         end
@@ -921,7 +921,7 @@ module mre_tri (
 
         ROWS_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             state <= PRODUCTS;
           end
         end
@@ -935,15 +935,15 @@ module mre_tri (
         end
 
         // solve
-        SUMS_NORM: begin
+        SUMS_SCAN: begin
           if (step == 5'd8) begin
-            state <= SUMS_NORM_WAIT;
+            state <= SUMS_SCAN_WAIT;
           end
         end
 
-        SUMS_NORM_WAIT: begin
+        SUMS_SCAN_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             state <= SUMS;
           end
         end
@@ -956,20 +956,20 @@ module mre_tri (
 
         SUMS_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
-            state <= COFACTORS_NORM;
+          if (pipeline_empty) begin
+            state <= COFACTORS_SCAN;
           end
         end
 
-        COFACTORS_NORM: begin
+        COFACTORS_SCAN: begin
           if (step == 5'd11) begin
-            state <= COFACTORS_NORM_WAIT;
+            state <= COFACTORS_SCAN_WAIT;
           end
         end
 
-        COFACTORS_NORM_WAIT: begin
+        COFACTORS_SCAN_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             state <= COFACTORS;
           end
         end
@@ -982,7 +982,7 @@ module mre_tri (
 
         COFACTORS_WAIT: begin
           step <= 5'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             state <= DETERMINANT;
           end
         end
@@ -996,7 +996,7 @@ module mre_tri (
         DETERMINANT_WAIT: begin
           step <= 5'd0;
           axis <= 2'd0;
-          if (pipe_empty) begin
+          if (pipeline_empty) begin
             if (det_fail) begin
               drop_mask <= active & 8'hFE;
               evt_tri_drop <= 1'b1;
