@@ -6,4 +6,5 @@ foreach cell $macro_cells {
   read_lef $sram_dir/lef/$cell.lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 2 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2}]
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE)

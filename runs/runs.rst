@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner (1.08 V,
+125 C) with 0.25 ns uncertainty and 5% derates; before the clock tree it is taken with ideal
+clocks. Area is standard-cell area. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - 50073a9
+     - synthesis, LANES 2, 3, 4
+     - -1.235 (L = 4)
+     - -
+     - -
+     - -
+     - -
+     - 859,313 (L = 4)
+     - ``r01_first_synthesis.rst``
+   * - 2
+     - 50073a9
+     - legalized placement, L = 4
+     - -0.623
+     - -5.22 (global)
+     - not timed
+     - 0.0995
+     - not run
+     - 859,313
+     - ``r02_first_placement.rst``
+   * - 3
+     - e94ac24
+     - legalized placement, L = 2
+     - -0.117 (-0.421 global)
+     - -0.760 (-7.110 global)
+     - not timed
+     - 0.0990
+     - not run
+     - 772,521
+     - ``r03_placement_after_rework.rst``
