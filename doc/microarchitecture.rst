@@ -87,3 +87,23 @@ signal                                   from -> to     meaning
 ``cfg_*``                                apb -> units   configuration registers
 ``evt_*``                                units -> apb   counter and status events
 =======================================  =============  =============================================
+
+Unit notes
+----------
+
+The track unit keeps the valid bits in flip-flops and stores each track's taken bit and miss
+count in its position word (bits 58 and 57..54), so a point's scan reads every valid slot
+and drops taken ones as their words return. A point takes 274 cycles whatever the number of
+tracks, and the end of a frame about 518 more.
+
+Triangulation issues no releases for camera 0, which has no release bits. A dropped group
+releases its members still active, in ascending camera order; a removed view is released
+once, when it is removed. ``frame_start`` comes only while every unit is idle.
+
+The group builder applies the release bits one cycle after the boundary condition holds.
+No claim or release arrives in that cycle or in the cycle of a frame start, since both
+clears happen only after every group has been triangulated.
+
+A sync event reaches frame control one cycle after the pin, and ``frame_done`` follows the
+trailer's transfer by one cycle, so BUSY falls one cycle after the trailer.
+
