@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/mre.toml
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := synth
-.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place bench ci signoff signoff-rtl signoff-early FORCE
+.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed bench ci signoff signoff-rtl signoff-early FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
@@ -67,6 +67,10 @@ $(FLOW_BUILD)/equiv.passed: $(FLOW_BUILD)/equiv.sha
 
 equiv-place: $(FLOW_BUILD)/equiv.passed
 
+# scan shift through the chains stitched after global placement
+scan-sim-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PLACED_NETLIST)
+
 # rtl checks of sign-off
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_RTL_CHECKS)
@@ -82,7 +86,7 @@ signoff: $(FLOW_FINAL)
 	signoff run $(SIGNOFF_CONFIG)
 
 # every ci step runs, and the run fails if any of them failed
-CI_STEPS := cells signoff-rtl synth place-global banned-check equiv-place signoff-early check-floorplan
+CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -41,7 +41,7 @@ port               dir    width     clock    function
 ``test_mode``      in     1         -        selects ``test_clk`` and the reset bypass
 ``scan_en``        in     1         test     shift enable
 ``scan_in``        in     8         test     chain inputs
-``scan_out``       out    8         test     chain outputs
+``scan_out``       out    8         test     chain outputs; defined only in test mode
 =================  =====  ========  =======  ==================================================
 
 Centroid input
