@@ -38,3 +38,10 @@ $(SYNTH_DIR)/modules/counts.txt: $(SYNTH_DIR)/inputs.sha
 	@cat $@
 
 synth-modules: $(SYNTH_DIR)/modules/counts.txt
+
+# layout flow
+# Router options beyond OpenROAD's own, which the flow's stages pass on. The tree's
+# skew is bounded, because the router otherwise spends it on timing, and global routes
+# keep to the tracks of the upper layers.
+PNR_TREE_OPTIONS := -max_skew 0.15
+PNR_GLOBAL_ROUTE_OPTIONS := -keep_to_tracks
