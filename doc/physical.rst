@@ -221,15 +221,35 @@ Clock structure
 ``test_clk`` enter on the south edge. A clock mux (a kit cell) gives each domain
 ``test_clk`` while ``test_mode`` is high. Every tree is rooted at its mux output.
 
+The trees are built by the router with both modes loaded. ``clk`` and ``pclk`` get their
+trees from their muxes, and ``test_clk`` gets a buffered net to both muxes that is
+balanced against the two trees behind them, so that the scan chains shift with both
+domains clocked together. No net of a tree drives more than 8 pins, the kit's fanout
+limit, and the skew of each tree is bounded at 0.15 ns. The six clock gates of the core
+domain stand one level above their registers, and their branches are balanced with the
+rest of the tree.
+
 The 13 macro clock pins (port A and port B of each bank, and the five single-port macros)
-are taken from a level of the core tree about 0.8 ns above the register leaves at the slow
-corner, about 0.4 ns at the fast corner. The wrapper registers drive the macro inputs
-directly, and the macros' input hold is 0.85 to 1.05 ns at the slow corner against 0.34 to
-0.41 ns at the fast one, so the slow corner sets the tap. The early clock adds about
-0.8 ns of hold margin on every macro input, which would otherwise take hold buffers, and
-adds the same to the macro read paths. The macro input setup keeps more than
-5 ns. Hold is repaired at both corners with buffers only, since the delay cells are not in
-the cell list, and hold buffers must stay under 8% of the standard-cell area.
+are clocked about 0.8 ns ahead of the register leaves at the slow corner, about 0.4 ns at
+the fast corner. The wrapper registers drive the macro inputs directly, and the macros'
+input hold is 0.85 to 1.05 ns at the slow corner against 0.34 to 0.41 ns at the fast one,
+so the slow corner sets the lead. The early clock adds about 0.8 ns of hold margin on every
+macro input, which would otherwise take hold buffers, and adds the same to the macro read
+paths. The macro input setup keeps more than 5 ns.
+
+The macro pins are taken off the core tree while it is built. They then get a tree of
+their own (net ``macro_clock``), rooted at a buffer on the core mux output, which reaches
+all nine macros within 20 ps of each other. It is shallower than the register tree because
+it has only 13 sinks. Where it does not give the whole lead, buffers (``core_clock_delay``)
+are put between the mux and the register tree, at most four, until the macros lead the
+mean register arrival by 0.7 ns or more at the slow corner. The flow writes each macro's
+arrival and lead at both corners to ``build/flow/6_cts_macro_clocks.rpt``.
+
+The constraints are read again once the tree is built, so that the port budgets count from
+the mean register arrival of each clock.
+
+Hold is repaired at both corners with buffers only, since the delay cells are not in the
+cell list, and hold buffers must stay under 8% of the standard-cell area.
 
 Scan chains
 -----------
@@ -271,7 +291,8 @@ Layout flow
 Each stage is a Tcl script run by the router through ``flow/stage.tcl``, which reads the
 kit, starts from the netlist or from the previous stage's database, and writes
 ``build/flow/N_stage.odb`` and a DEF. A stage is redone when the content of its inputs
-changes.
+changes. From the clock tree on, a stage also writes ``build/flow/N_stage.rpt`` with the
+worst and total slack of each scene, the cell area and the hold buffers.
 
 =====  ==================  ==================  ===================================================
 stage  make target         script              steps
@@ -283,13 +304,34 @@ stage  make target         script              steps
 4      ``place-global``    ``place.tcl``       timing-driven global placement, scan chains,
                                                incremental global placement
 5      ``place``           ``legalize.tcl``    drive limits, legal placement
+6      ``cts``             ``cts.tcl``         port buffers, clock trees, macro clock tree and
+                                               lead, drive limits, setup and hold repair
+7      ``route``           ``route.tcl``       global route, repair on the global routes,
+                                               antennas, detailed route, fill, then the routed
+                                               timing check (``routed_timing.tcl``)
+8      ``final``           ``final.tcl``       final netlist ``build/flow/8_final.v``, layout
+                                               picture ``build/flow/final.png``
 =====  ==================  ==================  ===================================================
+
+``make gds`` streams the final DEF out with KLayout (``flow/gds.py``) into
+``build/flow/mre.gds``, merged with the kit's cell and SRAM layouts, and builds every stage
+before it. It fails if a placed master has no layout, or a port has no label and pin shape.
+``make signoff`` depends on it. The stages from 6 on share ``flow/scenes.tcl``, which loads
+both modes at both corners, and ``flow/summary.tcl``, which writes the stage report.
+The skew bound of the trees and the rule that global routes keep to the tracks are router
+options beyond OpenROAD's own, so they are set in the tools layer (``tools/tools.mk``) and
+reach the stages through the environment.
 
 Global placement is timing-driven and aims at a density of 0.62. Without timing, the
 legalized placement of the first netlist read -1.07 ns of worst slack against -0.62 ns.
 
 ``make check-floorplan`` runs the floorplan check on stages 1 and 5 and fails on any
 miss. ``make place-picture`` draws the placed layout into ``build/flow/place.png``.
+``make hold-share`` reads the final database and fails when hold buffers take 8% or more
+of the standard-cell area (``scripts/hold_share.tcl``). ``make utilization`` gives the
+standard cells and macros over the core area outside the keep-out, from the final DEF
+(``scripts/utilization.tcl``). ``make flow-bad-input-check`` shows that both scripts fail
+on a truncated database and a truncated DEF.
 
 =========================================  ==================================================
 item                                       target held by the check
@@ -315,3 +357,106 @@ settings                                   utilization, aspect ratio, keep-out s
                                            layers, halo, clearance, chain count and signal
                                            layers as above
 =========================================  ==================================================
+
+Timing repair
+-------------
+
+From the clock tree on, timing is judged and repaired in four scenes at once: the
+functional and the shift mode (``constraints/mre_func.sdc`` and
+``constraints/mre_shift.sdc``), each at the slow corner (1.08 V, 125 C) and at the fast
+corner (1.32 V, -40 C for the cells, -55 C for the macros). The hold paths of the shift
+mode, the chain links between the two domains among them, are therefore repaired with the
+functional ones. The banned cells and the flow's own extras are never used.
+
+Every input and output port that switches gets a buffer before the tree, as sign-off asks.
+After the tree the drive limits are repaired, then setup, then hold with buffers alone, and
+the same repair runs again on the global routes. The hold margin is 0.1 ns. With 0.05 ns,
+the extracted routed timing read -5 ps at the fast corner on a ``scan_in`` path.
+
+=====================  ==========================================================
+figure                 limit
+=====================  ==========================================================
+hold margin            0.1 ns in repair, 0 at sign-off
+hold buffers           under 8% of the standard-cell area, held by ``make hold-share``
+=====================  ==========================================================
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to TopMetal1. TopMetal2 stays empty, and the
+keep-out's obstructions keep every wire out of it. The global router's capacity is cut by
+0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 to TopMetal1, and the router keeps to the
+tracks. Without that the global router put wires on the upper layers between the tracks,
+and sign-off's checker counts wires off the tracks as faults. A global route that ends with overflow stops the flow.
+
+Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes and a margin
+of 10% below the allowed ratios, and the detailed router mends what is left. The rows are
+then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` alone, because the decap cells
+break the Metal1 spacing rule M1.b.
+
+The routed timing is checked on extracted parasitics in a session of its own, because
+extraction drops the router's patches from a database that is written after it. The
+platform's rules are nominal, so the capacitance is taken 12% higher at the slow corner and
+12% lower at the fast one, as sign-off does. The result is in
+``build/flow/7_route_timing.rpt``.
+
+Layout runs
+-----------
+
+Two runs took the netlist of 44,761 cells and 8,254 flip-flops to GDS, each in about
+2 minutes on 8 threads, 40 s of it in detailed routing. The table gives the second run, the
+first with port buffers. Before the tree the timing is an
+estimate from the placement with ideal clocks. Setup and hold are worst slacks in ns, and
+every total negative slack is 0 but at the placement (-0.76 ns of setup at the slow corner).
+
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+stage                           setup   setup   hold    hold    shift   shift   cell area   hold buffers
+                                slow    fast    slow    fast    hold    hold    (um²)       (share)
+                                                                slow    fast
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+5, legal placement              -0.117  3.128   -0.645  -0.269  -0.645  -0.269  929,822     0
+6, tree and repair              1.062   2.830   0.102   0.100   0.103   0.100   973,785     1,119 (0.88%)
+7, global route                 0.276   3.043   -0.038  -0.020  -0.038  -0.020  973,785     1,119 (0.88%)
+7, after repair                 1.120   3.048   0.222   0.072   0.222   0.072   980,329     1,773 (1.37%)
+7, extracted                    0.711   3.094   0.260   0.072   0.261   0.082   980,329     1,773 (1.37%)
+sign-off                        1.104   3.055   0.259   0.071   0.259   0.076   980,329
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+
+Shift mode setup kept 26.9 ns at the slow corner. Both global routes ended without
+overflow, the detailed route without violations (453 after its first pass), and the
+antenna check found nothing. The final utilization is 57.9%, against 52% at the
+floorplan.
+
+==========================================  ========================================
+clock tree                                  second run
+==========================================  ========================================
+``clk``: sinks, buffers                     8,161 registers, 1,745 buffers
+``clk``: latency, skew (slow, router)       2.28 to 2.35 ns, 69 ps
+``pclk``: sinks, buffers, latency           93, 22, 0.63 ns
+``macro_clock``: buffers, skew              12, 20 ps
+root buffers for the macro lead             none
+macro lead, slow corner                     0.775 to 0.795 ns
+macro lead, fast corner                     0.319 to 0.364 ns
+clock skew, port skew (sign-off)            0.27 ns, 0.17 ns
+clock-pin slew (sign-off, typical)          90 ps
+==========================================  ========================================
+
+Sign-off of timing and layout failed on two items in the first run. 118 ports met logic with no
+buffer between, and one hold path from ``scan_in[2]`` into a scan input missed by 7 ps at
+the fast corner in the functional mode, where the port budget counts from the mean arrival
+and the register is clocked 0.1 ns after it. Port buffers before the tree mended both, and
+every check of timing and layout then passed.
+
+On an earlier netlist (53,532 cells), the macro pins were first hung on nets of the core
+tree near each macro. The tree has few nets at the right depth, far from most macros, and
+the leads came out between 0.20 and 0.82 ns at the slow corner, with 3,364 hold buffers
+(2.7%). The macro tree of its own gave leads within 3 ps of each other and cut the hold
+buffers to 659 (0.5%).
+
+In the second run the kit's DRC deck (862 rules, the extra ones included) and LVS passed
+on ``build/flow/mre.gds``, with the macros as black boxes. The deck's own markers hold 1,036
+Metal2 spacing (M2.b) and 4 well width (NW.b1) faults, all on the line where bank 2 and
+bank 1 abut, between shapes inside the two macros. Sign-off does not count them, since it
+does not check inside the kit's macros, but a check of the merged layout would. The shapes
+lie within 0.03 um of each macro's edge, so a gap of one row (3.78 um) between the two banks
+would clear both rules, which ask 0.21 um and 1.8 um.

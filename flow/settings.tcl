@@ -3,8 +3,9 @@ set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(FLOW_BUILD)
 set netlist $::env(FLOW_NETLIST)
 set sdc_func $::env(FLOW_SDC)
+set sdc_shift $::env(FLOW_SDC_SHIFT)
 set banned_list $::env(FLOW_BANNED)
-set threads 4
+set threads 8
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,6 +19,10 @@ set macro_cells [list $bank_cell $calibration_cell $table_cell]
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach cell $macro_cells {
   lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+}
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach cell $macro_cells {
+  lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
 }
 
 # cells that repair must not add, beside the banned ones
@@ -72,3 +77,28 @@ set scan_cell_map {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# clock tree
+set cts_cluster_size 8
+set macro_clock_pins {A_CLK B_CLK}
+set macro_clock_buffer sg13g2_buf_8
+# The macros lead the mean register arrival at the slow corner by about this, and
+# by no less than it minus the tolerance, which covers most of their input hold.
+set macro_clock_lead 0.8
+set macro_clock_tolerance 0.1
+
+# timing repair
+set hold_margin 0.1
+set hold_share_limit 0.08
+
+# routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# plain fill only, because the decap cells break Metal1 spacing (M1.b)
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# final
+set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map

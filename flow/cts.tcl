@@ -1,0 +1,133 @@
+source $flow_dir/scenes.tcl
+source $flow_dir/summary.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+buffer_ports
+detailed_placement
+
+# macro clock pins
+# They are kept off the core tree while it is built, and get a tree of their own
+# that clocks every macro ahead of the registers around it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# trees of clk, pclk and test_clk
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(FLOW_TREE_OPTIONS)
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+estimate_parasitics -placement
+
+proc rising_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no rising clk arrival at [get_full_name $pin]"
+}
+
+proc macro_arrival {scene} {
+  set sum 0.0
+  foreach {iterm net} $::macro_clocks {
+    set sum [expr {$sum + [rising_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $scene]}]
+  }
+  return [expr {$sum / ([llength $::macro_clocks] / 2)}]
+}
+
+# macro tree, from the root of the core tree
+set root_net [lindex $macro_clocks 1]
+foreach {iterm net} $macro_clocks {
+  if {$net ne $root_net} {
+    error "macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$net getName], not on [$root_net getName]"
+  }
+}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+  }
+}
+set macro_net [odb::dbNet_create $block macro_clock]
+$macro_net setSigType CLOCK
+foreach {iterm net} $macro_clocks {
+  $iterm connect $macro_net
+}
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_root]
+[$macro_root findITerm A] connect $root_net
+[$macro_root findITerm X] connect $macro_net
+$macro_root setLocation $root_x $root_y
+$macro_root setPlacementStatus PLACED
+global_connect
+clock_tree_synthesis -clk_nets macro_clock -sink_clustering_size $cts_cluster_size
+estimate_parasitics -placement
+
+# macro lead
+# The macro tree is shallower than the core tree, but not always by the whole
+# lead. Buffers between the mux and the core tree make up the rest.
+set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set delays 0
+while {[mean_clock_arrival clk slow] - [macro_arrival slow] < $macro_clock_lead - $macro_clock_tolerance} {
+  if {$delays == 4} {
+    puts "macro clocks: lead still short after $delays root buffers"
+    break
+  }
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $macro_root} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location $root_location \
+    -buffer_name core_clock_delay -net_name core_clock_delay]
+  set_dont_touch $buffer
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "macro clocks: %d root buffers, lead %.3f ns" $delays [expr {[mean_clock_arrival clk slow] - [macro_arrival slow]}]]
+detailed_placement
+estimate_parasitics -placement
+
+# tree before repair
+report_clock_skew
+report_clock_latency
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+
+# setup, then hold with buffers alone, in every scene
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_summary $build_dir/6_cts.rpt
+
+# macro arrivals against the mean register arrival
+set report [open $build_dir/6_cts_macro_clocks.rpt w]
+puts $report [format "%-34s %-6s %9s %9s %9s %9s" instance pin slow_ns lead_ns fast_ns lead_ns]
+foreach corner {slow fast} {
+  set mean($corner) [mean_clock_arrival clk $corner]
+}
+foreach {iterm net} $macro_clocks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set slow [rising_arrival $pin slow]
+  set fast [rising_arrival $pin fast]
+  puts $report [format "%-34s %-6s %9.3f %9.3f %9.3f %9.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $slow [expr {$mean(slow) - $slow}] $fast [expr {$mean(fast) - $fast}]]
+}
+puts $report [format "registers mean slow %.3f fast %.3f" $mean(slow) $mean(fast)]
+close $report
