@@ -77,21 +77,29 @@ estimate_parasitics -placement
 # The macro tree is shallower than the core tree, but not always by the whole
 # lead. Buffers between the mux and the core tree make up the rest.
 set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+# Each buffer goes below the one before it, since a dont_touch buffer takes no buffer
+# at its own input.
 set delays 0
+set core_net $root_net
 while {[mean_clock_arrival clk slow] - [macro_arrival slow] < $macro_clock_lead - $macro_clock_tolerance} {
   if {$delays == 4} {
     puts "macro clocks: lead still short after $delays root buffers"
     break
   }
   set loads {}
-  foreach iterm [$root_net getITerms] {
+  set first_load {}
+  foreach iterm [$core_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $macro_root} {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$first_load eq ""} {
+        set first_load $iterm
+      }
     }
   }
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location $root_location \
     -buffer_name core_clock_delay -net_name core_clock_delay]
   set_dont_touch $buffer
+  set core_net [$first_load getNet]
   incr delays
   estimate_parasitics -placement
 }

@@ -125,7 +125,9 @@ foreach index {0 1 2 3} {
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_x [expr {$mx + $west_strip}]
 set bank_east [expr {$bank_x + $bank_width}]
-set channel_height [expr {($core_height - 4.0 * $bank_height) / 2.0}]
+# Banks 2 and 1 stand back to back one row apart: abutted, their edge metal breaks the
+# kit's Metal2 spacing and well width rules, which sign-off does not read inside a macro.
+set channel_height [expr {($core_height - 4.0 * $bank_height - $bank_gap) / 2.0}]
 place_at [lindex $banks 0] $bank_x $my MX
 place_at [lindex $banks 2] $bank_x [expr {$my + $bank_height + $channel_height}] R0
 place_at [lindex $banks 1] $bank_x [expr {$core_y1 - 2.0 * $bank_height - $channel_height}] MX

@@ -31,14 +31,15 @@ set dont_use_extra {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.5
-# die width and height in um once the outline is frozen, else derived from the netlist
-set die_size {}
+# die width and height in um, frozen at RTL freeze from the outline the netlist gave
+set die_size {2415.84 1610.28}
 set core_margin_x 7.68
 set core_margin_y 7.56
 set keepout_width_share 0.25
 set keepout_height_share [expr {1.0 / 3.0}]
 set site CoreSite
 set west_strip 60.0
+set bank_gap 3.78
 set track_channel 280.0
 set pin_edge_halo 40.0
 set side_halo 10.0
