@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/mre.toml
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := synth
-.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed bench ci signoff signoff-rtl signoff-early FORCE
+.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed power-sources signoff-own bench ci signoff signoff-rtl signoff-early FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
@@ -82,7 +82,26 @@ signoff-early: $(PLACED_DEF)
 bench: sim-bench
 
 # every level to the layout, then the whole sign-off
+# feed points of the ir drop analysis, from the final layout; the committed copy must match
+power-sources: $(FLOW_BUILD)/8_final.odb
+	python3 scripts/power_sources.py $(FLOW_BUILD)/8_final.def $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/mre_power.toml \
+	  || { echo "signoff/mre_power.toml differs from the final layout's straps: copy $(BUILD)/power_sources.toml"; exit 1; }
+
+# the project's own checks of the final layout
+SIGNOFF_OWN := power-sources banned-check hold-share utilization scan-sim xcheck xcheck-netlist sim-latency
+
+signoff-own:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/own_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$step passed"; \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; tail -n 20 $(BUILD)/own_$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 signoff: $(FLOW_FINAL)
+	$(MAKE) --no-print-directory signoff-own
 	signoff run $(SIGNOFF_CONFIG)
 
 # every ci step runs, and the run fails if any of them failed

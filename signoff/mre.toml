@@ -1,4 +1,4 @@
-include = "signoff/mre.limits.toml"
+include = ["signoff/mre.limits.toml", "signoff/mre_power.toml"]
 design = "design.json"
 
 [files]
