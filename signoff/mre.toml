@@ -102,6 +102,14 @@ scheme = "qualified"
 from = ["u_registers.resp_rdata", "u_registers.resp_error"]
 reason = "read data held stable from the rise of ack until req is seen low"
 
+# a chain may end on an APB-domain flop, and scan_out carries chain data only in test mode
+[[crossing]]
+scheme = "static"
+from = ["u_apb.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is defined only in test mode, where both domains run on test_clk"
+
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
@@ -122,3 +130,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# inputs that the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_prot", "cin_data[32]", "cin_data[33]", "cin_data[34]", "cin_data[35]", "cin_data[36]", "cin_data[37]", "cin_data[38]", "cin_data[39]", "cin_data[40]", "cin_data[41]", "cin_data[42]", "cin_data[43]", "cin_data[44]", "cin_data[45]", "cin_data[46]", "cin_data[47]", "cin_data[48]", "cin_data[49]", "cin_data[50]", "cin_data[51]", "cin_data[52]", "cin_data[53]", "cin_data[54]", "cin_data[55]", "cin_data[56]", "cin_data[57]", "cin_data[58]", "cin_data[59]", "cin_data[60]", "cin_data[61]", "cin_data[62]", "cin_data[63]"]
+reason = "registers are words, so address bits 1..0 are not decoded; PPROT is ignored; centroid beat bits 63..32 are unused"
