@@ -303,3 +303,12 @@ synchronizer passes its pin reset straight through, so that scan data in the syn
 flops never resets a domain. The tester holds both resets inactive during shift. Eight
 scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``, shifted while ``scan_en`` is high) hold
 every flip-flop of both domains. No chain ends on the first stage of a synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e94ac24, with ``LANES`` = 2. Its synthesis gives 42,494 logic
+cells (44,761 with buffers and ties, 8,254 flip-flops) and 772,521 um2 of cell area, and the
+outline is frozen at 2415.84 x 1610.28 um (3.890 mm2) with the keep-out from
+(1811.52, 1073.52) to the northeast corner. A later RTL change needs a reason from a report,
+a review or a failing test, written in its commit.

@@ -48,3 +48,23 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - not run
      - 772,521
      - ``r03_placement_after_rework.rst``
+   * - 4
+     - e94ac24
+     - GDS, sign-off of timing, layout and decks
+     - 1.104
+     - 0
+     - 0.071
+     - 0
+     - 0 (router); deck 1,040 at the bank abutment
+     - 980,329
+     - ``r04_first_layout.rst``
+   * - 5
+     - d5228ea
+     - GDS, whole sign-off
+     - 0.951
+     - 0
+     - 0.072
+     - 0
+     - 0
+     - 977,920
+     - ``r05_signoff.rst``
