@@ -14,14 +14,14 @@ Coordinates are in um, from the block's lower-left corner, with the block in R0.
 =====================  =================================================
 item                   value
 =====================  =================================================
-outline                2472.00 x 1648.08
-core                   (7.68, 7.56) to (2464.32, 1640.52)
-keep-out               (1853.76, 1096.20) to (2472.00, 1648.08)
+outline                2415.84 x 1610.28
+core                   (7.68, 7.56) to (2408.16, 1602.72)
+keep-out               (1811.52, 1073.52) to (2415.84, 1610.28)
 layers used            Metal1 to TopMetal1
 layers left free       TopMetal2 over the whole block
 =====================  =================================================
 
-The outline follows the synthesized netlist until RTL freeze and is fixed from then on.
+The outline was derived from the synthesized netlist and is frozen since RTL freeze.
 
 Keep-out
 --------
@@ -76,7 +76,7 @@ and running north to south over the core.
 net     strap centres (x)                        extent
 ======  =======================================  =============================================
 VSS     23.68 + 75.6 k, for k = 0 to 32          the core height, and south of the keep-out
-                                                 (y up to 1096.20) where x > 1853.76
+                                                 (y up to 1073.52) where x > 1811.52
 VDD     61.48 + 75.6 k, for k = 0 to 31          as for VSS
 ======  =======================================  =============================================
 

@@ -31,24 +31,24 @@ which is solved for ``H``. The core is then rounded to whole sites (0.48 um) and
 keep-out is never smaller than its share.
 
 ======================================  =====================================
-quantity                                value at the first synthesis
+quantity                                value at RTL freeze (run 3)
 ======================================  =====================================
-standard cells (53,248 cells)           859,313 um²
+standard cells (44,761 cells)           772,521 um²
 macros (nine)                           1,055,043 um²
-usable core needed                      3,681,452 um²
-die                                     2472.00 x 1648.08 um
-core                                    (7.68, 7.56) to (2464.32, 1640.52)
-keep-out                                (1853.76, 1096.20) to the die corner
-usable core                             3,679,256 um²
-utilization                             52.03%
+die                                     2415.84 x 1610.28 um
+core                                    (7.68, 7.56) to (2408.16, 1602.72)
+keep-out                                (1811.52, 1073.52) to the die corner
+utilization                             52.02%
 ======================================  =====================================
+
+The first synthesis, at ``LANES`` = 4, gave 2472.00 x 1648.08 um (run 2).
 
 The outline follows the netlist until RTL freeze. Its width and height are then written
 into ``die_size`` in the flow settings and stay fixed, and the floorplan check holds each
 later netlist to 52% within one point.
 
 Scan flops, repair buffers and the clock tree come on top of the synthesized cells. The
-scan flops alone add 122,000 um² (8,422 flops, 14.5 um² each), which raises the
+scan flops alone add about 120,000 um² (8,254 flops, 14.5 um² each), which raises the
 utilization to 55%.
 
 Floorplan
@@ -277,8 +277,8 @@ positions on that edge.
 
 A flop whose output feeds only the ``D`` input of one other flop, as a synchronizer's first
 stage does, is stitched right ahead of that flop. The first stage of a synchronizer then
-drives nothing but its second stage, and no chain can end on it. At the first placement
-270 flops were kept so, and the chains held 1,052 and 1,053 flops.
+drives nothing but its second stage, and no chain can end on it. In run 5 the chains
+held 1,030 to 1,033 flops.
 
 The chains cross between the clock domains freely, because both domains shift on
 ``test_clk``. Hold between the two trees in shift mode is repaired like any other hold
