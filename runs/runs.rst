@@ -68,3 +68,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 977,920
      - ``r05_signoff.rst``
+   * - 6
+     - cab40d2
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 0.951
+     - 0
+     - 0.072
+     - 0
+     - 0
+     - 977,920
+     - ``r06_signoff_pass.rst``

@@ -7,30 +7,37 @@ every marker from frame to frame, at 360 frames/s. It is one flat block on IHP S
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
 (`LANES` = 2).
 
-![placed layout, run 3](runs/r03_place.png)
+![routed layout, runs 5 and 6](runs/r05_final.png)
 
-The block is **not signed off**. The design has been taken through global placement and
-legalization in every landing; the clock tree, routing, GDS and the full sign-off run are the
-open work.
+The block is **signed off**: the whole run of the `signoff` command on this layout ended
+`SIGNOFF PASS` (run 6, commit cab40d2), and the project's own checks (`make signoff-own`)
+passed on it.
+
+The RTL is frozen at commit e94ac24 (`LANES` = 2, 42,494 logic cells) and the outline at
+2415.84 x 1610.28 um (3.890 mm2), with the PLL keep-out in the northeast corner.
 
 ## Targets
 
-Figures name the run (see `runs/`) and the commit that gave them.
+Figures name the run (see `runs/`) and the commit that gave them. Sign-off figures are from
+the whole run of run 5 at the slow (1.08 V, 125 C), typical and fast corners with extracted
+parasitics and 5% derates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, placed | 118 MHz (8.474 ns), WNS within 5% (-0.42 ns) | WNS -0.117 ns legalized, -0.421 ns at global placement | run 3, e94ac24 |
-| APB clock | 50 MHz | met at placement | run 3, e94ac24 |
-| banned cells in every netlist | 0 | 0 (synthesis and placed netlists) | CI, e94ac24 |
-| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | bench workload, e94ac24 |
+| core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +0.951 ns | run 5, d5228ea |
+| APB and test clocks | 50 MHz, 25 MHz | met (within the same slack figures) | run 5, d5228ea |
+| hold, all modes and corners | 0 ns | +0.072 ns | run 5, d5228ea |
+| banned cells in every netlist | 0 | 0 (synthesis, placed and final netlists) | run 5, d5228ea |
+| hold buffers | under 8% of cell area | 1.07% (1,372 buffers) | run 5, d5228ea |
+| static IR drop | under 3% a rail | 0.06% VDD, 0.04% VSS | run 5, d5228ea |
+| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | run 5, d5228ea |
 | candidate bank read to match flag | 7 cycles | 7 | latency bench, 46755da |
-| utilization at the floorplan | 52% | 52.02% | run 3, e94ac24 |
-| outline | 1.5 : 1 | 2415.84 x 1610.28 um | run 3, e94ac24 |
+| utilization at the floorplan | 52% | 52.02% (57.9% routed) | runs 3 and 5 |
+| outline | 1.5 : 1 | 2415.84 x 1610.28 um | run 3, frozen at 54aa1e0 |
 | standard cells | about 31,000 (estimate) | 42,494 logic cells | run 3, e94ac24 |
-| hold buffers | under 8% of cell area | not measured yet | open |
-| static IR drop | under 3% a rail | not measured yet | open |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | CI, e94ac24 |
-| mutants caught | 85% of all, 70% of control | 96.7%, 95% | CI, e94ac24 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | run 5, d5228ea |
+| mutants caught | 85% of all, 70% of control | 96.7%, 95% | run 5, d5228ea |
+| DRC, LVS, antenna, routing | no marker | none | run 5, d5228ea |
 
 ## Building and testing
 
@@ -60,13 +67,21 @@ four tools is in `tools/`.
 
 ## Open items
 
-- Clock tree, hold repair at both corners, routing, GDS and the full sign-off run.
-- Hold buffer share and static IR drop are not measured yet.
-- The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2; the
-  group builder's 1,792 claim and release bits and triangulation are the largest parts
-  (run 1).
+- The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2. The
+  group builder's 1,792 claim and release bits (about 8,900 cells) and triangulation (about
+  13,000) are the largest parts (run 1). The locked size limit is 62,000 cells, so the size
+  check passes.
 - Two mutants survive: a stuck camera bit in the line unit's claim hazard check, which only
-  adds stall cycles, and an inverted compare in the triangulation divider; neither is caught
-  by a bench run.
-- The bench does not cover test mode or scan shift; the scan shift simulation runs after
-  stitching, with the routed netlist.
+  adds stall cycles, and an inverted compare in the triangulation divider that picks the
+  smaller of the two row errors; no bench run catches the second.
+- The bench does not run test mode; the scan shift simulation (`make scan-sim`) shifts every
+  chain of the final netlist instead, and the four-state reset check (`make xcheck`) covers
+  the outputs after reset.
+- The rtl check proves 27,307 of 27,396 compare points; 89 in the triangulation multiplier
+  rest on 20,000 random cycles.
+- The IR drop assumes the chip's TopMetal2 grid of the integration notes; another chip grid
+  must be checked again.
+- The kit's macros are black boxes to DRC and LVS.
+- The block is one level, so its own timing is its flat timing; no separate flat run exists.
+- The hand-off LEF and Liberty abstracts have no make target yet; the GDS, final netlist,
+  SPEF (`build/flow/7_route_*.spef`) and SDC are built.
