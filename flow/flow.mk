@@ -148,3 +148,22 @@ gds: $(FLOW_BUILD)/mre.gds $(FLOW_BUILD)/final.png $(FLOW_BUILD)/7_route_timing.
 FORCE:
 
 .PHONY: floorplan scan pdn place-global place check-floorplan place-picture cts route final gds hold-share utilization flow-bad-input-check FORCE
+
+# hand-off views: abstract, timing views by corner, and the final layout's files
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+$(HANDOFF_DIR)/mre_%.lib: flow/handoff.tcl $(flow_common) $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rpt
+	@mkdir -p $(@D)
+	@$(flow_env) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+$(HANDOFF_DIR)/mre.lef: $(HANDOFF_DIR)/mre_slow.lib ;
+
+handoff: $(HANDOFF_DIR)/mre_slow.lib $(HANDOFF_DIR)/mre_fast.lib $(HANDOFF_DIR)/mre.lef $(FLOW_BUILD)/mre.gds
+	cp $(FLOW_BUILD)/mre.gds $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/8_final.def $(HANDOFF_DIR)/
+	cp $(FLOW_BUILD)/7_route_slow.spef $(FLOW_BUILD)/7_route_fast.spef $(HANDOFF_DIR)/
+	cp constraints/mre_common.sdc constraints/mre_func.sdc constraints/mre_shift.sdc $(HANDOFF_DIR)/
+	cp build/cells/banned.txt $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+.PHONY: handoff

@@ -47,7 +47,9 @@ report, equivalence of the placed netlist with the RTL, the early sign-off of th
 design, and the floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
 
 Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
-simulators), `make sim-latency`, `make signoff` (every stage to GDS, then the whole sign-off).
+simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks, then the
+whole sign-off) and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
+slow and fast corners, LEF abstract, SDC and the banned-cell list, in `build/handoff/`).
 Build output goes to `build/`, which a developer links to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off), the four tools named in
@@ -83,5 +85,6 @@ four tools is in `tools/`.
   must be checked again.
 - The kit's macros are black boxes to DRC and LVS.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
-- The hand-off LEF and Liberty abstracts have no make target yet; the GDS, final netlist,
-  SPEF (`build/flow/7_route_*.spef`) and SDC are built.
+- The Liberty views of `make handoff` come from the functional constraints at the slow and
+  fast corners; they leave out exceptions with -through or -to, so they may be tighter than
+  the block. No typical view is written.
