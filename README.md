@@ -42,9 +42,10 @@ parasitics and 5% derates.
 ## Building and testing
 
 The test command is `make ci`. It runs the RTL checks of sign-off (lock, design, bench,
-coverage, mutants), synthesis, the layout flow through global placement, the banned-cell
-report, equivalence of the placed netlist with the RTL, the early sign-off of the placed
-design, and the floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
+coverage, mutants), the four-state reset check, synthesis, the layout flow through global
+placement, the banned-cell report, equivalence of the placed netlist with the RTL, the scan
+shift simulation of the placed netlist, the early sign-off of the placed design, and the
+floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
 
 Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
 simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks, then the
