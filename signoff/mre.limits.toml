@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 327777
+
+# frozen outline, 2415.84 x 1610.28 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3890200
