@@ -26,45 +26,58 @@ The outline was derived from the synthesized netlist and is frozen since RTL fre
 Keep-out
 --------
 
-The keep-out takes a quarter of the block's width and a third of its height at the
-northeast corner. The block has no cell, wire, via or pin in it on any layer from Metal1 to
-TopMetal1, and its placement and routing treat it as blocked. The PLL and its guard ring go
-there, and the chip routes to them across the keep-out's north and east edges. The block's
-abstract has no obstruction over the keep-out, so that the chip can place into it.
+The keep-out is the rectangle from (1811.52, 1073.52) to the block's northeast corner, a
+quarter of the block's width and a third of its height. The hub's PLL and its guard ring are
+placed there, and the chip routes to them across the keep-out's north and east edges. The
+block's placement and routing treat the rectangle as blocked on Metal1 to TopMetal1.
+
+The chip relies on these rules:
+
+- The block has no shape on Metal1 to TopMetal1, no via between them and no pin inside the
+  keep-out. The abstract has no obstruction over it, so the chip can place and route there
+  on every layer.
+- Block shapes end on the keep-out's west and south edges. The Metal1 rails of the rows
+  stop at x = 1811.52, and the Metal4 supply stripes of the point list, which stands right
+  below the keep-out, stop at y = 1073.52. The chip keeps each layer's spacing from both
+  edges, as it does from the abstract's obstructions.
+- On the base layers, the NWell and pSD of the fill cells at the row ends reach 0.24 um and
+  0.07 um into the keep-out along its west edge (run 7). The chip's wells and implants must
+  keep their spacing rules from x = 1811.76, not from the edge.
+- TopMetal2 belongs to the chip over the whole block, the keep-out included.
+
+``make handoff`` checks the merged GDS for the first and last rule. It fails when a shape
+of Metal1 to TopMetal1 or of a via between them lies inside the keep-out, or when any shape
+stands on TopVia2 or TopMetal2, and it reports how far the other layers reach into the
+keep-out. Its LEF check fails when an obstruction or a pin of the abstract overlaps the
+keep-out.
 
 Pins
 ----
 
-Signal pins lie on the block edge, on Metal2 on the south and north edges and on Metal3 on
-the west and east edges. Their order within an edge follows the placement until the
-outline is fixed, and the abstract gives the final positions.
+The signal pins lie on the block edge, on Metal3 on the west and east edges and on Metal2
+on the south and north edges. Each is a rectangle 0.20 um wide that reaches 0.72 um into
+the block. The positions below are the centres of the pin shapes in the abstract of run 7.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 55 35
+=====  ======  ====  ==================================================================
+edge   layer   pins  span
+=====  ======  ====  ==================================================================
+west   Metal3  69    ``cin_``, y from 20.58 to 1589.70
+east   Metal3  67    ``mout_``, y from 301.14 to 359.94, below the keep-out
+south  Metal2  112   x from 20.64 to 1622.88, in five groups clear of the macros on the
+                     edge
+north  Metal2  1     ``clk`` at x = 1777.44, between the group table and the keep-out
+=====  ======  ====  ==================================================================
 
-   * - edge
-     - ports
-     - span of the edge
-   * - west
-     - ``cin_valid``, ``cin_ready``, ``cin_data[63:0]``, ``cin_camera[2:0]``
-     - the whole edge
-   * - east
-     - ``mout_valid``, ``mout_ready``, ``mout_data[63:0]``, ``mout_last``
-     - y from 166.34 to 366.34, below the keep-out
-   * - south
-     - ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]``,
-       ``apb_strb[3:0]``, ``apb_prot[2:0]``, ``apb_rdata[31:0]``, ``apb_ready``,
-       ``apb_slverr``, ``pclk``, ``presetn``, ``frame_sync``, ``irq``, ``rst_n``,
-       ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x from 20 to 67.68, 753.17 to 1008.19 and 1424.83 to 1679.84, clear of the
-       macros on the edge
-   * - north
-     - ``clk``
-     - x from 1818.76 to 1848.76, beside the keep-out
+The port budgets and loads are in the specification's limits and in the constraints
+(``constraints/``). The inputs that the interface specification leaves unused
+(``apb_addr[1:0]``, ``apb_prot`` and ``cin_data[63:32]``) reach no register and have no arc
+in the timing views.
 
-The port budgets and loads are in the specification's limits and the constraints
-(``constraints/``). Every signal port is driven or captured by a register of the block.
+The tables of each edge are generated from the abstract by ``scripts/pin_table.py``.
+``make handoff`` writes them again from the abstract it builds and fails when this copy
+differs.
+
+.. include:: integration_pins.inc
 
 Supply
 ------
@@ -118,14 +131,157 @@ registers directly, so the tester holds both inactive during shift.
 Hand-off views
 --------------
 
-================  =============================================================
-view              use
-================  =============================================================
-GDS               layout, merged with the kit's cells and SRAMs
-LEF abstract      outline, pins, supply pins on TopMetal1, obstructions on
-                  Metal1 to TopMetal1 outside the keep-out
-Liberty           slow (1.08 V, 125 C), typical and fast corners
-netlist           Verilog of the final layout, with the scan chains
-SPEF              extracted parasitics of the final layout
-SDC               ``constraints/mre_func.sdc`` and ``constraints/mre_shift.sdc``
-================  =============================================================
+``make handoff`` builds every view from the final layout into ``build/handoff/`` and reads
+each one back with the tool that will use it. The views are not kept in the repository,
+because they follow the layout, and netlists, GDS and SPEF may not be committed. The two
+tables of these notes that are generated from the views are the only generated files kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - view
+   * - ``mre.gds``
+     - layout, merged with the kit's cells and SRAM layouts
+   * - ``mre.v``
+     - netlist of the final layout, with the scan chains
+   * - ``mre.def``
+     - final layout, for the pin and blockage positions
+   * - ``mre.lef``
+     - abstract, with the supply pins on TopMetal1
+   * - ``mre_slow.lib``, ``mre_typ.lib``, ``mre_fast.lib``
+     - timing views of the functional mode at the slow (1.08 V, 125 C), typical (1.20 V,
+       25 C) and fast (1.32 V, -40 C, the SRAMs at -55 C) corners
+   * - ``mre_slow.spef``, ``mre_typ.spef``, ``mre_fast.spef``
+     - parasitics of the final layout at the same corners
+   * - ``mre_func.sdc``, ``mre_shift.sdc``
+     - constraints of each mode as the block was signed off
+   * - ``mre_cells.txt``
+     - cells of the final netlist with their count and area, and the hold buffers
+   * - ``mre_banned.txt``
+     - banned-cell report of the final netlist
+   * - ``runs/``
+     - the run records
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+The constraints source a procedure of the sign-off tool that puts each clock's port
+budgets at the mean clock arrival of its registers. The hand-off files have it resolved.
+They are written command by command from the constraints as they stand, with every
+comment kept and every object named, and each port delay names the register clock pin
+nearest the mean arrival at all three corners as its reference pin. The clocks are set
+propagated at the end of each file.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` fails when a view cannot be read or a check on it fails.
+
+==============  =============  =============================================================
+view            read by        check
+==============  =============  =============================================================
+GDS             KLayout        one top cell ``mre``, bounding box equal to the die, the
+                               keep-out rules above
+netlist, SPEF   the router     the final netlist links, and every net with a load is
+                               annotated from each corner's SPEF
+SDC             the router     both files read against the final netlist, with the
+                               constraints as read equal to those of ``constraints/`` in
+                               the router's written form, and the final netlist meeting
+                               setup and hold with them at every corner
+SDC             own script     every port budget of the specification's limits (3.4 ns
+                               on the centroid inputs, frame sync and ``irq``, 4.2 ns on
+                               the marker output and the scan ports, 9.0 ns on APB, 10 ns
+                               on ``test_clk`` in shift), counted from a reference pin,
+                               and a reason right above every exception and case analysis
+LEF             own script     size equal to the die, every pin at its DEF position and
+                               layer, signal pins on the edge on TopMetal1 or below,
+                               ``VDD`` and ``VSS`` on TopMetal1, obstructions covering
+                               Metal1 to TopMetal1 but for the keep-out and the pins,
+                               nothing on TopMetal2
+LEF, Liberty    the router     a top netlist that holds the block links with the abstract
+                               and each corner's view, and times a path through an input
+                               and an output arc, and the edited exception arcs of the
+                               reset ports match the block's own slack
+==============  =============  =============================================================
+
+In run 7 every read-back passed. The final netlist read 0.784 ns of setup and 0.164 ns of
+hold slack at the slow corner with the hand-off files, as the routed timing of the flow
+does, and 0.066 ns of hold at the fast corner.
+
+What each view leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS has no metal fill, and the kit's SRAMs in it are the kit's own layouts, which the
+block's DRC and LVS treat as black boxes. The netlist has no supply ports and no fill
+cells. In it, 25 SRAM data outputs that the logic does not read and two repair buffers
+drive no load.
+
+The SPEF files hold one extraction at the nominal rules of the flow, with coupling
+capacitances. The slow and fast files scale every capacitance by 1.12 and 0.88 through the
+capacitance unit of their header, and the resistance is nominal at every corner. The 27
+drivers without a load have no parasitics.
+
+The SDC files choose their reference pins with the hand-off SPEF at all three corners in
+one router run. Sign-off extracts its own parasitics and chooses the pin for each corner, so
+its pin may be another register near the mean.
+
+The abstract holds metal only, and the base layers that reach into the keep-out are given
+under Keep-out. The abstract's pins carry the router's antenna figures, and its supply pins
+are the TopMetal1 straps as drawn, in sections.
+
+The timing views cover the functional mode, with ``test_mode`` and ``scan_en`` held low.
+``test_clk``, ``test_mode`` and ``scan_en`` have no arcs, and the scan ports are timed on
+``clk`` or ``pclk`` as in the functional constraints. Shift is timed flat, with the final
+netlist, the SPEF and ``mre_shift.sdc``. The views were written without the sign-off's
+driving cells, so the chip's own drivers apply, and they carry no power figures. Every arc
+counts from the block's clock pins, with the clock latency inside the block folded into the
+arc. The reset ports have setup arcs in place of recovery arcs. Their exceptions are
+described below.
+
+Exceptions in the timing views
+------------------------------
+
+The router's timing model writer keeps the exceptions that are given from ports and leaves
+out those with ``-through`` or ``-to``. Every view is therefore compared with the block's
+own timing at its corner, port by port, in the router run that writes it, and the arcs that an
+exception makes wrong are edited.
+
+The functional constraints have two kinds of exception. The reset bounds are given from
+ports: ``rst_n`` must reach its synchronizers within one core period and ``presetn``
+within one ``pclk`` period, both ignoring clock latency, and neither has a hold check. The
+clock-domain crossings are given from a clock to a clock: between ``clk`` and ``pclk`` in
+both directions, a path must arrive within one core period, ignoring clock latency, and has
+no hold check. A crossing touches a port arc only where the port's delay is on one clock
+and the register behind the port on the other. In the functional mode that is scan chain
+5, which starts and ends on APB flops while its ports take the marker output's budget on
+``clk``. ``scan_in[5]`` feeds a ``pclk`` flop, and ``scan_out[5]`` is driven by one. No
+other port arc crosses.
+
+A check arc at an input holds the delay from the port to the register and the register's
+setup, less the latency of the capture clock inside the block. That is right for a
+synchronous path. Where the block bounds a path with a delay that ignores clock latency,
+the chip will bound it the same way, and the arc then hides the capture latency. The arcs
+of ``rst_n`` to ``clk``, of ``rst_n`` and ``presetn`` to ``pclk`` and of ``scan_in[5]`` to
+``pclk`` are wrong in this way, by 1.98 ns on ``clk`` and 0.72 ns on ``pclk`` at the slow
+corner and by 0.81 ns and 0.30 ns at the fast corner (run 7). The views take these arcs
+from a second model of the same run, written with ideal clocks, which holds the delay
+and the check without the latency. A top that bounds ``rst_n`` and ``presetn`` as the block
+does then reads the block's own slack within 14 ps at every corner, where the arcs as
+written read it 0.30 ns to 1.98 ns better.
+
+The other arcs that an exception touches are at most pessimistic. The hold arc of
+``scan_in[5]`` to ``pclk`` stands for a check that the block does not make, and the views
+leave it out, as the writer itself leaves out the hold arcs of the resets. Output arcs are
+delays, which no exception changes. The arcs of ``scan_out[5]`` include the ``pclk``
+latency inside the block, which the block's bound ignores, so a top that bounds the path as
+the block does reads it pessimistic by that latency, and its early arc stands for a hold
+check that the block does not make. ``rst_n`` and ``presetn`` also reach the test-mode
+inputs of the reset bypass muxes, which no clock captures. The block bounds those paths as
+well, and no arc models them, since the functional mode does not select those inputs.
+
+The table lists every port arc under an exception. It is generated by
+``scripts/arc_table.py`` from the views, so it follows the constraints as they stand, and
+``make handoff`` fails when this copy differs.
+
+.. include:: integration_arcs.inc

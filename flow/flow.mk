@@ -149,21 +149,157 @@ FORCE:
 
 .PHONY: floorplan scan pdn place-global place check-floorplan place-picture cts route final gds hold-share utilization flow-bad-input-check FORCE
 
-# hand-off views: abstract, timing views by corner, and the final layout's files
+# hand-off views, each read back by the tool that will use it
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_LAYERS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+handoff_common = $(flow_common) flow/handoff_setup.tcl
+handoff_spef = $(FLOW_BUILD)/7_route_slow.spef $(FLOW_BUILD)/7_route.spef $(FLOW_BUILD)/7_route_fast.spef
+handoff_layout = $(FLOW_BUILD)/8_final.odb $(handoff_spef)
 
-$(HANDOFF_DIR)/mre_%.lib: flow/handoff.tcl $(flow_common) $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rpt
+# script, log, variables
+define handoff_run
+@mkdir -p $(HANDOFF_WORK)
+@$(handoff_env) $(3) $(PNR) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+@tail -n 1 $(2)
+endef
+
+$(handoff_spef): $(FLOW_BUILD)/7_route_timing.rpt ;
+
+# final layout, netlist and parasitics; the typical corner takes the nominal extraction
+$(HANDOFF_DIR)/mre.gds: $(FLOW_BUILD)/mre.gds
+$(HANDOFF_DIR)/mre.def: $(FLOW_BUILD)/8_final.def
+$(HANDOFF_DIR)/mre.v: $(FLOW_BUILD)/8_final.v
+$(HANDOFF_DIR)/mre_slow.spef: $(FLOW_BUILD)/7_route_slow.spef
+$(HANDOFF_DIR)/mre_typ.spef: $(FLOW_BUILD)/7_route.spef
+$(HANDOFF_DIR)/mre_fast.spef: $(FLOW_BUILD)/7_route_fast.spef
+$(addprefix $(HANDOFF_DIR)/,mre.gds mre.def mre.v $(HANDOFF_CORNERS:%=mre_%.spef)):
 	@mkdir -p $(@D)
-	@$(flow_env) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	cp $< $@
 
-$(HANDOFF_DIR)/mre.lef: $(HANDOFF_DIR)/mre_slow.lib ;
+# constraints of each mode as signed off, with the clock arrival procedure resolved
+$(HANDOFF_WORK)/sdc_%.sum: flow/handoff_sdc.tcl $(handoff_common) $(wildcard $(dir $(FLOW_SDC))*.sdc) $(handoff_layout) FORCE
+	$(flow_digest)
 
-handoff: $(HANDOFF_DIR)/mre_slow.lib $(HANDOFF_DIR)/mre_fast.lib $(HANDOFF_DIR)/mre.lef $(FLOW_BUILD)/mre.gds
-	cp $(FLOW_BUILD)/mre.gds $(FLOW_BUILD)/8_final.v $(FLOW_BUILD)/8_final.def $(HANDOFF_DIR)/
-	cp $(FLOW_BUILD)/7_route_slow.spef $(FLOW_BUILD)/7_route_fast.spef $(HANDOFF_DIR)/
-	cp constraints/mre_common.sdc constraints/mre_func.sdc constraints/mre_shift.sdc $(HANDOFF_DIR)/
-	cp build/cells/banned.txt $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+$(HANDOFF_DIR)/mre_%.sdc: $(HANDOFF_WORK)/sdc_%.sum
+	$(call handoff_run,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,HANDOFF_MODE=$*)
 
-.PHONY: handoff
+$(HANDOFF_WORK)/mre_func_view.sdc $(HANDOFF_WORK)/mre_func_source.sdc: $(HANDOFF_DIR)/mre_func.sdc ;
+$(HANDOFF_WORK)/mre_shift_source.sdc: $(HANDOFF_DIR)/mre_shift.sdc ;
+
+# timing views, each corner in a router run of its own, from the functional constraints without drivers
+$(HANDOFF_WORK)/lib_%.sum: flow/handoff_lib.tcl $(handoff_common) $(HANDOFF_WORK)/mre_func_view.sdc $(handoff_layout) FORCE
+	$(flow_digest)
+
+$(HANDOFF_DIR)/mre_%.lib: $(HANDOFF_WORK)/lib_%.sum
+	$(call handoff_run,flow/handoff_lib.tcl,$(HANDOFF_WORK)/lib_$*.log,HANDOFF_CORNER=$*)
+
+$(HANDOFF_WORK)/mre_%_arcs.txt: $(HANDOFF_DIR)/mre_%.lib ;
+
+.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_%.sum) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/lib_%.sum) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/mre_%_arcs.txt)
+
+# abstract, open over the keep-out and the pins
+$(HANDOFF_WORK)/lef.sum: flow/handoff_lef.tcl flow/abstract.py $(handoff_common) $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def FORCE
+	$(flow_digest)
+
+$(HANDOFF_DIR)/mre.lef: $(HANDOFF_WORK)/lef.sum
+	$(call handoff_run,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log,)
+	@python3 flow/abstract.py $(HANDOFF_WORK)/mre_raw.lef $(FLOW_BUILD)/8_final.def $@
+
+# cells of the final netlist, hold buffers among them, and its banned instances
+$(HANDOFF_WORK)/cells.sum: scripts/cell_report.tcl scripts/banned_report.tcl $(flow_common) $(HANDOFF_DIR)/mre.v $(FLOW_BANNED) FORCE
+	$(flow_digest)
+
+$(HANDOFF_DIR)/mre_cells.txt: $(HANDOFF_WORK)/cells.sum
+	$(call handoff_run,scripts/cell_report.tcl,$(HANDOFF_WORK)/cells.log,CELL_REPORT_NETLIST=$(HANDOFF_DIR)/mre.v CELL_REPORT=$@)
+	@tclsh scripts/banned_report.tcl $(FLOW_BANNED) $(HANDOFF_DIR)/mre.v > $(HANDOFF_DIR)/mre_banned.txt \
+	  || { tail -n 3 $(HANDOFF_DIR)/mre_banned.txt; rm -f $@; exit 1; }
+	@tail -n 2 $(HANDOFF_DIR)/mre_banned.txt
+
+$(HANDOFF_DIR)/runs: $(wildcard runs/*)
+	@rm -rf $@
+	cp -r runs $@
+
+# read-back, each log kept only when its check passed
+define handoff_check
+@mkdir -p $(HANDOFF_WORK)
+@$(1) > $@.new 2>&1 || { grep -h "FAIL" $@.new | head -n 20; tail -n 3 $@.new; exit 1; }
+@mv $@.new $@
+@tail -n 1 $@
+endef
+
+$(HANDOFF_WORK)/check_sdc_%.log: scripts/check_sdc.py $(HANDOFF_DIR)/mre_%.sdc $(wildcard signoff/*.toml) $(HANDOFF_DIR)/mre.def
+	$(call handoff_check,python3 scripts/check_sdc.py $(HANDOFF_DIR)/mre_$*.sdc $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/mre.def)
+
+$(HANDOFF_WORK)/check_lef.log: scripts/check_lef.py $(HANDOFF_DIR)/mre.lef $(HANDOFF_DIR)/mre.def
+	$(call handoff_check,python3 scripts/check_lef.py $(HANDOFF_DIR)/mre.lef $(HANDOFF_DIR)/mre.def $(HANDOFF_TECH_LEF))
+
+$(HANDOFF_WORK)/check_gds.log: scripts/check_gds.py $(HANDOFF_DIR)/mre.gds $(HANDOFF_DIR)/mre.def
+	$(call handoff_check,klayout -zz -r scripts/check_gds.py -rd gds_file=$(HANDOFF_DIR)/mre.gds -rd def_file=$(HANDOFF_DIR)/mre.def \
+	  -rd top_cell=mre -rd layer_file=$(HANDOFF_LAYERS))
+
+$(HANDOFF_WORK)/readback_final_%.log: scripts/readback_final.tcl $(handoff_common) $(HANDOFF_DIR)/mre.v $(HANDOFF_DIR)/mre_%.spef \
+  $(HANDOFF_MODES:%=$(HANDOFF_DIR)/mre_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/mre_%_source.sdc)
+	$(call handoff_check,$(handoff_env) HANDOFF_CORNER=$* $(PNR) scripts/readback_final.tcl)
+
+$(HANDOFF_WORK)/mre_top.v: scripts/top_netlist.py $(HANDOFF_DIR)/mre.lef
+	@python3 scripts/top_netlist.py $(HANDOFF_DIR)/mre.lef $@
+
+$(HANDOFF_WORK)/readback_top_%.log: scripts/readback_top.tcl $(handoff_common) $(HANDOFF_DIR)/mre.lef $(HANDOFF_DIR)/mre_%.lib \
+  $(HANDOFF_WORK)/mre_top.v $(HANDOFF_WORK)/mre_func_view.sdc $(HANDOFF_WORK)/mre_%_arcs.txt
+	$(call handoff_check,$(handoff_env) HANDOFF_CORNER=$* $(PNR) scripts/readback_top.tcl)
+
+# tables of the integration notes, which must match the views
+$(HANDOFF_WORK)/integration_pins.inc: scripts/pin_table.py $(HANDOFF_DIR)/mre.lef
+	@python3 scripts/pin_table.py $(HANDOFF_DIR)/mre.lef $@
+
+$(HANDOFF_WORK)/integration_arcs.inc: scripts/arc_table.py $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/mre_%_arcs.txt)
+	@python3 scripts/arc_table.py $@ $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/mre_%_arcs.txt)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mre.gds mre.def mre.v mre.lef mre_cells.txt \
+  $(HANDOFF_CORNERS:%=mre_%.spef) $(HANDOFF_CORNERS:%=mre_%.lib) $(HANDOFF_MODES:%=mre_%.sdc))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.log check_gds.log $(HANDOFF_MODES:%=check_sdc_%.log) \
+  $(HANDOFF_CORNERS:%=readback_final_%.log) $(HANDOFF_CORNERS:%=readback_top_%.log))
+HANDOFF_TABLES := integration_pins.inc integration_arcs.inc
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/runs $(HANDOFF_CHECKS) $(HANDOFF_TABLES:%=$(HANDOFF_WORK)/%)
+	@for table in $(HANDOFF_TABLES); do \
+	  cmp -s $(HANDOFF_WORK)/$$table doc/$$table || { echo "doc/$$table differs from the views: copy $(HANDOFF_WORK)/$$table"; exit 1; }; \
+	done
+	@cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) mre_banned.txt > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR), each read back"
+
+# the checks of the hand-off must fail on these inputs
+handoff_bad = $(HANDOFF_WORK)/bad
+
+handoff-bad-input-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/mre_top.v
+	@rm -rf $(handoff_bad)
+	@mkdir -p $(handoff_bad)/unreasoned $(handoff_bad)/raw/work
+	@head -n 1000 $(HANDOFF_DIR)/mre.lef > $(handoff_bad)/mre.lef
+	@sed 's/ -max 3.4 / -max 3.0 /' $(HANDOFF_DIR)/mre_func.sdc > $(handoff_bad)/mre_func.sdc
+	@grep -v "^# no hold check on rst_n" $(HANDOFF_DIR)/mre_func.sdc > $(handoff_bad)/unreasoned/mre_func.sdc
+	@head -c 10000000 $(HANDOFF_DIR)/mre.gds > $(handoff_bad)/mre.gds
+	@cp $(HANDOFF_DIR)/mre.lef $(handoff_bad)/raw/
+	@cp $(HANDOFF_WORK)/mre_slow_raw.lib $(handoff_bad)/raw/mre_slow.lib
+	@cp $(HANDOFF_WORK)/mre_top.v $(HANDOFF_WORK)/mre_func_view.sdc $(HANDOFF_WORK)/mre_slow_arcs.txt $(handoff_bad)/raw/work/
+	@if python3 scripts/check_lef.py $(handoff_bad)/mre.lef $(HANDOFF_DIR)/mre.def $(HANDOFF_TECH_LEF) > /dev/null 2>&1; then \
+	  echo "LEF check passed a truncated abstract"; exit 1; fi
+	@if python3 scripts/check_lef.py $(HANDOFF_WORK)/mre_raw.lef $(HANDOFF_DIR)/mre.def $(HANDOFF_TECH_LEF) > /dev/null 2>&1; then \
+	  echo "LEF check passed an abstract closed over the keep-out"; exit 1; fi
+	@if python3 scripts/check_sdc.py $(handoff_bad)/mre_func.sdc $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/mre.def > /dev/null 2>&1; then \
+	  echo "SDC check passed a cut input budget"; exit 1; fi
+	@if python3 scripts/check_sdc.py $(handoff_bad)/unreasoned/mre_func.sdc $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/mre.def > /dev/null 2>&1; then \
+	  echo "SDC check passed an exception without its reason"; exit 1; fi
+	@if klayout -zz -r scripts/check_gds.py -rd gds_file=$(handoff_bad)/mre.gds -rd def_file=$(HANDOFF_DIR)/mre.def \
+	  -rd top_cell=mre -rd layer_file=$(HANDOFF_LAYERS) > /dev/null 2>&1; then echo "GDS check passed a truncated GDS"; exit 1; fi
+	@if $(handoff_env) HANDOFF_DIR=$(handoff_bad)/raw HANDOFF_CORNER=slow $(PNR) scripts/readback_top.tcl > /dev/null 2>&1; then \
+	  echo "read-back passed the timing model as written, without the exception arcs edited"; exit 1; fi
+	@echo "the hand-off checks failed on their bad inputs, as they must"
+
+.PHONY: handoff handoff-bad-input-check

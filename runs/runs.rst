@@ -78,3 +78,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 977,920
      - ``r06_signoff_pass.rst``
+   * - 7
+     - after 19b0875
+     - hand-off views of the run 5 layout, each read back
+     - 0.784 (flow extraction)
+     - 0
+     - 0.066
+     - -
+     - -
+     - 977,920
+     - ``r07_handoff.rst``

@@ -1,0 +1,84 @@
+source [file join [file dirname [file normalize [info script]]] .. flow handoff_setup.tcl]
+
+set corner $::env(HANDOFF_CORNER)
+
+proc fail {message} {
+  puts "read-back: FAIL: $message"
+  exit 1
+}
+
+# a top that holds the block, from the abstract and the corner's view
+read_lef $tech_lef
+if {[catch {read_lef $out_dir/mre.lef} message]} {
+  fail "mre.lef: $message"
+}
+if {[catch {read_liberty $out_dir/mre_$corner.lib} message]} {
+  fail "mre_$corner.lib: $message"
+}
+if {[catch {read_verilog $work_dir/mre_top.v} message] || [catch {link_design mre_top} message]} {
+  fail "top netlist: $message"
+}
+set ports [get_ports *]
+set pins [get_pins u_mre/*]
+set unconnected [lmap pin $pins {expr {[get_nets -quiet -of_objects $pin] eq "" ? [get_full_name $pin] : [continue]}}]
+if {[llength $pins] != [llength $ports] || [llength $unconnected]} {
+  fail "u_mre has [llength $pins] pins for [llength $ports] top ports, unconnected: $unconnected"
+}
+puts "mre_top links u_mre with [llength $pins] pins from mre.lef and mre_$corner.lib"
+
+# The block's constraints serve the top as they are, but for what names its inner
+# pins: the port delays then count from the clock ports.
+set file [open $work_dir/mre_func_view.sdc]
+set lines {}
+foreach line [split [read $file] "\n"] {
+  regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+  if {![regexp {get_pins|get_cells|get_nets} $line]} {
+    lappend lines $line
+  }
+}
+close $file
+set top_sdc $work_dir/mre_top_$corner.sdc
+set file [open $top_sdc w]
+puts $file [join $lines "\n"]
+close $file
+if {[catch {read_sdc $top_sdc} message]} {
+  fail "top constraints: $message"
+}
+
+# paths through an input check arc and an output delay arc
+foreach {through direction} {cin_valid input mout_valid output} {
+  set ends [find_timing_paths -through [get_pins u_mre/$through] -path_delay max]
+  if {[llength $ends] != 1 || [[lindex $ends 0] is_unconstrained]} {
+    fail "no constrained path through the $direction arc of $through"
+  }
+  report_checks -through [get_pins u_mre/$through] -path_delay max -format full -digits 3
+}
+
+# Where the block bounds an unclocked port with a delay that ignores clock latency,
+# the top's slack under the same bound must equal the block's.
+set tolerance 0.02
+set compared 0
+set file [open $work_dir/mre_${corner}_arcs.txt]
+foreach row [split [string trim [read $file]] "\n"] {
+  lassign [split $row "\t"] port clock side block view slack
+  if {![string match "*arc without clock latency" $view]} {
+    continue
+  }
+  set top_slack ""
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 10] {
+    if {[$path_end startpoint_clock] eq "NULL" && [$path_end target_clk] ne "NULL" && [get_name [$path_end target_clk]] eq $clock} {
+      set top_slack [format %.3f [expr {[$path_end slack] * 1e9}]]
+    }
+  }
+  if {$top_slack eq ""} {
+    puts "$port to $clock: clocked at the top, not compared"
+    continue
+  }
+  puts "$port to $clock: slack $slack ns in the block, $top_slack ns at the top"
+  if {abs($top_slack - $slack) > $tolerance} {
+    fail "$port to $clock differs by more than $tolerance ns between the block and the top"
+  }
+  incr compared
+}
+close $file
+puts "read-back of the abstract and mre_$corner.lib: passed, $compared exception arcs compared"

@@ -50,7 +50,8 @@ floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
 Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
 simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks, then the
 whole sign-off) and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
-slow and fast corners, LEF abstract, SDC and the banned-cell list, in `build/handoff/`).
+slow, typical and fast corners, LEF abstract, the constraints of both modes and the cell
+report, in `build/handoff/`, each read back as the integration notes describe).
 Build output goes to `build/`, which a developer links to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off), the four tools named in
@@ -86,6 +87,9 @@ four tools is in `tools/`.
   must be checked again.
 - The kit's macros are black boxes to DRC and LVS.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
-- The Liberty views of `make handoff` come from the functional constraints at the slow and
-  fast corners; they leave out exceptions with -through or -to, so they may be tighter than
-  the block. No typical view is written.
+- The timing views of `make handoff` cover the functional mode only, so shift is timed flat
+  at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
+  exceptions, and the arcs of `scan_out[5]` stay pessimistic (integration notes, section
+  Exceptions in the timing views).
+- The cell report of run 7 counts 1,426 hold buffers (1.11%) in the final netlist, where
+  run 5 recorded 1,372 (1.07%) at the same cell area. The difference was not traced.
