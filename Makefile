@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/mre.toml
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := synth
-.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed power-sources signoff-own bench ci signoff signoff-rtl signoff-early FORCE
+.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed power-sources clock-insertion clock-bad-input-check signoff-own bench ci signoff signoff-rtl signoff-early FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
@@ -82,11 +82,43 @@ signoff-early: $(PLACED_DEF)
 bench: sim-bench
 
 # every level to the layout, then the whole sign-off
-# feed points of the ir drop analysis, from the final layout; the committed copy must match
+# feed points of the ir drop analysis for each chip grid, from the final layout; the committed copies must match
+POWER_GRIDS := 200 400 800 edges south
+
 power-sources: $(FLOW_BUILD)/8_final.odb
-	python3 scripts/power_sources.py $(FLOW_BUILD)/8_final.def $(BUILD)/power_sources.toml
-	@cmp -s $(BUILD)/power_sources.toml signoff/mre_power.toml \
-	  || { echo "signoff/mre_power.toml differs from the final layout's straps: copy $(BUILD)/power_sources.toml"; exit 1; }
+	@for grid in $(POWER_GRIDS); do \
+	  python3 scripts/power_sources.py --grid $$grid $(FLOW_BUILD)/8_final.def $(BUILD)/power_sources_$$grid.toml || exit 1; \
+	  cmp -s $(BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the final layout's straps: copy $(BUILD)/power_sources_$$grid.toml"; exit 1; }; \
+	done
+
+# clock insertion delay and skew at the port registers of the final layout, one corner a session
+CLOCK_CORNERS := slow fast
+
+clock-insertion: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rpt
+	@for corner in $(CLOCK_CORNERS); do \
+	  $(flow_env) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clock_insertion_$$corner.rpt \
+	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_BUILD)/clock_insertion_$$corner.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(FLOW_BUILD)/clock_insertion_$$corner.log | grep -q '^clock insertion: passed'; then \
+	    cat $(FLOW_BUILD)/clock_insertion_$$corner.rpt; \
+	  else tail -n 5 $(FLOW_BUILD)/clock_insertion_$$corner.log; exit 1; fi; \
+	done
+
+# the clock script must fail on a truncated database and on clocks that reach no register
+clock-bad-input-check: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rpt
+	@mkdir -p $(FLOW_BUILD)/bad
+	@head -c 65536 $(FLOW_BUILD)/8_final.odb > $(FLOW_BUILD)/bad/8_final.odb
+	@ln -sf $(abspath $(FLOW_BUILD))/7_route_slow.spef $(FLOW_BUILD)/bad/7_route_slow.spef
+	@if $(flow_env) FLOW_BUILD=$(FLOW_BUILD)/bad CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_BUILD)/bad/clock_insertion.rpt \
+	  $(PNR) scripts/clock_insertion.tcl > $(FLOW_BUILD)/bad/clock_truncated.log 2>&1; then \
+	  echo "clock insertion passed a truncated database"; exit 1; fi
+	@tail -n 1 $(FLOW_BUILD)/bad/clock_truncated.log
+	@if $(flow_env) FLOW_SDC=tests/cases/virtual_clocks.sdc FLOW_SDC_SHIFT=tests/cases/virtual_clocks.sdc CLOCK_CORNER=slow \
+	  CLOCK_REPORT=$(FLOW_BUILD)/bad/clock_insertion.rpt $(PNR) scripts/clock_insertion.tcl > $(FLOW_BUILD)/bad/clock_virtual.log 2>&1; then \
+	  echo "clock insertion passed clocks that reach no register"; exit 1; fi
+	@tail -n 1 $(FLOW_BUILD)/bad/clock_virtual.log
+	@echo "the clock script failed on both bad inputs, as it must"
 
 # the project's own checks of the final layout
 SIGNOFF_OWN := power-sources banned-check hold-share utilization scan-sim xcheck xcheck-netlist sim-latency

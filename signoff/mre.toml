@@ -1,5 +1,9 @@
-include = ["signoff/mre.limits.toml", "signoff/mre_power.toml"]
+include = ["signoff/mre.limits.toml", "signoff/mre_power_$grid.toml"]
 design = "design.json"
+
+# chip TopMetal2 grid that feeds the ir drop analysis (200, 400, 800, edges or south)
+[vars]
+grid = "200"
 
 [files]
 synth = "build/synth/mre.v"
