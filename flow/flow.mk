@@ -71,7 +71,10 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum $(FLOW_BUILD)/6_cts.odb
 	$(call flow_stage,6_cts,route.tcl,7_route)
 
 # routed timing, extracted, in a session that writes no database
-$(FLOW_BUILD)/7_route_timing.rpt: flow/routed_timing.tcl $(flow_common) $(flow_timing) $(FLOW_BUILD)/7_route.odb
+$(FLOW_BUILD)/7_route_timing.sum: flow/routed_timing.tcl $(flow_common) $(flow_timing) FORCE
+	$(flow_digest)
+
+$(FLOW_BUILD)/7_route_timing.rpt: $(FLOW_BUILD)/7_route_timing.sum $(FLOW_BUILD)/7_route.odb
 	@rm -f $@
 	@$(flow_env) TIMING_STAGE=7_route $(PNR) flow/routed_timing.tcl > $(FLOW_BUILD)/7_route_timing.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/7_route_timing.log; exit 1; }
@@ -86,13 +89,19 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/8_final.sum $(FLOW_BUILD)/7_route.odb
 $(FLOW_BUILD)/8_final.v: $(FLOW_BUILD)/8_final.odb ;
 
 # stream-out, merged with the kit's cells and macros
-$(FLOW_BUILD)/mre.gds: flow/gds.py $(FLOW_BUILD)/8_final.odb
+$(FLOW_BUILD)/gds.sum: flow/gds.py FORCE
+	$(flow_digest)
+
+$(FLOW_BUILD)/mre.gds: $(FLOW_BUILD)/gds.sum $(FLOW_BUILD)/8_final.odb
 	@rm -f $@
 	@klayout -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/8_final.def -rd views_file=$(FLOW_BUILD)/8_final_views.txt \
 	  -rd gds_file=$@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(FLOW_BUILD)/gds.log
 
-$(FLOW_BUILD)/final.png: flow/picture.tcl $(FLOW_BUILD)/8_final.odb
+$(FLOW_BUILD)/picture.sum: flow/picture.tcl FORCE
+	$(flow_digest)
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/picture.sum $(FLOW_BUILD)/8_final.odb
 	@$(flow_env) PICTURE_DEF=$(FLOW_BUILD)/8_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/final_picture.log; exit 1; }
@@ -128,7 +137,7 @@ $(FLOW_BUILD)/check_floorplan.log: scripts/check_floorplan.tcl $(FLOW_BUILD)/1_f
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $@.new 2>&1; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ] && tail -n 1 $@.new | grep -q '^floorplan check: passed'; then mv $@.new $@; else exit 1; fi
 
-$(FLOW_BUILD)/place.png: flow/picture.tcl $(FLOW_BUILD)/4_place_global.odb
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/picture.sum $(FLOW_BUILD)/4_place_global.odb
 	@$(flow_env) PICTURE_DEF=$(FLOW_BUILD)/4_place_global.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
