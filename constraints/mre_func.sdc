@@ -50,21 +50,38 @@ set_output_delay {*}$bus -max 9.0 $bus_out
 set_output_delay {*}$bus -min 0.0 $bus_out
 
 # resets
-# bound rst_n to one core period, because it asserts the core and apb reset synchronizers asynchronously
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
-# no hold check on rst_n, whose release is synchronized in each domain
-set_false_path -hold -from [get_ports rst_n]
-# bound presetn to one pclk period, because it asserts the apb reset synchronizer asynchronously
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
-# no hold check on presetn, whose release is synchronized
-set_false_path -hold -from [get_ports presetn]
+# bound rst_n to one core period at the core and apb reset synchronizers, which it asserts asynchronously
+set core_reset_sync [get_pins {u_core_reset.stage*/RESET_B u_apb_core_reset.stage*/RESET_B}]
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+# bound presetn to one pclk period at the apb reset synchronizer, which it asserts asynchronously
+set apb_reset_sync [get_pins u_apb_reset.stage*/RESET_B]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_sync
 
 # clk and pclk crossing
-# bound the apb request and its held data to one core period, as they enter the core behind a two-flop synchronizer
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# bound the acknowledge and the held read data to one core period, as they enter the apb side behind a two-flop synchronizer
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# no hold check from pclk to clk, which are asynchronous
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# no hold check from clk to pclk, which are asynchronous
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# the apb request and its held data enter the core registers and the calibration write port behind
+# the request synchronizer, so each path is bounded by one core period instead of a clock relation
+set core_side [get_pins {u_registers.*/D u_cal.*/D}]
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks pclk] -to $core_side
+# no hold check into the core side, as pclk and clk are asynchronous
+set_false_path -hold -from [get_clocks pclk] -to $core_side
+# the acknowledge and the held read data enter the apb side behind the acknowledge synchronizer,
+# so each path is bounded by one core period
+set bus_side [get_pins u_apb.*/D]
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to $bus_side
+# no hold check into the apb side, as clk and pclk are asynchronous
+set_false_path -hold -from [get_clocks clk] -to $bus_side
+
+# scan links between the domains
+# a chain may pass from one domain's flop to the other's scan data pin, which loads only in shift
+# mode, where test_clk clocks both domains; such a link is bounded by one capture period
+set core_scan [get_pins {u_bank*/SCD u_cal.*/SCD u_core_reset.*/SCD u_ctrl.*/SCD u_fetch.*/SCD u_group*/SCD u_ingest.*/SCD u_line.*/SCD u_out.*/SCD u_point_list.*/SCD u_registers.*/SCD u_track.*/SCD u_tri.*/SCD}]
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks pclk] -to $core_scan
+# no hold check on a link from pclk into the core, as the clocks are asynchronous
+set_false_path -hold -from [get_clocks pclk] -to $core_scan
+# links into the apb flops are bounded by one pclk period
+set bus_scan [get_pins u_apb*/SCD]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to $bus_scan
+# no hold check on a link from clk into the apb side, as the clocks are asynchronous
+set_false_path -hold -from [get_clocks clk] -to $bus_scan
+# a chain that ends on an apb flop reaches scan_out, which carries chain data only in test mode
+set_false_path -from [get_clocks pclk] -to [get_ports scan_out*]

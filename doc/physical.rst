@@ -285,6 +285,65 @@ The chains cross between the clock domains freely, because both domains shift on
 path, since the cell list has no lockup latch. ``scan_en`` gets its buffer tree from the
 fanout limit of 8 when the placement is legalized.
 
+Timing constraints
+------------------
+
+The constraints are written by mode. ``constraints/mre_func.sdc`` holds the functional mode,
+with ``clk`` at 8.474 ns and ``pclk`` at 20 ns, and ``constraints/mre_shift.sdc`` holds scan
+shift, with ``test_clk`` at 40 ns reaching both domains. Both read
+``constraints/mre_common.sdc`` for the uncertainty (0.25 ns setup, 0.05 ns hold), the 5%
+derates, the port drivers and the loads. Every port budget counts from the mean register
+arrival of its clock, as the interface specification states them.
+
+``clk`` and ``pclk`` are asynchronous. Every path between them is bounded by a maximum delay
+that ignores clock latency and has no hold check, and each bound names the registers it is
+written for, so that it catches no other path. The table lists each exception and case
+analysis, the endpoints that it covered in the sign-off timing of run 8 at the slow corner,
+and its reason. No multicycle path is used, and no false path lies inside one clock.
+
+====  ======  ==========================================  =========  ====================================================
+item  mode    exception                                   endpoints  reason
+====  ======  ==========================================  =========  ====================================================
+1     func    ``set_case_analysis 0 test_mode``           -          functional clocks and synchronized resets selected
+2     func    ``set_case_analysis 0 scan_en``             -          flops load functional data, clock gates follow
+                                                                     their enables
+3     func    max delay 8.474 ns from ``rst_n`` to the    4          ``rst_n`` asserts both synchronizers
+              core and apb-side core reset                           asynchronously; release is synchronized in each
+              synchronizers                                          domain
+4     func    max delay 20 ns from ``presetn`` to the     2          as item 3, for the apb reset
+              apb reset synchronizer
+5     func    max delay 8.474 ns from ``pclk`` to the     380        request and held data enter the core behind the
+              ``D`` pins of ``u_registers`` and                      request synchronizer (the request stays stable
+              ``u_cal``                                              until the acknowledge is seen)
+6     func    no hold from ``pclk`` to those pins         380        the clocks are asynchronous
+7     func    max delay 8.474 ns from ``clk`` to the      34         acknowledge and held read data enter the apb side
+              ``D`` pins of ``u_apb``                                behind the acknowledge synchronizer
+8     func    no hold from ``clk`` to those pins          34         the clocks are asynchronous
+9     func    max delay 8.474 ns from ``pclk`` to the     8          chain links from an apb flop into a core flop,
+              ``SCD`` pins of the core's flops                       which carry data only in shift mode
+10    func    no hold from ``pclk`` to those pins         8          the clocks are asynchronous
+11    func    max delay 20 ns from ``clk`` to the         9          chain links from a core flop into an apb flop
+              ``SCD`` pins of the apb flops
+12    func    no hold from ``clk`` to those pins          9          the clocks are asynchronous
+13    func    false path from ``pclk`` to ``scan_out``    1          chain 5 ends on an apb flop, and ``scan_out``
+                                                                     carries chain data only in test mode
+14    shift   ``set_case_analysis 1 test_mode``           -          ``test_clk`` clocks both domains, pin resets
+                                                                     bypass the synchronizers
+15    shift   ``set_case_analysis 1 scan_en``             -          every chain shifts, clock gates held open
+16    shift   ``set_case_analysis 1 rst_n``               -          the tester holds the core reset inactive
+17    shift   ``set_case_analysis 1 presetn``             -          the tester holds the apb reset inactive
+====  ======  ==========================================  =========  ====================================================
+
+Until run 8 the crossing was bounded by four exceptions between the two clocks as a whole
+(``-from [get_clocks pclk] -to [get_clocks clk]`` and back). They covered 432 endpoints,
+among them the 17 scan-data pins of items 9 to 12 and ``scan_out[5]``, which are not part of
+the crossing they were written for, and the reset bounds covered two reset bypass mux inputs
+as well as the synchronizers. Items 5 to 13 replace them. Sign-off asks every path between
+the clocks to have a bound, so the chain links keep a maximum delay of one capture period
+rather than a false path. The chain links exist because the chains are stitched by
+location across both domains. Their number changes with the placement, and any link into a
+unit that item 9 or 11 does not name would show as a crossing without a bound.
+
 Layout flow
 -----------
 

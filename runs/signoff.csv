@@ -3,8 +3,8 @@ mre,bench_frame_cycles,291699
 mre,cell_area_um2,977920
 mre,core_area_um2,3.82915e+06
 mre,die_area_um2,3.89018e+06
-mre,excepted_endpoints,882
-mre,exceptions,14
+mre,excepted_endpoints,869
+mre,exceptions,17
 mre,hold_slack_ns,0.071857
 mre,max_delays_ns,28.474
 mre,period_ns,8.474
