@@ -292,7 +292,7 @@ handoff-bad-input-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/mre_top.v
 	@mkdir -p $(handoff_bad)/unreasoned $(handoff_bad)/raw/work
 	@head -n 1000 $(HANDOFF_DIR)/mre.lef > $(handoff_bad)/mre.lef
 	@sed 's/ -max 3.4 / -max 3.0 /' $(HANDOFF_DIR)/mre_func.sdc > $(handoff_bad)/mre_func.sdc
-	@grep -v "^# no hold check on rst_n" $(HANDOFF_DIR)/mre_func.sdc > $(handoff_bad)/unreasoned/mre_func.sdc
+	@grep -v "^# bound rst_n to one core period" $(HANDOFF_DIR)/mre_func.sdc > $(handoff_bad)/unreasoned/mre_func.sdc
 	@head -c 10000000 $(HANDOFF_DIR)/mre.gds > $(handoff_bad)/mre.gds
 	@cp $(HANDOFF_DIR)/mre.lef $(handoff_bad)/raw/
 	@cp $(HANDOFF_WORK)/mre_slow_raw.lib $(handoff_bad)/raw/mre_slow.lib
