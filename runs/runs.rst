@@ -79,12 +79,22 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 977,920
      - ``r06_signoff_pass.rst``
    * - 7
-     - after 19b0875
-     - hand-off views of the run 5 layout, each read back
+     - 19b0875
+     - clean rebuild to GDS, whole sign-off: SIGNOFF PASS
+     - 0.951
+     - 0
+     - 0.072
+     - 0
+     - 0
+     - 977,920
+     - ``r07_clean_rebuild.rst``
+   * - 8
+     - 926c914
+     - hand-off views of the run 7 layout, each read back
      - 0.784 (flow extraction)
      - 0
      - 0.066
      - -
      - -
      - 977,920
-     - ``r07_handoff.rst``
+     - ``r08_handoff.rst``

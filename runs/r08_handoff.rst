@@ -1,11 +1,11 @@
-Run 7: hand-off views
+Run 8: hand-off views
 =====================
 
-The final layout of run 5, signed off in run 6, was handed off by ``make handoff`` of the
-commit that adds this record. Its stages were up to date by their digests and were not run
-again. The routed-timing extraction and the GDS stream-out are keyed by date, so after a
-fresh checkout make would have redone both. They were held back with make's ``-o`` option,
-and their files were taken as built.
+The final layout of run 5, which the clean rebuild of run 7 reproduced file for file in its
+figures, was handed off by ``make handoff`` of commit 926c914. Its stages were up to date by
+their digests and were not run again. The routed-timing extraction and the GDS stream-out
+were then still keyed by date, so they were held back with make's ``-o`` option and their
+files taken as built; commit 0c65e14 keys them by content.
 
 =======================================  ===========================================
 figure                                   value
