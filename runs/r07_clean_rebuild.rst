@@ -3,9 +3,9 @@ Run 7: clean rebuild and whole sign-off
 
 Commit 19b0875 (the lock with the frozen outline as a goal) was built by ``make signoff``
 with ``build/`` empty: the cell list, synthesis, every layout stage to GDS on 8 threads, the
-project's own checks, then the whole sign-off. It took 34 minutes on 15 cores, 2 of them
-for synthesis and the layout and 30 for sign-off, of which DRC took 32 minutes in parallel
-with the rest.
+project's own checks, then the whole sign-off. It took 34 minutes on 15 cores: about 2 for
+synthesis and the layout, and 32 for sign-off, whose DRC ran for 32 minutes alongside the
+other checks.
 
 The run ended ``SIGNOFF PASS``, with the new outline goal passing. The verdict lines are in
 ``r07_signoff_report.txt``::
