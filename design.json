@@ -75,6 +75,7 @@
       "+test=apb",
       "+test=apb +clk_stretch=4",
       "+test=backpressure",
+      "+test=directed",
       "+test=reset_core +case=workload +replay=review",
       "+test=reset_apb +case=workload",
       "+test=reset_both +case=workload +replay=review +verilator+rand+reset+2",

@@ -1,3 +1,4 @@
+import dataclasses
 import os
 import sys
 
@@ -728,6 +729,109 @@ def backpressure(cal):
     return case
 
 
+def marker_seen_by(cameras, random, views, margin=800):
+    while True:
+        point = random.uniform(scenes.VOLUME_LOW + margin, scenes.VOLUME_HIGH - margin)
+        if all(scenes.visible(cameras[c], point) for c in views):
+            return point
+
+
+def row_error_views(cal, cameras):
+    """three views of a marker, one moved along u until its u row error lies just above a
+    multiple of w and its v row error below it, and the error limit below that multiple"""
+    random = np.random.default_rng(61)
+    matrices = [cal.p_matrix(c) for c in range(model.CAMERAS)]
+
+    # the divider loads bits 60..13 and 12..0 of the larger error separately
+    def split(larger, smaller):
+        return larger >> 13 << 13 | smaller & 0x1FFF
+
+    def row_errors(camera, centroid, point):
+        P = matrices[camera]
+        X = list(point) + [model.HOMOGENEOUS]
+        w, pu, pv = (sum(P[r][k] * X[k] for k in range(4)) for r in (2, 0, 1))
+        return abs(16 * pu - centroid[0] * w), abs(16 * pv - centroid[1] * w), w
+
+    while True:
+        marker = random.uniform(scenes.VOLUME_LOW + 800, scenes.VOLUME_HIGH - 800)
+        seen = [c for c in range(model.CAMERAS) if scenes.visible(cameras[c], marker)]
+        if len(seen) < 3:
+            continue
+        chosen = sorted(random.choice(seen, 3, replace=False).tolist())
+        exact = {c: project(cameras[c], marker)[0] for c in chosen}
+        for moved in chosen:
+            for shift in range(24, 64):
+                views = dict(exact)
+                views[moved] = (exact[moved][0] + shift, exact[moved][1])
+                rows = [row for c in chosen for row in model.view_rows(matrices[c], *views[c])]
+                solved = model.solve_normal(*model.normal_equations(rows), CONFIG.det_floor)
+                if solved.failed:
+                    continue
+                error_u, error_v, w = row_errors(moved, views[moved], solved.point)
+                quotient = error_u // w
+                if quotient < 1 or error_v // w >= quotient or split(error_u, error_v) // w >= quotient:
+                    continue
+                cfg = dataclasses.replace(CONFIG, error_limit=quotient - 1)
+                result = model.triangulate(views, cal, cfg)
+                if result.dropped or result.removed != [moved]:
+                    continue
+                if all(model.triangulate(views, cal, cfg, rule).point != result.point
+                       for rule in (min, split)):
+                    return views, moved, quotient - 1
+
+
+def directed(cal, cameras):
+    case = start_case("directed", cal)
+    random = np.random.default_rng(71)
+
+    # two identical sources of camera a whose lines fall only in camera b, where many
+    # centroids keep the first line's scan going until the second line is ready, and the
+    # second must find the marker's view claimed by the first source's group
+    for a, b in ((0, 1), (2, 3), (6, 7)):
+        marker = marker_seen_by(cameras, random, (a, b))
+        source, _ = project(cameras[a], marker)
+        view, _ = project(cameras[b], marker)
+        line = model.line_detail(cal.f_matrix(a, b), *source, CONFIG.dist_threshold, CONFIG.line_floor)
+        for count in range(32, 129, 16):
+            centroids = empty_lists()
+            centroids[a] = [source, source]
+            centroids[b] = [view]
+            while len(centroids[b]) < count:
+                centroid = (int(random.integers(0, scenes.IMAGE_WIDTH)),
+                            int(random.integers(0, scenes.IMAGE_HEIGHT)))
+                if model.candidate(line, *centroid)[1] > 4 * line.threshold:
+                    centroids[b].append(centroid)
+            send_frame(case, centroids)
+            case.sync()
+            case.wait()
+            FIGURES.frame(case, "claim %d-%d, %d" % (a, b, count))
+            result = case.engine.frames[-1].result
+            if result.groups != [{a: 0, b: 0}] or len(result.points) != 1:
+                raise model.ModelError("directed: sources of camera %d in %d centroids of camera %d give %s"
+                                       % (a, count, b, result.groups))
+
+    # a view whose u row fails the limit and whose v row passes, with a line band wide
+    # enough to group the moved view
+    views, moved, limit = row_error_views(cal, cameras)
+    centroids = empty_lists()
+    for camera, view in views.items():
+        centroids[camera] = [view]
+    case.write(model.DIST_THRESHOLD, 400)
+    case.write(model.ERROR_LIMIT, limit)
+    send_frame(case, centroids)
+    case.sync()
+    case.wait()
+    FIGURES.frame(case, "row error")
+    result = case.engine.frames[-1].result
+    if result.triangulations[0].removed != [moved] or len(result.points) != 1:
+        raise model.ModelError("directed: the moved view of camera %d was not removed" % moved)
+    case.notes.append("row error: views %s, camera %d moved, limit %d, point %s"
+                      % (sorted(views), moved, limit, result.points[0][0]))
+    for address in (model.FRAME_COUNT, model.TRI_DROPS, model.GROUP_DROPS):
+        case.read(address)
+    return case
+
+
 def check_accuracy(workload_case):
     """points of the workload near their markers, tracks kept from frame to frame"""
     rows = [row for row in FIGURES.rows if row[0] == "workload"]
@@ -747,7 +851,8 @@ def main():
     cameras = scenes.ring_rig()
     cal = scenes.calibration(cameras)
 
-    cases = [workload(cal), review(cal, cameras), frames(cal), apb(cal), backpressure(cal)]
+    cases = [workload(cal), review(cal, cameras), frames(cal), apb(cal), backpressure(cal),
+             directed(cal, cameras)]
     for case in cases:
         case.save(directory)
     check_accuracy(cases[0])

@@ -327,14 +327,14 @@ def solve_normal(M, g, det_floor):
     return Solve(point, failed, D, Q, sm, sc, N, h, K, small)
 
 
-def reprojection_error(P, u, v, point, w_floor):
+def reprojection_error(P, u, v, point, w_floor, row_error=max):
     X = list(point) + [HOMOGENEOUS]
     w = sum(P[2][k] * X[k] for k in range(4))
     if w <= w_floor:
         return ERROR_BEHIND
     pu = sum(P[0][k] * X[k] for k in range(4))
     pv = sum(P[1][k] * X[k] for k in range(4))
-    e = max(abs(16 * pu - u * w), abs(16 * pv - v * w))
+    e = row_error(abs(16 * pu - u * w), abs(16 * pv - v * w))
     return min(ERROR_SATURATED, e // w)
 
 
@@ -355,8 +355,8 @@ class Triangulation:
         return iter((self.point, self.removed, self.solves))
 
 
-def triangulate(views, cal, cfg):
-    """views maps each camera to its centroid (u, v)"""
+def triangulate(views, cal, cfg, row_error=max):
+    """views maps each camera to its centroid (u, v); row_error combines the errors of the two rows"""
     cameras = sorted(views)
     matrices = {c: cal.p_matrix(c) for c in cameras}
     rows = {c: view_rows(matrices[c], views[c][0], views[c][1]) for c in cameras}
@@ -372,7 +372,7 @@ def triangulate(views, cal, cfg):
             return result
 
         errors = {c: reprojection_error(matrices[c], views[c][0], views[c][1],
-                                        solved.point, cfg.w_floor)
+                                        solved.point, cfg.w_floor, row_error)
                   for c in active}
         result.errors.append(errors)
         if all(errors[c] <= cfg.error_limit for c in active):

@@ -6,6 +6,7 @@ module mre_tb;
   localparam int EXPECT_DEPTH = 1 << 15;
   localparam logic [64:0] SENTINEL = {65{1'b1}};
   localparam real RESET_NS = 60.0;
+  localparam real PCLK_HALF = 10.0;
   localparam int APB_TIMEOUT = 200;
   localparam int DRAIN_CYCLES = 200;
 
@@ -72,7 +73,7 @@ module mre_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  always #10.0 pclk = ~pclk;
+  always #(PCLK_HALF) pclk = ~pclk;
   always #20.0 test_clk = ~test_clk;
 
   // run state

@@ -184,9 +184,24 @@
     repeat (2) @(posedge pclk);
   endtask
 
-  // reset asserted at one point of a transfer: 0 register write, 1 register read, 2 calibration write
-  task automatic crossing_point(input int kind, input bit core, input bit apb, input real offset, input bit first,
-                                output string mark);
+  // crossing points
+  longint unsigned pclk_cycle = 0;
+  int crossing_step = 1;
+
+  always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
+
+  function automatic bit near_pclk_edge();
+    real phase;
+    phase = $realtime - PCLK_HALF * $floor($realtime / PCLK_HALF);
+    return phase < 1.0 || phase > PCLK_HALF - 1.0;
+  endfunction
+
+  // reset asserted at one point of a transfer: 0 register write, 1 register read, 2 calibration write.
+  // point 0 lies 1 ns after the setup drive and point n in the nth clk cycle that begins after it,
+  // and the indices count the rising edges of each clock from the setup drive to the reset
+  task automatic crossing_point(input int kind, input bit core, input bit apb, input int point,
+                                input int transfer_cycles, output string mark, output int clk_index,
+                                output int pclk_index, output int clk_cycles);
     logic [11:0] address;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -194,7 +209,12 @@
     logic [31:0] after;
     logic error;
     bit completed;
+    bit first;
     bit last;
+    longint unsigned setup_clk;
+    longint unsigned setup_pclk;
+    longint unsigned start_clk;
+    string where;
     address = kind == 2 ? CAL_BASE + 12'h014 : DIST_THRESHOLD;
     old_value = kind == 2 ? 32'hA1B2_C3D4 : 32'h0000_1357;
     new_value = kind == 2 ? 32'h5E6F_7081 : 32'h0000_2468;
@@ -203,7 +223,25 @@
       apb_access(kind != 1, address, 4'hF, new_value, completed, error, rdata);
       begin
         @(apb_setup);
-        #(offset);
+        start_clk = cycle;
+        repeat (transfer_cycles) @(posedge pclk);
+        clk_cycles = int'(cycle - start_clk);
+      end
+      begin
+        @(apb_setup);
+        setup_clk = cycle;
+        setup_pclk = pclk_cycle;
+        if (point == 0) #1.0;
+        else begin
+          repeat (point) @(posedge clk);
+          @(negedge clk);
+          #1.0;
+          // a reset beside a pclk edge would race the sample of apb_ready
+          if (near_pclk_edge()) #2.0;
+        end
+        clk_index = int'(cycle - setup_clk);
+        pclk_index = int'(pclk_cycle - setup_pclk);
+        first = pclk_index == 0;
         last = apb_sel && apb_enable && apb_ready === 1'b1;
         if (core) rst_n = 0;
         if (apb) presetn = 0;
@@ -215,18 +253,19 @@
     join
     mark = completed ? (error ? "E" : "O") : "A";
     if (last) mark = {mark, "*"};
+    where = $sformatf("point %0d (clk cycle %0d, pclk cycle %0d)", point, clk_index, pclk_index);
 
     // outcome of the transfer
-    if (!apb && !completed) fail($sformatf("offset %0.1f ns: the transfer got no response after a core reset", offset));
+    if (!apb && !completed) fail($sformatf("%s: the transfer got no response after a core reset", where));
     if (core && !apb && first && error !== 1'b1)
-      fail($sformatf("offset %0.1f ns: a transfer that began in a core reset ended OKAY", offset));
+      fail($sformatf("%s: a transfer that began in a core reset ended OKAY", where));
     if (core && !apb && last && error !== 1'b0)
-      fail($sformatf("offset %0.1f ns: PSLVERR although apb_ready was already high", offset));
+      fail($sformatf("%s: PSLVERR although apb_ready was already high", where));
     if (completed && kind == 1 && !error && rdata !== old_value)
-      fail($sformatf("offset %0.1f ns: read OKAY with %h, not the true data %h", offset, rdata, old_value));
-    if (completed && error && rdata !== 0) fail($sformatf("offset %0.1f ns: PSLVERR with read data %h", offset, rdata));
+      fail($sformatf("%s: read OKAY with %h, not the true data %h", where, rdata, old_value));
+    if (completed && error && rdata !== 0) fail($sformatf("%s: PSLVERR with read data %h", where, rdata));
     if (apb && completed && error)
-      fail($sformatf("offset %0.1f ns: a transfer ended %s across an APB reset", offset, outcome(error)));
+      fail($sformatf("%s: a transfer ended %s across an APB reset", where, outcome(error)));
 
     // effect, read by the first transfer after the reset
     if (core) begin
@@ -237,33 +276,66 @@
       apb_read(address, after);
       if (after === new_value) mark = {mark, "n"};
       else if (after === old_value) mark = {mark, "o"};
-      else fail($sformatf("offset %0.1f ns: %03h reads %h, neither the old nor the new value", offset, address, after));
-      if (first && after !== old_value) fail($sformatf("offset %0.1f ns: a write abandoned before its setup edge took effect", offset));
-      if (last && after !== new_value) fail($sformatf("offset %0.1f ns: a write acknowledged before the APB reset was lost", offset));
-      if (completed && after !== new_value) fail($sformatf("offset %0.1f ns: a completed write had no effect", offset));
+      else fail($sformatf("%s: %03h reads %h, neither the old nor the new value", where, address, after));
+      if (first && after !== old_value) fail($sformatf("%s: a write abandoned before its setup edge took effect", where));
+      if (last && after !== new_value) fail($sformatf("%s: a write acknowledged before the APB reset was lost", where));
+      if (completed && after !== new_value) fail($sformatf("%s: a completed write had no effect", where));
     end
     if (core) foreach (shadow[index]) shadow[index] = 0;
   endtask
 
+  // every clk and pclk cycle of the transfer must hold one reset at least
   task automatic crossing_sweep(input int kind, input bit core, input bit apb);
     string marks;
     string mark;
+    string missed;
     string kinds [3] = '{"register write", "register read", "calibration write"};
     logic [31:0] data;
+    bit clk_hit [64];
+    bit pclk_hit [16];
+    int transfer_cycles;
+    int clk_cycles;
+    int clk_index;
+    int pclk_index;
+    int cycles;
+    int clk_count;
+    int pclk_count;
     int points;
     if (kind == 1) apb_read(DIST_THRESHOLD, data);
     else apb_write_expect(kind == 2 ? CAL_BASE + 12'h014 : DIST_THRESHOLD, 4'hF, 32'h0, 0);
-    points = 2 * apb_access_cycles + 3;
+    transfer_cycles = apb_access_cycles + 1;
+    clk_cycles = 0;
     marks = "";
-    for (int point = 0; point < points; point++) begin
-      crossing_point(kind, core, apb, 5.0 + 10.0 * point, point == 0, mark);
+    points = 0;
+    pclk_index = 0;
+    while (pclk_index <= transfer_cycles && points < 64) begin
+      crossing_point(kind, core, apb, points * crossing_step, transfer_cycles, mark, clk_index, pclk_index, cycles);
+      if (clk_index < 64) clk_hit[clk_index] = 1;
+      if (pclk_index < 16) pclk_hit[pclk_index] = 1;
+      if (cycles > clk_cycles) clk_cycles = cycles;
       marks = {marks, " ", mark};
+      points++;
     end
-    note($sformatf("%s during a %s, asserted 5 to %0d ns after the setup drive in 10 ns steps:%s",
-                   reset_name(core, apb), kinds[kind], 5 + 10 * (points - 1), marks));
+
+    // clk cycles 1 to clk_cycles begin after the setup drive, and pclk cycles run from the setup
+    // phase (0) to the completing edge
+    missed = "";
+    clk_count = 0;
+    pclk_count = 0;
+    for (int index = 1; index <= clk_cycles; index++)
+      if (clk_hit[index]) clk_count++;
+      else missed = {missed, $sformatf(" clk %0d", index)};
+    for (int index = 0; index < transfer_cycles; index++)
+      if (pclk_hit[index]) pclk_count++;
+      else missed = {missed, $sformatf(" pclk %0d", index)};
+    note($sformatf("%s during a %s of %0d pclk cycles, %0d points: reset in %0d of %0d clk and %0d of %0d pclk cycles:%s",
+                   reset_name(core, apb), kinds[kind], transfer_cycles, points, clk_count, clk_cycles, pclk_count,
+                   transfer_cycles, marks));
+    if (missed != "") fail($sformatf("%s during a %s: no reset in cycles%s", reset_name(core, apb), kinds[kind], missed));
   endtask
 
   task automatic run_reset_crossing();
+    void'($value$plusargs("crossing_step=%d", crossing_step));
     load_case(case_name);
     initial_reset();
     apb_read(ID, id_value);
