@@ -71,5 +71,5 @@ file ends too early).
 Not checked here: timing of the block in a real chip, a shift-mode timing view (none is
 written), reading the views with tools other than the router and KLayout, and whether
 sign-off would choose the same reference pins as the hand-off constraints. The hold buffer
-count of 1,426 differs from the 1,372 recorded for run 5, and the difference was not
-traced.
+count of 1,426 is that of the final layout; the 1,372 recorded for run 5 was the count after
+the clock tree stage (run 7 record).
