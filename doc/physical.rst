@@ -298,7 +298,7 @@ arrival of its clock, as the interface specification states them.
 ``clk`` and ``pclk`` are asynchronous. Every path between them is bounded by a maximum delay
 that ignores clock latency and has no hold check, and each bound names the registers it is
 written for, so that it catches no other path. The table lists each exception and case
-analysis, the endpoints that it covered in the sign-off timing of run 8 at the slow corner,
+analysis, the endpoints that it covered in the sign-off timing of run 9 at the slow corner,
 and its reason. No multicycle path is used, and no false path lies inside one clock.
 
 ====  ======  ==========================================  =========  ====================================================
@@ -319,12 +319,12 @@ item  mode    exception                                   endpoints  reason
 7     func    max delay 8.474 ns from ``clk`` to the      34         acknowledge and held read data enter the apb side
               ``D`` pins of ``u_apb``                                behind the acknowledge synchronizer
 8     func    no hold from ``clk`` to those pins          34         the clocks are asynchronous
-9     func    max delay 8.474 ns from ``pclk`` to the     8          chain links from an apb flop into a core flop,
+9     func    max delay 8.474 ns from ``pclk`` to the     7          chain links from an apb flop into a core flop,
               ``SCD`` pins of the core's flops                       which carry data only in shift mode
-10    func    no hold from ``pclk`` to those pins         8          the clocks are asynchronous
-11    func    max delay 20 ns from ``clk`` to the         9          chain links from a core flop into an apb flop
+10    func    no hold from ``pclk`` to those pins         7          the clocks are asynchronous
+11    func    max delay 20 ns from ``clk`` to the         8          chain links from a core flop into an apb flop
               ``SCD`` pins of the apb flops
-12    func    no hold from ``clk`` to those pins          9          the clocks are asynchronous
+12    func    no hold from ``clk`` to those pins          8          the clocks are asynchronous
 13    func    false path from ``pclk`` to ``scan_out``    1          chain 5 ends on an apb flop, and ``scan_out``
                                                                      carries chain data only in test mode
 14    shift   ``set_case_analysis 1 test_mode``           -          ``test_clk`` clocks both domains, pin resets
@@ -334,15 +334,16 @@ item  mode    exception                                   endpoints  reason
 17    shift   ``set_case_analysis 1 presetn``             -          the tester holds the apb reset inactive
 ====  ======  ==========================================  =========  ====================================================
 
-Until run 8 the crossing was bounded by four exceptions between the two clocks as a whole
-(``-from [get_clocks pclk] -to [get_clocks clk]`` and back). They covered 432 endpoints,
-among them the 17 scan-data pins of items 9 to 12 and ``scan_out[5]``, which are not part of
-the crossing they were written for, and the reset bounds covered two reset bypass mux inputs
-as well as the synchronizers. Items 5 to 13 replace them. Sign-off asks every path between
-the clocks to have a bound, so the chain links keep a maximum delay of one capture period
-rather than a false path. The chain links exist because the chains are stitched by
-location across both domains. Their number changes with the placement, and any link into a
-unit that item 9 or 11 does not name would show as a crossing without a bound.
+Until run 9 the crossing was bounded by four exceptions between the two clocks as a whole
+(``-from [get_clocks pclk] -to [get_clocks clk]`` and back). On the layout of run 7 they
+covered 432 endpoints. Among them were 17 scan-data pins of chain links and
+``scan_out[5]``, which are not part of the crossing they were written for, and the reset
+bounds also covered two inputs of the reset bypass muxes. Items 5 to 13 replace them.
+Sign-off asks every path between the clocks to have a bound, so the chain links keep a
+maximum delay of one capture period rather than a false path. The links exist because the
+chains are stitched by location across both domains, so their number changes with the
+placement (17 in run 7, 15 in run 9). A link into a unit that item 9 or 11 does not name
+would show as a crossing without a bound.
 
 Layout flow
 -----------

@@ -98,3 +98,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - 977,920
      - ``r08_handoff.rst``
+   * - 9
+     - 15081fa
+     - clean rebuild to GDS, narrowed exceptions, whole sign-off: FAIL on the record only
+     - 1.036
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 980,727
+     - ``r09_narrowed_exceptions.rst``
