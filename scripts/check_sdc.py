@@ -45,13 +45,16 @@ def objects(word):
     return match.group(1), match.group(2).split()
 
 
-def timing_entries(config_path, kind):
+def timing_entries(config_path, kind, variables=None):
     with open(config_path, "rb") as file:
         config = tomllib.load(file)
+    variables = dict(config.get("vars", {}), **(variables or {}))
     entries = list(config.get("timing", {}).get(kind, []))
     includes = config.get("include", [])
     for include in [includes] if isinstance(includes, str) else includes:
-        entries += timing_entries(include, kind)
+        for name, value in variables.items():
+            include = include.replace("$" + name, str(value))
+        entries += timing_entries(include, kind, variables)
     return entries
 
 
@@ -98,7 +101,8 @@ for number, line in enumerate(lines):
             constant_ports.update(objects(command[-1])[1])
         if command[0] in EXCEPTIONS:
             exceptions += 1
-            if number == 0 or not lines[number - 1].startswith("#"):
+            # a reason is a comment of three words or more right above the line
+            if number == 0 or not lines[number - 1].startswith("#") or len(lines[number - 1][1:].split()) < 3:
                 unreasoned.append(line)
     except (ValueError, IndexError) as error:
         expect(False, "line %d: %s" % (number + 1, error))

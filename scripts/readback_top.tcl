@@ -32,6 +32,10 @@ set file [open $work_dir/mre_func_view.sdc]
 set lines {}
 foreach line [split [read $file] "\n"] {
   regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+  # a bound from a port to the block's synchronizers becomes a bound from the port, as in the view
+  if {[regexp {^set_max_delay .* -from \[get_ports } $line]} {
+    regsub { -to \[get_pins \{[^\}]*\}\]} $line {} line
+  }
   if {![regexp {get_pins|get_cells|get_nets} $line]} {
     lappend lines $line
   }
@@ -81,4 +85,7 @@ foreach row [split [string trim [read $file]] "\n"] {
   incr compared
 }
 close $file
+if {$compared == 0} {
+  fail "no arc under a latency-free bound was compared with the block"
+}
 puts "read-back of the abstract and mre_$corner.lib: passed, $compared exception arcs compared"
