@@ -41,7 +41,7 @@ The chip relies on these rules:
   below the keep-out, stop at y = 1073.52. The chip keeps each layer's spacing from both
   edges, as it does from the abstract's obstructions.
 - On the base layers, the NWell and pSD of the fill cells at the row ends reach 0.24 um and
-  0.07 um into the keep-out along its west edge (run 7). The chip's wells and implants must
+  0.07 um into the keep-out along its west edge (run 10). The chip's wells and implants must
   keep their spacing rules from x = 1811.76, not from the edge.
 - TopMetal2 belongs to the chip over the whole block, the keep-out included.
 
@@ -56,7 +56,7 @@ Pins
 
 The signal pins lie on the block edge, on Metal3 on the west and east edges and on Metal2
 on the south and north edges. Each is a rectangle 0.20 um wide that reaches 0.72 um into
-the block. The positions below are the centres of the pin shapes in the abstract of run 7.
+the block. The positions below are the centres of the pin shapes in the abstract of run 10.
 
 =====  ======  ====  ==================================================================
 edge   layer   pins  span
@@ -130,20 +130,20 @@ only the southern pair. The straps in the column below the keep-out end under it
 the southern pair reaches them. Each feed point is a square of the pin's width, where a 20 um
 chip strap would join the pin over 20 um, so the figures lean to the pessimistic side.
 
-All five grids were analysed on the layout of run 5, at the power of the sign-off workload
-(44.4 mW at the typical corner, 1.2 V). The grid ``200`` was analysed in the whole sign-off
-of run 6 and again with the command above, with equal figures. The other grids were run with
-the command above, each into the folder named in the table.
+All five grids were analysed on the layout of run 10, at the power of the sign-off workload
+(44.7 mW at the typical corner, 1.2 V). The grid ``200`` was analysed in the whole sign-off
+of run 10. The other grids were run with the command above on the same layout, each into
+a folder of its own. On the layout of run 5 the figures were within 0.02 points of these.
 
-===========  ==================  ==================  ==========================
-grid         ``VDD`` drop        ``VSS`` drop        run
-===========  ==================  ==================  ==========================
-``200``      0.059% (0.71 mV)    0.045% (0.54 mV)    run 6, ``build/so_ir_200``
-``400``      0.062% (0.74 mV)    0.061% (0.73 mV)    ``build/so_ir_400``
-``800``      0.117% (1.40 mV)    0.085% (1.02 mV)    ``build/so_ir_800``
-``edges``    0.201% (2.42 mV)    0.201% (2.42 mV)    ``build/so_ir_edges``
-``south``    0.439% (5.27 mV)    0.420% (5.04 mV)    ``build/so_ir_south``
-===========  ==================  ==================  ==========================
+===========  ==================  ==================
+grid         ``VDD`` drop        ``VSS`` drop
+===========  ==================  ==================
+``200``      0.050% (0.61 mV)    0.047% (0.56 mV)
+``400``      0.059% (0.71 mV)    0.063% (0.76 mV)
+``800``      0.102% (1.22 mV)    0.081% (0.98 mV)
+``edges``    0.208% (2.50 mV)    0.200% (2.40 mV)
+``south``    0.442% (5.30 mV)    0.423% (5.08 mV)
+===========  ==================  ==================
 
 Every grid keeps the block far under 3%. The block therefore needs only that a TopMetal2
 strap of each net cross every regular strap of that net at least once. The coarsest grid
@@ -195,23 +195,23 @@ are in ns, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C
 clock         registers          count   slow                    fast
                                          min     max     skew    min     max     skew
 ============  =================  ======  ======  ======  ======  ======  ======  ======
-``clk``       centroid input     75      2.124   2.163   0.039   0.874   0.887   0.013
-              marker output      69      2.078   2.200   0.122   0.862   0.893   0.031
-              frame sync, irq    2       2.094   2.185   0.091   0.859   0.895   0.036
-              scan               14      2.064   2.202   0.138   0.844   0.888   0.043
-              every register     8,161   2.043   2.236   0.193   0.842   0.906   0.063
-``pclk``      APB                83      0.769   0.786   0.017   0.320   0.324   0.004
-              scan               2       0.783   0.785   0.001   0.322   0.323   0.001
-              every register     93      0.769   0.786   0.017   0.320   0.324   0.004
-``test_clk``  centroid input     75      1.905   1.944   0.039   0.785   0.797   0.013
-              marker output      69      1.859   1.981   0.122   0.773   0.804   0.031
-              APB                83      1.725   1.742   0.017   0.719   0.723   0.004
-              frame sync, irq    2       1.875   1.966   0.091   0.770   0.806   0.036
-              scan               16      1.740   1.983   0.243   0.721   0.799   0.077
-              every register     8,254   1.725   2.017   0.291   0.719   0.816   0.097
+``clk``       centroid input     75      2.124   2.151   0.027   0.859   0.872   0.013
+              marker output      69      2.175   2.196   0.021   0.871   0.880   0.009
+              frame sync, irq    2       2.110   2.204   0.095   0.851   0.879   0.028
+              scan               14      2.115   2.185   0.070   0.854   0.873   0.019
+              every register     8,161   2.073   2.262   0.189   0.835   0.902   0.066
+``pclk``      APB                83      0.759   0.765   0.006   0.306   0.310   0.004
+              scan               2       0.763   0.765   0.002   0.310   0.310   0.000
+              every register     93      0.759   0.765   0.006   0.306   0.310   0.004
+``test_clk``  centroid input     75      1.826   1.853   0.027   0.739   0.752   0.013
+              marker output      69      1.877   1.898   0.021   0.751   0.760   0.009
+              APB                83      1.761   1.767   0.006   0.723   0.727   0.004
+              frame sync, irq    2       1.812   1.907   0.095   0.731   0.759   0.028
+              scan               16      1.765   1.887   0.122   0.727   0.753   0.027
+              every register     8,254   1.761   1.965   0.204   0.715   0.782   0.066
 ============  =================  ======  ======  ======  ======  ======  ======  ======
 
-The table was measured on the layout of run 5 by ``make clock-insertion``. It runs
+The table was measured on the layout of run 10 by ``make clock-insertion``. It runs
 ``scripts/clock_insertion.tcl`` on the final database with the flow's extracted parasitics
 of each corner, one corner a session, and writes ``build/flow/clock_insertion_slow.rpt``
 and ``build/flow/clock_insertion_fast.rpt``. The script fails when it cannot read an input,
@@ -223,11 +223,11 @@ In the functional mode the scan ports are timed against ``clk``. Chain 5 starts 
 APB registers, which form the scan row of ``pclk``.
 
 The flow's parasitics are the ones that ``make handoff`` delivers with the timing views.
-Sign-off extracts its own, and with the parasitics of the sign-off of run 6 in place of the
-flow's, the same script reads each delay up to 0.05 ns later at the slow corner and up to
-0.09 ns later at the fast corner, with each skew within 0.06 ns of the table. It then gives
-the arrivals that sign-off reports for its port registers, for example 2.233 ns at the
-``irq`` register at the slow corner.
+Sign-off extracts its own. On the layout of run 5, with the parasitics of the sign-off of
+run 6 in place of the flow's, the same script read each delay up to 0.05 ns later at the
+slow corner and up to 0.09 ns later at the fast corner than with the flow's, and each skew
+within 0.06 ns. It then gave the arrivals that sign-off reports for its port registers, for
+example 2.233 ns at the ``irq`` register at the slow corner.
 
 Resets
 ------
@@ -315,9 +315,10 @@ LEF, Liberty    the router     a top netlist that holds the block links with the
                                reset ports match the block's own slack
 ==============  =============  =============================================================
 
-In run 7 every read-back passed. The final netlist read 0.784 ns of setup and 0.164 ns of
+In run 10 every read-back passed. The final netlist read 0.899 ns of setup and 0.228 ns of
 hold slack at the slow corner with the hand-off files, as the routed timing of the flow
-does, and 0.066 ns of hold at the fast corner.
+does, and 0.072 ns of hold at the fast corner. Sign-off extracts its own parasitics and read
+1.036 ns and 0.056 ns on the same layout.
 
 What each view leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,38 +358,38 @@ out those with ``-through`` or ``-to``. Every view is therefore compared with th
 own timing at its corner, port by port, in the router run that writes it, and the arcs that an
 exception makes wrong are edited.
 
-The functional constraints have two kinds of exception. The reset bounds are given from
-ports: ``rst_n`` must reach its synchronizers within one core period and ``presetn``
-within one ``pclk`` period, both ignoring clock latency, and neither has a hold check. The
-clock-domain crossings are given from a clock to a clock: between ``clk`` and ``pclk`` in
-both directions, a path must arrive within one core period, ignoring clock latency, and has
-no hold check. A crossing touches a port arc only where the port's delay is on one clock
-and the register behind the port on the other. In the functional mode that is scan chain
-5, which starts and ends on APB flops while its ports take the marker output's budget on
-``clk``. ``scan_in[5]`` feeds a ``pclk`` flop, and ``scan_out[5]`` is driven by one. No
-other port arc crosses.
+The functional constraints have three kinds of exception (physical plan, section Timing
+constraints). The reset bounds run from the ports to the reset synchronizers: ``rst_n``
+must reach them within one core period and ``presetn`` within one ``pclk`` period, both
+ignoring clock latency. The reset ports have no input delay, so they have no hold check.
+The crossing bounds run from a clock to the registers behind the synchronizers of the other
+domain: a path must arrive within one core period, ignoring clock latency, and has no hold
+check. The chain links between the domains are bounded by one capture period in the same
+way, and the paths from ``pclk`` to ``scan_out`` are false. A crossing or chain-link bound
+touches a port arc only where the port's delay is on one clock and the register behind the
+port on the other. In the functional mode that is scan chain 5, which starts and ends on
+APB flops while its ports take the marker output's budget on ``clk``. ``scan_in[5]`` feeds
+a ``pclk`` flop, and ``scan_out[5]`` is driven by one. No other port arc crosses.
 
 A check arc at an input holds the delay from the port to the register and the register's
 setup, less the latency of the capture clock inside the block. That is right for a
 synchronous path. Where the block bounds a path with a delay that ignores clock latency,
 the chip will bound it the same way, and the arc then hides the capture latency. The arcs
 of ``rst_n`` to ``clk``, of ``rst_n`` and ``presetn`` to ``pclk`` and of ``scan_in[5]`` to
-``pclk`` are wrong in this way, by 1.98 ns on ``clk`` and 0.72 ns on ``pclk`` at the slow
-corner and by 0.81 ns and 0.30 ns at the fast corner (run 7). The views take these arcs
-from a second model of the same run, written with ideal clocks, which holds the delay
-and the check without the latency. A top that bounds ``rst_n`` and ``presetn`` as the block
-does then reads the block's own slack within 14 ps at every corner, where the arcs as
-written read it 0.30 ns to 1.98 ns better.
+``pclk`` are wrong in this way, by about the capture clock's latency (1.98 ns on ``clk``
+and 0.72 ns on ``pclk`` at the slow corner in run 8). The views take these arcs from a
+second model of the same layout, written with ideal clocks, which holds the delay and the
+check without the latency. A top that bounds ``rst_n`` and ``presetn`` from the ports as the
+block does then reads the block's own slack within 13 ps at every corner (run 10), and
+the read-back fails when the arcs are left as written.
 
 The other arcs that an exception touches are at most pessimistic. The hold arc of
 ``scan_in[5]`` to ``pclk`` stands for a check that the block does not make, and the views
 leave it out, as the writer itself leaves out the hold arcs of the resets. Output arcs are
-delays, which no exception changes. The arcs of ``scan_out[5]`` include the ``pclk``
-latency inside the block, which the block's bound ignores, so a top that bounds the path as
-the block does reads it pessimistic by that latency, and its early arc stands for a hold
-check that the block does not make. ``rst_n`` and ``presetn`` also reach the test-mode
-inputs of the reset bypass muxes, which no clock captures. The block bounds those paths as
-well, and no arc models them, since the functional mode does not select those inputs.
+delays. The ``pclk`` arcs of ``scan_out[5]`` stand for a path that the block takes as false,
+so they only add a check at the top. In the functional mode the reset ports also reach the
+test-mode inputs of the reset bypass muxes, which the mode does not select, so no arc
+models them.
 
 The table lists every port arc under an exception. It is generated by
 ``scripts/arc_table.py`` from the views, so it follows the constraints as they stand, and

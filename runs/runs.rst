@@ -108,3 +108,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727
      - ``r09_narrowed_exceptions.rst``
+   * - 10
+     - c774e43
+     - clean rebuild to GDS, whole sign-off: SIGNOFF PASS
+     - 1.036
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 980,727
+     - ``r10_signoff_pass.rst``
