@@ -501,6 +501,20 @@ clock skew, port skew (sign-off)            0.27 ns, 0.17 ns
 clock-pin slew (sign-off, typical)          90 ps
 ==========================================  ========================================
 
+With the narrowed constraints of run 9, synthesis gave another netlist of the same RTL
+(44,768 cells), and runs 9 and 10 laid it out with these figures, equal in both runs.
+
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+stage                           setup   setup   hold    hold    shift   shift   cell area   hold buffers
+                                slow    fast    slow    fast    hold    hold    (um²)       (share)
+                                                                slow    fast
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+6, tree and repair              1.037   3.014   0.221   0.100   0.221   0.100   974,812     1,694 (1.32%)
+7, after repair                 1.042   3.182   0.268   0.080   0.268   0.080   980,727     2,111 (1.63%)
+7, extracted                    0.899   3.215   0.228   0.069   0.228   0.072   980,727     2,111 (1.63%)
+sign-off                        1.036   3.192   0.196   0.056   0.196   0.056   980,727
+==============================  ======  ======  ======  ======  ======  ======  ==========  ===============
+
 Sign-off of timing and layout failed on two items in the first run. 118 ports met logic with no
 buffer between, and one hold path from ``scan_in[2]`` into a scan input missed by 7 ps at
 the fast corner in the functional mode, where the port budget counts from the mean arrival

@@ -312,3 +312,6 @@ cells (44,761 with buffers and ties, 8,254 flip-flops) and 772,521 um2 of cell a
 outline is frozen at 2415.84 x 1610.28 um (3.890 mm2) with the keep-out from
 (1811.52, 1073.52) to the northeast corner. A later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
+
+The constraints were narrowed after the freeze (run 9), and synthesis of the same RTL now
+gives 42,444 logic cells (44,768 with buffers and ties) and 772,406 um2.

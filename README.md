@@ -7,37 +7,37 @@ every marker from frame to frame, at 360 frames/s. It is one flat block on IHP S
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
 (`LANES` = 2).
 
-![routed layout, runs 5 and 6](runs/r05_final.png)
+![routed layout, run 10](runs/r10_final.png)
 
-The block is **signed off**: the whole run of the `signoff` command on this layout ended
-`SIGNOFF PASS` (run 6, commit cab40d2), and the project's own checks (`make signoff-own`)
-passed on it.
+The block is **signed off**: `make signoff` from an empty `build/` at commit c774e43 rebuilt
+every stage, passed the project's own checks and ended `SIGNOFF PASS` (run 10), and the
+release run of the sign-off command passed with nothing open (run 11, release 1.0 below).
 
-The RTL is frozen at commit e94ac24 (`LANES` = 2, 42,494 logic cells) and the outline at
-2415.84 x 1610.28 um (3.890 mm2), with the PLL keep-out in the northeast corner.
+The RTL is frozen at commit e94ac24 (`LANES` = 2) and the outline at 2415.84 x 1610.28 um
+(3.890 mm2), with the PLL keep-out in the northeast corner.
 
 ## Targets
 
-Figures name the run (see `runs/`) and the commit that gave them. Sign-off figures are from
-the whole run of run 5 at the slow (1.08 V, 125 C), typical and fast corners with extracted
-parasitics and 5% derates.
+Figures are from run 10 (commit c774e43) unless the row names another run. Sign-off figures
+are at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics and 5%
+derates, over the functional and the shift mode.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +0.951 ns | run 5, d5228ea |
-| APB and test clocks | 50 MHz, 25 MHz | met (within the same slack figures) | run 5, d5228ea |
-| hold, all modes and corners | 0 ns | +0.072 ns | run 5, d5228ea |
-| banned cells in every netlist | 0 | 0 (synthesis, placed and final netlists) | run 5, d5228ea |
-| hold buffers | under 8% of cell area | 1.07% (1,372 buffers) | run 5, d5228ea |
-| static IR drop | under 3% a rail | 0.06% VDD, 0.04% VSS | run 5, d5228ea |
-| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | run 5, d5228ea |
-| candidate bank read to match flag | 7 cycles | 7 | latency bench, 46755da |
-| utilization at the floorplan | 52% | 52.02% (57.9% routed) | runs 3 and 5 |
-| outline | 1.5 : 1 | 2415.84 x 1610.28 um | run 3, frozen at 54aa1e0 |
-| standard cells | about 31,000 (estimate) | 42,494 logic cells | run 3, e94ac24 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | run 5, d5228ea |
-| mutants caught | 85% of all, 70% of control | 96.7%, 95% | run 5, d5228ea |
-| DRC, LVS, antenna, routing | no marker | none | run 5, d5228ea |
+| core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +1.036 ns | 10 |
+| APB and test clocks | 50 MHz, 25 MHz | met (within the same slack figures) | 10 |
+| hold, all modes and corners | 0 ns | +0.056 ns | 10 |
+| banned cells in every netlist | 0 | 0 (synthesis, placed and final netlists) | 10 |
+| hold buffers | under 8% of cell area | 1.63% (2,111 buffers) | 10 |
+| static IR drop | under 3% a rail | 0.050% VDD, 0.047% VSS (chip grid of the integration notes) | 10 |
+| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | 10 |
+| candidate bank read to match flag | 7 cycles | 7 | 10 (latency bench) |
+| outline | 3,890,200 um2 at most | 2415.84 x 1610.28 um, 3,890,179 um2 | 10 |
+| utilization at the floorplan | 52% | 52.02% (57.9% routed) | 3, 10 |
+| standard cells | about 31,000 (estimate) | 42,444 logic cells | 10 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 10 |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 10 |
+| DRC, LVS, antenna, routing | no marker | none | 10 |
 
 ## Building and testing
 
@@ -48,8 +48,10 @@ shift simulation of the placed netlist, the early sign-off of the placed design,
 floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
 
 Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
-simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks, then the
-whole sign-off) and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
+simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks,
+then the whole sign-off), `make clock-insertion` (insertion delay and skew at the port
+registers), `make kit-drc` (the kit's own deck around the macros), `make hold-paths`,
+`make route-density` and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
 slow, typical and fast corners, LEF abstract, the constraints of both modes and the cell
 report, in `build/handoff/`, each read back as the integration notes describe).
 Build output goes to `build/`, which a developer links to a cache folder.
@@ -59,37 +61,47 @@ Required tools: the `signoff` command (the project's sign-off), the four tools n
 OpenROAD, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. Everything that names the
 four tools is in `tools/`.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. RELEASE_TEXT
+
 ## Documents
 
 - `doc/specification.rst`: function and bit-exact arithmetic
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/microarchitecture.rst`: modules, memory wrappers and internal signals
-- `doc/physical.rst`: floorplan, power grid, clocks and scan
+- `doc/physical.rst`: floorplan, power grid, clocks, scan, timing constraints and exceptions
 - `doc/integration.rst`: what chip integration needs
 - `doc/design_review.rst`: review cases and the tests that cover them
 - `tests/README.rst`, `tests/cases/README.rst`: the testbench runs and the generated cases
 
+- `runs/runs.rst`: every run that decided something, each with its record
+
 ## Open items
 
-- The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2. The
-  group builder's 1,792 claim and release bits (about 8,900 cells) and triangulation (about
-  13,000) are the largest parts (run 1). The locked size limit is 62,000 cells, so the size
-  check passes.
-- Two mutants survive: a stuck camera bit in the line unit's claim hazard check, which only
-  adds stall cycles, and an inverted compare in the triangulation divider that picks the
-  smaller of the two row errors; no bench run catches the second.
+- The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2
+  (42,444 logic cells in run 10). The group builder's 1,792 claim and release bits (about
+  8,900 cells) and triangulation (about 13,000) are the largest parts (run 1). The locked
+  size limit is 62,000 cells, twice the requirements' estimate, so the size check passes; the
+  limit may misstate the requirements, and it cannot be changed here.
+- The rtl check of sign-off proves 27,305 of 27,396 compare points; 91 in the triangulation
+  multiplier rest on 20,000 random cycles (run 10).
 - The bench does not run test mode; the scan shift simulation (`make scan-sim`) shifts every
   chain of the final netlist instead, and the four-state reset check (`make xcheck`) covers
   the outputs after reset.
-- The rtl check proves 27,307 of 27,396 compare points; 89 in the triangulation multiplier
-  rest on 20,000 random cycles.
-- The IR drop assumes the chip's TopMetal2 grid of the integration notes; another chip grid
-  must be checked again.
-- The kit's macros are black boxes to DRC and LVS.
+- A stuck camera bit in the claim hazard check also adds a stall where none is needed
+  (camera c + 4 right after camera c). The directed case catches the mutant by the duplicate
+  group it forms, but no cycle count checks the false stall.
+- The kit's macros are black boxes to sign-off's DRC and LVS. The kit's deck on the merged
+  GDS around the macros (`make kit-drc`) stands in for the macro edges: KITDRC_TEXT
+- The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
+  section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
+  0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
 - The timing views of `make handoff` cover the functional mode only, so shift is timed flat
   at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
   exceptions, and the arcs of `scan_out[5]` stay pessimistic (integration notes, section
   Exceptions in the timing views).
-- The cell report of run 7 counts 1,426 hold buffers (1.11%) in the final netlist, where
-  run 5 recorded 1,372 (1.07%) at the same cell area. The difference was not traced.
+- Hold at the fast corner keeps 56 ps after repair with a 0.1 ns margin (run 10), on the
+  point list's SRAM inputs. The flow adds macro clock lead only up to 0.7 ns at the slow
+  corner, so the hold buffers rose from 1.11% to 1.63% between runs 7 and 9.
