@@ -167,3 +167,98 @@ handoff: $(HANDOFF_DIR)/mre_slow.lib $(HANDOFF_DIR)/mre_fast.lib $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
 .PHONY: handoff
+
+# checks of the final layout beyond sign-off
+# These read the layout and the sign-off output as they stand and never rebuild them, so
+# they run after make gds and make signoff.
+LAYOUT_CHECK_THREADS ?= 6
+KIT_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+KIT_MACRO_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_DRC_GDS ?= $(FLOW_BUILD)/mre.gds
+KIT_DRC_DIR ?= $(FLOW_BUILD)/kit_drc
+KIT_DRC_MACROS := $(foreach macro,$(KIT_MACROS),$(FLOW_BUILD)/kit_drc_macros/$(macro))
+KIT_DRC_CUT ?=
+SIGNOFF_OUT ?= $(BUILD)/signoff/mre
+HOLD_LISTING_DIR ?= $(FLOW_BUILD)/hold_listing
+
+# layout, top cell, run folder
+# The deck's runner exits 1 on any marker and only logs a part that crashed, so the
+# summary reads every part's log and judges the run by itself.
+define kit_deck
+@rm -rf $(3) && mkdir -p $(3)
+@echo "kit drc: $(1) on $(LAYOUT_CHECK_THREADS) threads"
+@python3 $(KIT_DRC_DECK) --path=$(1) --topcell=$(2) --mp=$(LAYOUT_CHECK_THREADS) --density_thr=1 \
+  --run_dir=$(abspath $(3)) > $(3)/deck.log 2>&1 || true
+endef
+
+# layout, run folder, summary options
+define kit_drc
+@test -f $(1) || { echo "kit drc: no layout $(1)"; exit 1; }
+$(call kit_deck,$(1),mre,$(2))
+@python3 scripts/macro_edge_drc.py summary $(2) $(1) --pdk-root $(PDK_ROOT) --reference $(KIT_DRC_MACROS) $(3) \
+  > $(2)/summary.txt; status=$$?; cat $(2)/summary.txt; exit $$status
+endef
+
+# each macro alone, whose own markers are told apart from the layout's
+$(FLOW_BUILD)/kit_drc_macros/%/finished: $(KIT_MACRO_DIR)/gds/%.gds
+	$(call kit_deck,$<,$*,$(@D))
+	@touch $@
+
+kit-drc-macros: $(foreach macro,$(KIT_MACROS),$(FLOW_BUILD)/kit_drc_macros/$(macro)/finished)
+
+# the deck on windows 20 um around every macro, and on the whole layout
+kit-drc: kit-drc-macros
+	@test -f $(KIT_DRC_GDS) || { echo "kit drc: no layout $(KIT_DRC_GDS)"; exit 1; }
+	@python3 scripts/macro_edge_drc.py clip $(KIT_DRC_GDS) $(FLOW_BUILD)/mre_windows.gds
+	$(call kit_drc,$(FLOW_BUILD)/mre_windows.gds,$(KIT_DRC_DIR),--cut $(FLOW_BUILD)/mre_windows.gds.json)
+
+kit-drc-whole: kit-drc-macros
+	$(call kit_drc,$(KIT_DRC_GDS),$(KIT_DRC_DIR)_whole,$(KIT_DRC_CUT))
+
+# ten worst hold paths over both modes at the fast and slow corners
+# The sign-off lists five paths a group, so a listing of the routed layout with the
+# flow's parasitics adds the path detail of the rest. Slack is always the sign-off's.
+hold-paths:
+	@test -f $(FLOW_BUILD)/8_final.odb || { echo "hold paths: no $(FLOW_BUILD)/8_final.odb"; exit 1; }
+	@$(flow_env) HOLD_DB=$(FLOW_BUILD)/8_final.odb HOLD_LISTING_DIR=$(HOLD_LISTING_DIR) HOLD_PATHS=20 \
+	  HOLD_THREADS=$(LAYOUT_CHECK_THREADS) $(PNR) scripts/hold_listing.tcl > $(FLOW_BUILD)/hold_listing.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/hold_listing.log; exit 1; }
+	@for corner in fast_1p32V_m40C slow_1p08V_125C; do \
+	  python3 scripts/hold_paths.py $(SIGNOFF_OUT) --corner $$corner \
+	    --detail $(HOLD_LISTING_DIR)/func_$${corner}_hold.rpt $(HOLD_LISTING_DIR)/shift_$${corner}_hold.rpt \
+	    || exit 1; \
+	done
+
+# routing density of the final layout by layer, in 20 um tiles
+route-density:
+	@test -f $(FLOW_BUILD)/8_final.def || { echo "route density: no $(FLOW_BUILD)/8_final.def"; exit 1; }
+	@python3 scripts/route_density.py $(FLOW_BUILD)/8_final.def $(FLOW_BUILD)/route_density.png \
+	  --lef $(foreach macro,$(KIT_MACROS),$(KIT_MACRO_DIR)/lef/$(macro).lef) \
+	  > $(FLOW_BUILD)/route_density.txt; status=$$?; cat $(FLOW_BUILD)/route_density.txt; exit $$status
+
+# the checks must fail on the first layout's abutted banks and on cut reports
+layout-checks-bad-input: kit-drc-macros
+	@mkdir -p $(FLOW_BUILD)/bad
+	@python3 scripts/macro_edge_drc.py abut $(KIT_DRC_GDS) $(FLOW_BUILD)/bad/abutted.gds
+	@if $(MAKE) --no-print-directory kit-drc-whole KIT_DRC_GDS=$(FLOW_BUILD)/bad/abutted.gds \
+	  KIT_DRC_DIR=$(FLOW_BUILD)/bad/kit_drc_abutted KIT_DRC_CUT="--cut $(FLOW_BUILD)/bad/abutted.gds.json"; then \
+	  echo "kit drc passed abutted banks"; exit 1; fi
+	@head -c 1000000 $(KIT_DRC_GDS) > $(FLOW_BUILD)/bad/truncated.gds
+	@if $(MAKE) --no-print-directory kit-drc-whole KIT_DRC_GDS=$(FLOW_BUILD)/bad/truncated.gds \
+	  KIT_DRC_DIR=$(FLOW_BUILD)/bad/kit_drc_truncated; then \
+	  echo "kit drc passed a truncated layout"; exit 1; fi
+	@rm -rf $(FLOW_BUILD)/bad/signoff
+	@for mode in func shift; do \
+	  mkdir -p $(FLOW_BUILD)/bad/signoff/timing/$$mode/fast_1p32V_m40C; \
+	  cp $(SIGNOFF_OUT)/timing/$$mode/fast_1p32V_m40C/sta.tsv $(SIGNOFF_OUT)/timing/$$mode/fast_1p32V_m40C/hold.rpt \
+	    $(FLOW_BUILD)/bad/signoff/timing/$$mode/fast_1p32V_m40C/; \
+	done
+	@head -n 100 $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/hold.rpt > $(FLOW_BUILD)/bad/signoff/timing/func/fast_1p32V_m40C/hold.rpt
+	@if python3 scripts/hold_paths.py $(FLOW_BUILD)/bad/signoff; then echo "hold paths passed a cut report"; exit 1; fi
+	@cp $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/hold.rpt $(FLOW_BUILD)/bad/signoff/timing/func/fast_1p32V_m40C/
+	@rm $(FLOW_BUILD)/bad/signoff/timing/shift/fast_1p32V_m40C/hold.rpt
+	@if python3 scripts/hold_paths.py $(FLOW_BUILD)/bad/signoff; then echo "hold paths passed a missing report"; exit 1; fi
+	@echo "every layout check failed on its bad input, as it must"
+
+.PHONY: kit-drc kit-drc-whole kit-drc-macros hold-paths route-density layout-checks-bad-input
