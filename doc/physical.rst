@@ -67,7 +67,7 @@ west column        east of the west strip,              from the south: bank 0 (
                    685.49 um wide                       bank 2 (R0), bank 1 (MX), channel B,
                                                         bank 3 (R0)
 channels A and B   between each facing pair of banks,   bank wrappers, their tie cells and the
-                   376.94 um tall                       ingest write path
+                   356.15 um tall                       ingest write path
 centre west        east of the channels' mouths         lanes, line unit, fetch arbiter and group
                                                         builder
 south centre       on the south edge                    calibration RAM (MX), APB interface
@@ -85,14 +85,14 @@ keep-out           northeast quarter of the width by    nothing, on any layer fr
 instance                         macro                                orient  lower left (um)       pin edge faces
 ===============================  ===================================  ======  ====================  ====================
 ``u_bank0.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      MX      (67.68, 7.56)         channel A
-``u_bank2.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 604.27)       channel A
-``u_bank1.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      MX      (67.68, 824.04)       channel B
-``u_bank3.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 1420.75)      channel B
-``u_cal.u_ram.u_macro``          RM_IHPSG13_1P_512x32_c2_bm_bist      MX      (1008.19, 7.56)       centre
-``u_group_table.u_ram.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1029.28, 1521.74)    centre
-``u_track.u_pos_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      MX      (1679.84, 7.56)       track channel
-``u_track.u_vel_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1679.84, 406.34)     track channel
-``u_point_list.u_ram.u_macro``   RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1679.84, 977.42)     southeast and centre
+``u_bank2.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 583.48)       channel A
+``u_bank1.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      MX      (67.68, 807.03)       channel B
+``u_bank3.u_macro``              RM_IHPSG13_2P_512x32_c2_bm_bist      R0      (67.68, 1382.95)      channel B
+``u_cal.u_ram.u_macro``          RM_IHPSG13_1P_512x32_c2_bm_bist      MX      (980.11, 7.56)        centre
+``u_group_table.u_ram.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (987.04, 1483.94)     centre
+``u_track.u_pos_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      MX      (1623.68, 7.56)       track channel
+``u_track.u_vel_table.u_macro``  RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1623.68, 406.34)     track channel
+``u_point_list.u_ram.u_macro``   RM_IHPSG13_1P_256x64_c2_bm_bist      R0      (1623.68, 954.74)     southeast and centre
 ===============================  ===================================  ======  ====================  ====================
 
 The macros are found by their master and by the unit in their instance path (``u_bank0``
@@ -105,9 +105,11 @@ Banks
 
 The banks stand in two facing pairs, so that each channel collects the pins of both ports
 of two banks, and the bank wrappers sit between the pins they drive. Bank 2 and bank 1
-abut with their pinless edges. Bank 0 is flush with the south core edge and bank 3 with
-the north one, and the two channels share the rest of the column height:
-``(1632.96 - 4 x 219.77) / 2 = 376.94`` um each.
+face each other with their pinless edges, one row (3.78 um) apart, because abutted they
+break the kit's Metal2 spacing and well width rules between their own shapes (run 4).
+Bank 0 is flush with the south core edge and bank 3 with the north one, and the two
+channels share the rest of the column height:
+``(1595.16 - 4 x 219.77 - 3.78) / 2 = 356.15`` um each.
 
 The column starts 60 um east of the core edge. Ingest needs about 22,000 um² at 52%
 (11,400 um² of cells), which is 14 um of that strip. The rest keeps vertical tracks on
@@ -137,9 +139,9 @@ leaves the ``clk`` pin room between the table and the PLL.
 Southeast tables
 ~~~~~~~~~~~~~~~~
 
-The 256x64 tables are 784.48 um wide and cannot be turned, and the column below the
-keep-out is 610.56 um wide, so the three tables reach 173.92 um west of the keep-out's
-column. The position table lies on the south edge (MX) and the velocity table (R0) faces it
+The 256x64 tables are 784.48 um wide and cannot be turned, and the core below the
+keep-out is 596.64 um wide, so the three tables, flush with the east core edge, reach
+187.84 um west of the keep-out's column. The position table lies on the south edge (MX) and the velocity table (R0) faces it
 across the track channel, which holds the track unit, the marker output stage and the
 ``mout_`` pins. The channel is 280 um tall. The track unit (51,000 um²), the output stage
 (10,200 um²) and the wrappers of the two tables (17,200 um²) need 150,600 um² at 52%,

@@ -36,10 +36,34 @@ final straps on all five chip grids, no banned cell in any netlist of the flow, 
 flops on the eight chains and shifting, the four-state reset check on the RTL and the final
 netlist, and 7 cycles in the lane latency bench.
 
-The worst hold paths at the fast corner end on the data and address inputs of the point
-list's SRAM: sign-off's report lists five of them, from 56 to 70 ps, the same in both modes,
-and then the APB inputs from their ports at 138 ps and more. The shift mode's trees do not
-set the worst hold. The hold margin of 0.1 ns in repair leaves 56 ps at sign-off, against
-72 ps in run 7, where the macros led the registers by 0.05 ns more at the fast corner.
+The ten worst hold paths (``make hold-paths``, from sign-off's reports with the router's
+listing for the paths that sign-off does not print) are all macro inputs driven straight
+from their wrapper registers, the same in both modes:
+
+======  ================================================  ==========  ==========  ============
+corner  endpoints                                         slack (ns)  skew (ns)   hold buffers
+======  ================================================  ==========  ==========  ============
+fast    point list ``A_DIN`` and ``A_ADDR`` (9), group    0.056 to    -0.20 to    0 to 4
+        table ``A_DIN[53]`` (1)                           0.076       -0.23
+slow    point list ``A_DIN`` and ``A_ADDR`` (10)          0.196 to    -0.52 to    0 to 4
+                                                          0.259       -0.56
+======  ================================================  ==========  ==========  ============
+
+The skew is the macro's early clock (its lead over the registers) seen from the launching
+register. No path between the two clock trees in shift mode and no ordinary register path
+is among them. The hold margin of 0.1 ns in repair leaves 56 ps at sign-off, against 72 ps
+in run 7, where the macros led the registers by 0.05 ns more at the fast corner and the
+worst path was ``scan_in[7]`` into a scan input. The margin holds, with less to spare.
+
+``make route-density`` counts the share of each layer's tracks in use in 20 um tiles of
+the final DEF (``r10_route_density.png``). The densest tiles lie at the northwest corner of
+the velocity table (0.40 of all tracks, Metal3 0.63, Metal5 0.53) and along the bank
+column's east edge on Metal4 (0.63 to 0.65). In the channels between the banks Metal3
+carries 0.23 (channel A) and 0.17 (channel B) of its tracks on average, and TopMetal1 0.25
+over banks 2 and 1 and the gap between them. The west strip's Metal2 peaks at 0.52. No
+tile is full. The flow's global route ended without overflow; its congestion report lists
+63 gcells over the derated capacity, all with x from 1,600 um to the east edge and y from
+300 to 560 um, around the velocity table and the marker output pins.
+
 Sign-off does not look inside the kit's macros (black
 boxes to DRC and LVS) and does not check the decks' density rules.

@@ -118,3 +118,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727
      - ``r10_signoff_pass.rst``
+   * - 11
+     - ae46de8
+     - release run on the run 10 layout: SIGNOFF PASS, nothing open
+     - 1.036
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 980,727
+     - ``r11_release.rst``

@@ -63,7 +63,14 @@ four tools is in `tools/`.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. RELEASE_TEXT
+Release 1.0 is tagged `v1.0`. Its release run (run 11, `signoff run signoff/mre.toml
+--release`) passed with nothing open on commit ae46de8, on the layout that `make signoff`
+built from an empty `build/` at commit c774e43 and signed off in run 10. The two commits hold
+the same RTL, constraints, flow and bench, and the tagged commit adds only documents and run
+records to ae46de8. `make handoff` builds the views that chip integration takes (GDS, final
+netlist, SPEF at three corners, SDC of both modes, LEF, Liberty at slow, typical and fast,
+and the cell report) from that layout and reads each one back; the integration notes
+describe them.
 
 ## Documents
 
