@@ -229,14 +229,84 @@ slow corner and up to 0.09 ns later at the fast corner than with the flow's, and
 within 0.06 ns. It then gave the arrivals that sign-off reports for its port registers, for
 example 2.233 ns at the ``irq`` register at the slow corner.
 
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the registers behind the ports,
+so the chip gives each the time left at the block's edge. Inputs are driven by an
+``sg13g2_buf_4``. The scan ports take the marker output's budget in the functional mode.
+
+=================================  ======  ============  ==========  ===========  =========
+ports                              mode    clock         input (ns)  output (ns)  load (fF)
+=================================  ======  ============  ==========  ===========  =========
+``cin_*`` (west)                   func    ``clk``       3.4         3.4          10
+``mout_*`` (east)                  func    ``clk``       4.2         4.2          20
+``frame_sync``, ``irq`` (south)    func    ``clk``       3.4         3.4          10
+``apb_*`` (south)                  func    ``pclk``      9.0         9.0          10
+``scan_in``, ``scan_out``          func    ``clk``       4.2         4.2          10
+every port but the clocks          shift   ``test_clk``  10.0        10.0         as above
+=================================  ======  ============  ==========  ===========  =========
+
+``rst_n`` and ``presetn`` have no budget. They must reach the reset synchronizers within
+one core and one ``pclk`` period (physical plan, section Timing constraints).
+
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, may be
 asserted at any time, and are released inside the block through two-flop synchronizers.
-Each must stay low for at least the length given in the specification, section Resets,
-counted in cycles of every clock that sees it. In test mode the pin resets reach the
-registers directly, so the tester holds both inactive during shift.
+The APB domain also holds a copy of the core reset, so that it refuses core accesses while
+the core is in reset.
+
+===========  ======================================  ==============================================
+reset        minimum length                          a reset of this domain alone
+===========  ======================================  ==============================================
+``rst_n``    3 cycles of ``clk`` and 3 of ``pclk``   the engine returns to idle and disabled, every
+             (60 ns)                                 track is freed, every count and register is
+                                                     cleared and the calibration RAM content is
+                                                     undefined, so software reloads it before it
+                                                     sets the enable; the APB side keeps running
+                                                     and completes each access with PSLVERR, read
+                                                     data 0 and no effect
+``presetn``  3 cycles of ``pclk`` (60 ns)            the core keeps running; an APB access in
+                                                     flight ends as the interface specification's
+                                                     outcome table gives
+===========  ======================================  ==============================================
+
+While ``rst_n`` is low, and until its release reaches the domain, ``cin_ready`` and
+``mout_valid`` are low. While ``presetn`` is low, ``apb_ready`` is low. In test mode the
+pin resets reach the registers directly, so the tester holds both inactive during shift.
+
+Scan
+----
+
+Every flip-flop of both domains is on one of eight chains from ``scan_in[i]`` to
+``scan_out[i]``. The pins of both lie on the south edge (section Pins).
+
+=====  ======  ====================================================
+chain  flops   first flop
+=====  ======  ====================================================
+0      1,032   ``u_bank0.a_rdata[0]``
+1      1,032   ``u_bank0.a_rdata[30]``
+2      1,031   ``u_line.line_unit.partial_sum[41]``
+3      1,032   ``u_cal.u_ram.rdata[2]``
+4      1,032   ``u_cal.u_ram.rdata[15]``
+5      1,032   ``u_apb.apb_rdata[19]``
+6      1,031   ``u_tri.sum[4][28]``
+7      1,032   ``u_track.u_pos_table.macro_write``
+=====  ======  ====================================================
+
+The chains are stitched by location after placement, so their order changes with the
+layout. The table is from run 10 (``make scan-sim``, which shifts 0011 and a random tail
+through every chain of the final netlist and writes the order into its log).
+
+For shift the tester holds ``test_mode`` high, which gives both domains ``test_clk`` at the
+clock muxes and bypasses the reset synchronizers, holds ``rst_n`` and ``presetn`` high, and
+raises ``scan_en``, which also holds every clock gate open. ``test_clk`` runs at up to
+25 MHz (40 ns), and the scan ports have 10 ns of input and output delay on it. Shift was
+signed off at that rate. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a mode
+of the constraints and was not timed. ``test_mode`` must stay low in functional use, and the
+macros are not on any chain.
 
 Hand-off views
 --------------

@@ -168,8 +168,8 @@ bank port A: fetches against an ingest    fetches go first, line unit before tri
 write                                     ingest write waits in a two-entry buffer; no beat is
                                           lost and beat order is kept
 bank port B                               lanes only; no contention
-calibration RAM: line unit, triangulation  line unit first, then triangulation, then APB. APB
-and APB                                   reaches the RAM only while CAL_OPEN is set, when the
+calibration RAM: line unit,               line unit first, then triangulation, then APB. APB
+triangulation and APB                     reaches the RAM only while CAL_OPEN is set, when the
                                           engine does not read it
 group table, point list                   the writer goes first and the reader waits a cycle
 APB register write against the running    the order is free: the frame uses the old or the new

@@ -59,34 +59,34 @@ one-cycle ``valid`` pulse exactly three cycles after the ``ack`` cycle, in reque
 Internal signals
 ----------------
 
-=======================================  =============  =============================================
-signal                                   from -> to     meaning
-=======================================  =============  =============================================
-``frame_start``                          ctrl -> all    one-cycle pulse at the start of a frame
-``rd_half``, ``wr_half``                 ctrl           bank halves of the frame and of ingest
-``frame_counts[63:0]``                   ctrl -> line   ``n[c]`` at bits ``8c+7..8c`` (0 to 128)
-``frame_number[31:0]``                   ctrl -> track  number of the running frame
-``busy``                                 ctrl           a frame is running
-``line_fetch_*``, ``tri_fetch_*``        -> fetch       source and member reads of the read half
-``fetch_data[31:0]``                     fetch          ``{y, x}``
-``line_cal_*``, ``tri_cal_*``,           -> cal         calibration reads (APB also writes)
+=======================================  ===============  =============================================
+signal                                   from -> to       meaning
+=======================================  ===============  =============================================
+``frame_start``                          ctrl -> all      one-cycle pulse at the start of a frame
+``rd_half``, ``wr_half``                 ctrl             bank halves of the frame and of ingest
+``frame_counts[63:0]``                   ctrl -> line     ``n[c]`` at bits ``8c+7..8c`` (0 to 128)
+``frame_number[31:0]``                   ctrl -> track    number of the running frame
+``busy``                                 ctrl             a frame is running
+``line_fetch_*``, ``tri_fetch_*``        -> fetch         source and member reads of the read half
+``fetch_data[31:0]``                     fetch            ``{y, x}``
+``line_cal_*``, ``tri_cal_*``,           -> cal           calibration reads (APB also writes)
 ``apb_cal_*``
-``bank_b_addr[35:0]``, ``bank_b_ren``    line -> banks  port B address register of each bank
-``bank_b_data[127:0]``                   banks -> lanes registered port B read data
-``gtab_wr_*``                            group -> table group entries, written in order
-``group_count[8:0]``                     group -> tri   groups written in this frame
-``search_done``                          group -> tri   every source done and every group written
-``release_valid``, ``release_camera``,   tri -> group   one release bit a cycle
+``bank_b_addr[35:0]``, ``bank_b_ren``    line -> banks    port B address register of each bank
+``bank_b_data[127:0]``                   banks -> lanes   registered port B read data
+``gtab_wr_*``                            group -> table   group entries, written in order
+``group_count[8:0]``                     group -> tri     groups written in this frame
+``search_done``                          group -> tri     every source done and every group written
+``release_valid``, ``release_camera``,   tri -> group     one release bit a cycle
 ``release_index``
-``tri_done_count[8:0]``                  tri -> group   groups finished, releases issued
-``plist_wr_*``                           tri -> table   points, written in order
-``point_count[8:0]``                     tri -> track   points written in this frame
-``tri_done``                             tri -> track   search done and every group finished
-``mout_*``                               track -> out   beats to the output register
-``frame_done``                           out -> ctrl    trailer beat transferred
-``cfg_*``                                apb -> units   configuration registers
-``evt_*``                                units -> apb   counter and status events
-=======================================  =============  =============================================
+``tri_done_count[8:0]``                  tri -> group     groups finished, releases issued
+``plist_wr_*``                           tri -> table     points, written in order
+``point_count[8:0]``                     tri -> track     points written in this frame
+``tri_done``                             tri -> track     search done and every group finished
+``mout_*``                               track -> out     beats to the output register
+``frame_done``                           out -> ctrl      trailer beat transferred
+``cfg_*``                                apb -> units     configuration registers
+``evt_*``                                units -> apb     counter and status events
+=======================================  ===============  =============================================
 
 Unit notes
 ----------

@@ -55,15 +55,15 @@ Calibration
 The calibration RAM holds 512 words. Camera pairs ``(a, b)`` with ``a < b`` are numbered
 in order, ``p(a, b) = sum over k < a of (7 - k), plus (b - a - 1)``, which gives 0 to 27.
 
-=======================  ===========  ==================================================
-content                  words        layout
-=======================  ===========  ==================================================
-fundamental matrix F_ab  ``9p`` ..    word ``9p + 3r + k`` holds ``F[r][k]``
+=======================  =============  ==================================================
+content                  words          layout
+=======================  =============  ==================================================
+fundamental matrix F_ab  ``9p`` ..      word ``9p + 3r + k`` holds ``F[r][k]``
                          ``9p + 8``
 projection matrix P_c    ``252 + 12c``  word ``252 + 12c + 4r + k`` holds ``P[r][k]``
                          .. ``+ 11``
-unused                   348 .. 511   stored and read back, not used by the engine
-=======================  ===========  ==================================================
+unused                   348 .. 511     stored and read back, not used by the engine
+=======================  =============  ==================================================
 
 Both kinds of matrix act on homogeneous vectors whose last coordinate is ``H = 2^14``
 rather than 1, which is about the size of the other coordinates (a 4 m volume is 16,000
@@ -247,13 +247,13 @@ Marker output
 Each point leaves as one beat in point-list order, followed by one trailer beat a frame, so
 that an empty frame is still seen.
 
-====== ============ ====================================================
-beat   ``mout_last`` ``mout_data``
-====== ============ ====================================================
-point  0            17..0 X, 35..18 Y, 53..36 Z, 61..54 track number,
-                    62 new track, 63 untracked
-trailer 1           31..0 frame number, 40..32 point count, 63..41 zero
-====== ============ ====================================================
+=======  =============  ====================================================
+beat     ``mout_last``  ``mout_data``
+=======  =============  ====================================================
+point    0              17..0 X, 35..18 Y, 53..36 Z, 61..54 track number,
+                        62 new track, 63 untracked
+trailer  1              31..0 frame number, 40..32 point count, 63..41 zero
+=======  =============  ====================================================
 
 The frame number is the value of ``FRAME_COUNT`` when the frame started. The point count is
 the number of point beats of the frame.

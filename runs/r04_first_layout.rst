@@ -4,14 +4,14 @@ Run 4: first layout to GDS
 The netlist of commit e94ac24 (``LANES`` = 2) went through the clock tree, repair,
 routing and stream-out, and sign-off ran its timing and layout groups and its decks on it.
 
-==========================  ==========================  ===============  ===============
-stage                       setup slow / fast (ns)      hold slow / fast hold buffers
-==========================  ==========================  ===============  ===============
-legalized, ideal clocks     -0.117 / 3.128              -0.645 / -0.269  0
-clock tree and repair       1.062 / 2.830               0.102 / 0.100    1,119 (0.88%)
-routed, extracted           0.711 / 3.094               0.260 / 0.072    1,773 (1.37%)
-sign-off                    1.104 / 3.055               0.259 / 0.071    -
-==========================  ==========================  ===============  ===============
+==========================  ==========================  ================  ===============
+stage                       setup slow / fast (ns)      hold slow / fast  hold buffers
+==========================  ==========================  ================  ===============
+legalized, ideal clocks     -0.117 / 3.128              -0.645 / -0.269   0
+clock tree and repair       1.062 / 2.830               0.102 / 0.100     1,119 (0.88%)
+routed, extracted           0.711 / 3.094               0.260 / 0.072     1,773 (1.37%)
+sign-off                    1.104 / 3.055               0.259 / 0.071     -
+==========================  ==========================  ================  ===============
 
 Global routing had no overflow and detailed routing left no violation; there was no antenna
 fault. Sign-off passed timing, layout, DRC and LVS.

@@ -5,19 +5,19 @@ Commit 54aa1e0 separated banks 2 and 1, froze the outline and fed the IR drop an
 the crossings of the chip's assumed TopMetal2 straps (commit d5228ea). The layout was rebuilt
 from the netlist and the whole sign-off run with ``--record``.
 
-===============================  ===============
-figure                           value
-===============================  ===============
-setup slack (all modes, corners) 0.951 ns
-hold slack (all modes, corners)  0.072 ns
-routed cell area                 977,920 um2
-hold buffers                     1,372 (1.07%)
-utilization, final               57.9% outside the keep-out
-macro clock lead                 0.771 ns slow, about 0.31 ns fast
-static IR drop                   0.06% VDD, 0.04% VSS
-power (workload)                 44.4 mW
-wire length                      3.17 m
-===============================  ===============
+=================================  ==================================
+figure                             value
+=================================  ==================================
+setup slack (all modes, corners)   0.951 ns
+hold slack (all modes, corners)    0.072 ns
+routed cell area                   977,920 um2
+hold buffers                       1,372 (1.07%) after the tree
+utilization, final                 57.9% outside the keep-out
+macro clock lead                   0.771 ns slow, about 0.31 ns fast
+static IR drop                     0.06% VDD, 0.04% VSS
+power (workload)                   44.4 mW
+wire length                        3.17 m
+=================================  ==================================
 
 The run ended ``SIGNOFF FAIL`` with 27 checks passed and two failed::
 
