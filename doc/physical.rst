@@ -536,3 +536,9 @@ bank 1 abut, between shapes inside the two macros. Sign-off does not count them,
 does not check inside the kit's macros, but a check of the merged layout would. The shapes
 lie within 0.03 um of each macro's edge, so a gap of one row (3.78 um) between the two banks
 would clear both rules, which ask 0.21 um and 1.8 um.
+
+The banks now stand one row apart. On the final GDS of run 12, the kit's deck, run on
+windows 20 um around every macro (``make kit-drc``), found no marker at a macro-to-macro or
+macro-to-logic edge or over a macro; the markers it found lie inside the macros and are
+their own, belong to density rules (the GDS has no fill), or lie within 3 um of a window's
+cut (``runs/r12_clean_rebuild.rst``).

@@ -128,3 +128,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727
      - ``r11_release.rst``
+   * - 12
+     - 8958cb6
+     - clean rebuild to GDS on a replaced machine, whole sign-off: SIGNOFF PASS; kit deck at
+       the macro edges; hand-off
+     - 1.036
+     - 0
+     - 0.056
+     - 0
+     - 0; kit deck none at the macro edges
+     - 980,727
+     - ``r12_clean_rebuild.rst``

@@ -1,0 +1,84 @@
+Run 12: clean rebuild on a new machine, the kit's deck on the final GDS, hand-off
+=================================================================================
+
+The machine was replaced between sessions, and its cache folder came back empty. With
+``build/`` linked to a new empty folder, ``make signoff`` at commit 8958cb6 rebuilt the cell
+list, synthesis and every layout stage on 8 threads, ran the project's own checks and the
+whole sign-off, in 26 minutes on 15 cores. Since run 10 (commit c774e43) the commits changed
+only documents, run records, the hand-off read-back and the layout checks beyond sign-off,
+none of which feeds a stage of the layout. The run ended ``SIGNOFF PASS`` with the outline
+goal passing (``r12_signoff_report.txt``)::
+
+    PASS  drc          3 of 3 items passed, 1444 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure that sign-off printed equalled run 10's and ``runs/signoff.csv`` to the last
+printed digit, so the flow repeats from committed files on another machine at the pinned
+thread count.
+
+=================================  ====================================
+figure                             runs 10 and 12
+=================================  ====================================
+setup slack (all modes, corners)   1.036264 ns (functional, slow)
+hold slack (all modes, corners)    0.055972 ns (functional, fast)
+outline (goal: 3,890,200 um2)      2415.84 x 1610.28 um, 3,890,179 um2
+frame cycles (goal: 327,777)       291,699
+cell area                          980,727 um2
+cells (sign-off's count)           44,759 (42,444 logic cells in synthesis)
+timed endpoints                    37,573
+exceptions, excepted endpoints     17, 865
+wire length                        3.153 m
+static IR drop                     0.050% VDD, 0.047% VSS
+power (workload, typical)          44.70 mW
+clock skew, port skew              0.20 ns, 0.10 ns
+DRC, LVS, antenna, routing         no marker
+=================================  ====================================
+
+The project's own checks passed, 8 of 8 (``make signoff-own``), with the figures of run 10:
+hold buffers 1.63% of the standard-cell area (2,111 of 54,892 cells), utilization 57.94%
+outside the keep-out, all 8,254 flops on the eight chains and shifting, the four-state reset
+check on the RTL and the final netlist, and 7 cycles in the lane latency bench.
+
+The kit's deck at the macro edges
+---------------------------------
+
+Sign-off takes the kit's SRAMs as black boxes, so the metal of one macro against another's,
+which broke the kit's Metal2 spacing and well width rules in run 4, is outside it. The
+kit's own DRC deck (39 parts, density included, the extra rules included) ran on the final
+merged GDS of this run (``make kit-drc``), cut to 8 windows that reach 20 um beyond each of
+the 9 macros (33.6% of the layout), in 45 minutes on 6 threads. The summary sorts each
+marker by where it lies:
+
+===============================  =======  ====================================================
+place                            markers  rules
+===============================  =======  ====================================================
+macro to macro edge              0
+macro to logic edge              0
+over a macro                     0
+inside a macro                   4,612    4,608 ``metal1_pin_Offgrid``, 4 ``M2.c1``
+area (density) rules             129      fill and density rules; the GDS has no fill
+within 3 um of a window's cut    5,942    shapes cut open by the window (``NW.e``,
+                                          ``pSD.c1``, ``M4.c`` and others)
+===============================  =======  ====================================================
+
+The markers inside a macro are the macros' own: the same markers appear when the deck runs
+on each macro's GDS alone, except ``M2.c1`` in the row decoder of the two-port macro, which
+the deck marks once that macro stands both upright and mirrored, with no shape of the
+block near it. The 3 um band along each cut is left out of the windowed run; the run on the
+whole layout, described below, has no cut.
+
+The check was seen to fail in the previous session: with banks 2 and 1 moved back to back,
+the deck found 18 markers at their edge and the check failed (``make layout-checks-bad-input``).
+
+Hand-off
+--------
+
+``make handoff`` then built and read back every view from this layout, and each read-back
+passed; the pin and arc tables it writes equalled those in the integration notes byte for
+byte. The final netlist read 0.899 ns of setup and 0.228 ns of hold at the slow corner and
+0.072 ns of hold at the fast corner with the hand-off files, as in run 10. The cell report
+counts 54,901 instances of 49 cell types (9 of them macros), 2,111 hold buffers and no
+banned instance. ``make handoff-bad-input-check`` showed each hand-off check failing on its
+bad input.

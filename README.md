@@ -10,15 +10,19 @@ reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and
 ![routed layout, run 10](runs/r10_final.png)
 
 The block is **signed off**: `make signoff` from an empty `build/` at commit c774e43 rebuilt
-every stage, passed the project's own checks and ended `SIGNOFF PASS` (run 10), and the
-release run of the sign-off command passed with nothing open (run 11, release 1.0 below).
+every stage, passed the project's own checks and ended `SIGNOFF PASS` (run 10). On a
+replaced machine, the same from an empty `build/` at commit 8958cb6 gave every figure of
+run 10 again (run 12), and the release run of the sign-off command passed with nothing open
+(release 1.0 below).
 
 The RTL is frozen at commit e94ac24 (`LANES` = 2) and the outline at 2415.84 x 1610.28 um
 (3.890 mm2), with the PLL keep-out in the northeast corner.
 
 ## Targets
 
-Figures are from run 10 (commit c774e43) unless the row names another run. Sign-off figures
+Figures are from run 10 (commit c774e43) unless the row names another run; run 12 (commit
+8958cb6) rebuilt the layout and repeated every figure of sign-off and of the project's own
+checks. Sign-off figures
 are at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics and 5%
 derates, over the functional and the shift mode.
 
@@ -99,8 +103,13 @@ describe them.
 - A stuck camera bit in the claim hazard check also adds a stall where none is needed
   (camera c + 4 right after camera c). The directed case catches the mutant by the duplicate
   group it forms, but no cycle count checks the false stall.
-- The kit's macros are black boxes to sign-off's DRC and LVS. The kit's deck on the merged
-  GDS around the macros (`make kit-drc`) stands in for the macro edges: KITDRC_TEXT
+- The kit's macros are black boxes to sign-off's DRC and LVS, so sign-off does not cover
+  the macro edges. The kit's own DRC deck on the merged GDS stands in for them (`make
+  kit-drc`, windows 20 um around the macros): on the final GDS of run 12 it found no marker
+  at a macro-to-macro or macro-to-logic edge or over a macro. It found 4,612 markers that the
+  macros' own layouts carry, 129 density markers (the GDS has no fill), and 5,942 within
+  3 um of the windows' cuts, which the windowed run leaves out (`runs/r12_clean_rebuild.rst`).
+  Inside the macros, LVS and DRC rest on the kit's own layouts.
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
