@@ -69,8 +69,10 @@ the deck marks once that macro stands both upright and mirrored, with no shape o
 block near it. The 3 um band along each cut is left out of the windowed run; the run on the
 whole layout, described below, has no cut.
 
-The check was seen to fail in the previous session: with banks 2 and 1 moved back to back,
-the deck found 18 markers at their edge and the check failed (``make layout-checks-bad-input``).
+``make layout-checks-bad-input`` on this layout showed the check failing on bad inputs: with
+bank 1 moved 3.78 um onto bank 2, so that the two abut as in run 4, the deck found 15
+markers at their edge (11 ``M2.b``, 4 ``NW.b``) and the check failed; on a GDS cut short,
+the deck's parts did not finish and the check failed.
 
 Hand-off
 --------
