@@ -41,6 +41,9 @@ hold buffers 1.63% of the standard-cell area (2,111 of 54,892 cells), utilizatio
 outside the keep-out, all 8,254 flops on the eight chains and shifting, the four-state reset
 check on the RTL and the final netlist, and 7 cycles in the lane latency bench.
 
+The layout picture of the README (``r12_final.png``) was drawn from this run's final DEF by
+the flow's picture script (``flow/picture.tcl``) with ``PICTURE_RESOLUTION=3``.
+
 The kit's deck at the macro edges
 ---------------------------------
 

@@ -139,3 +139,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0; kit deck none at the macro edges
      - 980,727
      - ``r12_clean_rebuild.rst``
+   * - 13
+     - b844778
+     - release run on the run 12 layout: SIGNOFF PASS, nothing open
+     - 1.036
+     - 0
+     - 0.056
+     - 0
+     - 0
+     - 980,727
+     - ``r13_release.rst``

@@ -7,41 +7,41 @@ every marker from frame to frame, at 360 frames/s. It is one flat block on IHP S
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
 (`LANES` = 2).
 
-![routed layout, run 10](runs/r10_final.png)
+![routed layout, run 12](runs/r12_final.png)
 
 The block is **signed off**: `make signoff` from an empty `build/` at commit c774e43 rebuilt
 every stage, passed the project's own checks and ended `SIGNOFF PASS` (run 10). On a
 replaced machine, the same from an empty `build/` at commit 8958cb6 gave every figure of
-run 10 again (run 12), and the release run of the sign-off command passed with nothing open
-(release 1.0 below).
+run 10 again (run 12), and the release run of the sign-off command passed on that layout
+with nothing open (run 13, release 1.0 below).
 
 The RTL is frozen at commit e94ac24 (`LANES` = 2) and the outline at 2415.84 x 1610.28 um
 (3.890 mm2), with the PLL keep-out in the northeast corner.
 
 ## Targets
 
-Figures are from run 10 (commit c774e43) unless the row names another run; run 12 (commit
-8958cb6) rebuilt the layout and repeated every figure of sign-off and of the project's own
-checks. Sign-off figures
-are at the slow (1.08 V, 125 C), typical and fast corners with extracted parasitics and 5%
-derates, over the functional and the shift mode.
+Figures are from run 12 (commit 8958cb6) unless the row names another run; run 12 rebuilt
+the layout from an empty `build/` and repeated every figure of sign-off and of the project's
+own checks that run 10 (commit c774e43) gave. Sign-off figures are at the slow (1.08 V,
+125 C), typical and fast corners with extracted parasitics and 5% derates, over the
+functional and the shift mode.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +1.036 ns | 10 |
-| APB and test clocks | 50 MHz, 25 MHz | met (within the same slack figures) | 10 |
-| hold, all modes and corners | 0 ns | +0.056 ns | 10 |
-| banned cells in every netlist | 0 | 0 (synthesis, placed and final netlists) | 10 |
-| hold buffers | under 8% of cell area | 1.63% (2,111 buffers) | 10 |
-| static IR drop | under 3% a rail | 0.050% VDD, 0.047% VSS (chip grid of the integration notes) | 10 |
-| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | 10 |
-| candidate bank read to match flag | 7 cycles | 7 | 10 (latency bench) |
-| outline | 3,890,200 um2 at most | 2415.84 x 1610.28 um, 3,890,179 um2 | 10 |
-| utilization at the floorplan | 52% | 52.02% (57.9% routed) | 3, 10 |
-| standard cells | about 31,000 (estimate) | 42,444 logic cells | 10 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 10 |
-| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 10 |
-| DRC, LVS, antenna, routing | no marker | none | 10 |
+| core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +1.036 ns | 12 |
+| APB and test clocks | 50 MHz, 25 MHz | met (within the same slack figures) | 12 |
+| hold, all modes and corners | 0 ns | +0.056 ns | 12 |
+| banned cells in every netlist | 0 | 0 (synthesis, placed and final netlists) | 12 |
+| hold buffers | under 8% of cell area | 1.63% (2,111 buffers) | 12 |
+| static IR drop | under 3% a rail | 0.050% VDD, 0.047% VSS (chip grid of the integration notes) | 12 |
+| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699 | 12 |
+| candidate bank read to match flag | 7 cycles | 7 | 12 (latency bench) |
+| outline | 3,890,200 um2 at most | 2415.84 x 1610.28 um, 3,890,179 um2 | 12 |
+| utilization at the floorplan | 52% | 52.02% (57.9% routed) | 3, 12 |
+| standard cells | about 31,000 (estimate) | 42,444 logic cells | 12 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 12 |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 12 |
+| DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes); kit deck at the macro edges: none | 12 |
 
 ## Building and testing
 
@@ -67,14 +67,16 @@ four tools is in `tools/`.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its release run (run 11, `signoff run signoff/mre.toml
---release`) passed with nothing open on commit ae46de8, on the layout that `make signoff`
-built from an empty `build/` at commit c774e43 and signed off in run 10. The two commits hold
+Release 1.0 is tagged `v1.0`. Its release run (run 13, `signoff run signoff/mre.toml
+--release`) passed with nothing open on commit b844778, on the layout that `make signoff`
+built from an empty `build/` at commit 8958cb6 and signed off in run 12. The two commits hold
 the same RTL, constraints, flow and bench, and the tagged commit adds only documents and run
-records to ae46de8. `make handoff` builds the views that chip integration takes (GDS, final
-netlist, SPEF at three corners, SDC of both modes, LEF, Liberty at slow, typical and fast,
-and the cell report) from that layout and reads each one back; the integration notes
-describe them.
+records to b844778. The release's GDS has the SHA-256 digest `75346831ada9...e1e90bd`
+(`runs/r13_release.rst` gives it in full, with the DEF's and the final netlist's). An earlier
+release run on the run 10 layout passed too (run 11). `make handoff` builds the views that
+chip integration takes (GDS, final netlist, SPEF at three corners, SDC of both modes, LEF,
+Liberty at slow, typical and fast, and the cell report) from that layout and reads each one
+back (run 12); the integration notes describe them.
 
 ## Documents
 
