@@ -541,4 +541,5 @@ The banks now stand one row apart. On the final GDS of run 12, the kit's deck, r
 windows 20 um around every macro (``make kit-drc``), found no marker at a macro-to-macro or
 macro-to-logic edge or over a macro; the markers it found lie inside the macros and are
 their own, belong to density rules (the GDS has no fill), or lie within 3 um of a window's
-cut (``runs/r12_clean_rebuild.rst``).
+cut. On the whole GDS (``make kit-drc-whole``) only the macros' own markers and those of
+density rules remain (``runs/r12_clean_rebuild.rst``).

@@ -69,8 +69,11 @@ within 3 um of a window's cut    5,942    shapes cut open by the window (``NW.e`
 The markers inside a macro are the macros' own: the same markers appear when the deck runs
 on each macro's GDS alone, except ``M2.c1`` in the row decoder of the two-port macro, which
 the deck marks once that macro stands both upright and mirrored, with no shape of the
-block near it. The 3 um band along each cut is left out of the windowed run; the run on the
-whole layout, described below, has no cut.
+block near it. The 3 um band along each cut is left out of the windowed run, so the deck ran
+once more on the whole merged GDS, with no cut (``make kit-drc-whole``, 77 minutes on 6
+threads). It found 4,720 markers: the same 4,612 inside the macros, and 108 of density and
+fill rules. No marker lies at a macro edge, over a macro, inside a standard cell or anywhere
+else in the block's logic.
 
 ``make layout-checks-bad-input`` on this layout showed the check failing on bad inputs: with
 bank 1 moved 3.78 um onto bank 2, so that the two abut as in run 4, the deck found 15

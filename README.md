@@ -54,7 +54,7 @@ floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
 Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
 simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks,
 then the whole sign-off), `make clock-insertion` (insertion delay and skew at the port
-registers), `make kit-drc` (the kit's own deck around the macros), `make hold-paths`,
+registers), `make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole GDS), `make hold-paths`,
 `make route-density` and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
 slow, typical and fast corners, LEF abstract, the constraints of both modes and the cell
 report, in `build/handoff/`, each read back as the integration notes describe).
@@ -92,6 +92,9 @@ back (run 12); the integration notes describe them.
 
 ## Open items
 
+Every check of sign-off passes, so `signoff/pending` does not exist and nothing is waived.
+What follows is what the checks do not cover, or a figure that misses an estimate:
+
 - The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2
   (42,444 logic cells in run 10). The group builder's 1,792 claim and release bits (about
   8,900 cells) and triangulation (about 13,000) are the largest parts (run 1). The locked
@@ -110,12 +113,16 @@ back (run 12); the integration notes describe them.
   kit-drc`, windows 20 um around the macros): on the final GDS of run 12 it found no marker
   at a macro-to-macro or macro-to-logic edge or over a macro. It found 4,612 markers that the
   macros' own layouts carry, 129 density markers (the GDS has no fill), and 5,942 within
-  3 um of the windows' cuts, which the windowed run leaves out (`runs/r12_clean_rebuild.rst`).
-  Inside the macros, LVS and DRC rest on the kit's own layouts.
+  3 um of the windows' cuts, which the windowed run leaves out. On the whole GDS (`make
+  kit-drc-whole`) it found only the macros' own 4,612 and 108 density markers, and none
+  elsewhere (`runs/r12_clean_rebuild.rst`). Inside the macros, LVS and DRC rest on the kit's
+  own layouts, and the block has no metal fill.
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
+- A capture cycle of scan (`test_mode` high, `scan_en` low) is not a mode of the constraints
+  and was not timed; functional and shift modes were (integration notes, section Scan).
 - The timing views of `make handoff` cover the functional mode only, so shift is timed flat
   at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
   exceptions, and the arcs of `scan_out[5]` stay pessimistic (integration notes, section
