@@ -83,8 +83,8 @@ First review
      - Hold is signed off at the slow corner too, where the macros' input hold is 0.85 to
        1.05 ns. A macro clock tap 0.3 to 0.5 ns early leaves hold misses on 416 data pins.
      - minor
-     - The macro clock tap is about 0.8 ns early at the slow corner, and hold is repaired
-       at both corners.
+     - The macro clock tap is 0.70 to 0.71 ns early at the slow corner (run 12), and hold
+       is repaired at both corners.
      - clock tree stage report of macro clock arrival against the registers
    * - R10
      - The column below the keep-out is about 570 um wide and a 256x64 macro is 784 um

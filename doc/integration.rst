@@ -41,7 +41,7 @@ The chip relies on these rules:
   below the keep-out, stop at y = 1073.52. The chip keeps each layer's spacing from both
   edges, as it does from the abstract's obstructions.
 - On the base layers, the NWell and pSD of the fill cells at the row ends reach 0.24 um and
-  0.07 um into the keep-out along its west edge (run 10). The chip's wells and implants must
+  0.07 um into the keep-out along its west edge (runs 10 and 12). The chip's wells and implants must
   keep their spacing rules from x = 1811.76, not from the edge.
 - TopMetal2 belongs to the chip over the whole block, the keep-out included.
 
@@ -56,13 +56,14 @@ Pins
 
 The signal pins lie on the block edge, on Metal3 on the west and east edges and on Metal2
 on the south and north edges. Each is a rectangle 0.20 um wide that reaches 0.72 um into
-the block. The positions below are the centres of the pin shapes in the abstract of run 10.
+the block. The positions below are the centres of the pin shapes in the abstract of run 12,
+which equal those of run 10.
 
 =====  ======  ====  ==================================================================
 edge   layer   pins  span
 =====  ======  ====  ==================================================================
 west   Metal3  69    ``cin_``, y from 20.58 to 1589.70
-east   Metal3  67    ``mout_``, y from 301.14 to 359.94, below the keep-out
+east   Metal3  67    ``mout_``, y from 300.30 to 361.62, below the keep-out
 south  Metal2  112   x from 20.64 to 1622.88, in five groups clear of the macros on the
                      edge
 north  Metal2  1     ``clk`` at x = 1777.44, between the group table and the keep-out
@@ -130,10 +131,11 @@ only the southern pair. The straps in the column below the keep-out end under it
 the southern pair reaches them. Each feed point is a square of the pin's width, where a 20 um
 chip strap would join the pin over 20 um, so the figures lean to the pessimistic side.
 
-All five grids were analysed on the layout of run 10, at the power of the sign-off workload
-(44.7 mW at the typical corner, 1.2 V). The grid ``200`` was analysed in the whole sign-off
-of run 10. The other grids were run with the command above on the same layout, each into
-a folder of its own. On the layout of run 5 the figures were within 0.02 points of these.
+All five grids were analysed on the layouts of runs 10 and 12, at the power of the sign-off
+workload (44.7 mW at the typical corner, 1.2 V), with the same figures. The grid ``200`` was
+analysed in the whole sign-off of each run. The other grids were run with the command above
+on the same layout, each into a folder of its own. On the layout of run 5 the figures were
+within 0.02 points of these.
 
 ===========  ==================  ==================
 grid         ``VDD`` drop        ``VSS`` drop
@@ -211,7 +213,8 @@ clock         registers          count   slow                    fast
               every register     8,254   1.761   1.965   0.204   0.715   0.782   0.066
 ============  =================  ======  ======  ======  ======  ======  ======  ======
 
-The table was measured on the layout of run 10 by ``make clock-insertion``. It runs
+The table was measured on the layouts of runs 10 and 12 by ``make clock-insertion``, with
+the same figures. It runs
 ``scripts/clock_insertion.tcl`` on the final database with the flow's extracted parasitics
 of each corner, one corner a session, and writes ``build/flow/clock_insertion_slow.rpt``
 and ``build/flow/clock_insertion_fast.rpt``. The script fails when it cannot read an input,
@@ -244,11 +247,12 @@ ports                              mode    clock         input (ns)  output (ns)
 ``frame_sync``, ``irq`` (south)    func    ``clk``       3.4         3.4          10
 ``apb_*`` (south)                  func    ``pclk``      9.0         9.0          10
 ``scan_in``, ``scan_out``          func    ``clk``       4.2         4.2          10
-every port but the clocks          shift   ``test_clk``  10.0        10.0         as above
+every port but the clocks          shift   ``test_clk``  10.0        10.0         as in func
 =================================  ======  ============  ==========  ===========  =========
 
-``rst_n`` and ``presetn`` have no budget. They must reach the reset synchronizers within
-one core and one ``pclk`` period (physical plan, section Timing constraints).
+``rst_n`` and ``presetn`` have no budget. ``rst_n`` must reach its synchronizers in both
+domains within one core period, and ``presetn`` its synchronizer within one ``pclk`` period
+(physical plan, section Timing constraints).
 
 Resets
 ------
@@ -297,16 +301,22 @@ chain  flops   first flop
 =====  ======  ====================================================
 
 The chains are stitched by location after placement, so their order changes with the
-layout. The table is from run 10 (``make scan-sim``, which shifts 0011 and a random tail
-through every chain of the final netlist and writes the order into its log).
+layout. The table is from runs 10 and 12 (``make scan-sim``, which shifts 0011 and a random
+tail through every chain of the final netlist). The order of every chain, flop by flop from
+``scan_in`` to ``scan_out``, is written to ``build/own/scan/chains.txt``. It is not one of
+the hand-off views, so a pattern generator takes it from that file or traces the final
+netlist. No test patterns and no fault coverage figure come with the block.
 
 For shift the tester holds ``test_mode`` high, which gives both domains ``test_clk`` at the
 clock muxes and bypasses the reset synchronizers, holds ``rst_n`` and ``presetn`` high, and
 raises ``scan_en``, which also holds every clock gate open. ``test_clk`` runs at up to
-25 MHz (40 ns), and the scan ports have 10 ns of input and output delay on it. Shift was
-signed off at that rate. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a mode
+25 MHz (40 ns), with the shift budgets of section Port budgets. Shift was signed off at
+that rate. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a mode
 of the constraints and was not timed. ``test_mode`` must stay low in functional use, and the
-macros are not on any chain.
+macros are not on any chain. The wrappers hold the SRAMs' built-in self-test inputs
+inactive, so the block gives the chip no memory test access. Only the calibration RAM can be
+written and read back over APB (interface specification, section Calibration access), and
+the other SRAMs are exercised only by the engine's own traffic.
 
 Hand-off views
 --------------
@@ -369,11 +379,9 @@ SDC             the router     both files read against the final netlist, with t
                                constraints as read equal to those of ``constraints/`` in
                                the router's written form, and the final netlist meeting
                                setup and hold with them at every corner
-SDC             own script     every port budget of the specification's limits (3.4 ns
-                               on the centroid inputs, frame sync and ``irq``, 4.2 ns on
-                               the marker output and the scan ports, 9.0 ns on APB, 10 ns
-                               on ``test_clk`` in shift), counted from a reference pin,
-                               and a reason right above every exception and case analysis
+SDC             own script     every port budget of the specification's limits (section
+                               Port budgets), counted from a reference pin, and a reason
+                               right above every exception and case analysis
 LEF             own script     size equal to the die, every pin at its DEF position and
                                layer, signal pins on the edge on TopMetal1 or below,
                                ``VDD`` and ``VSS`` on TopMetal1, obstructions covering
@@ -385,22 +393,22 @@ LEF, Liberty    the router     a top netlist that holds the block links with the
                                reset ports match the block's own slack
 ==============  =============  =============================================================
 
-In run 10 every read-back passed. The final netlist read 0.899 ns of setup and 0.228 ns of
-hold slack at the slow corner with the hand-off files, as the routed timing of the flow
-does, and 0.072 ns of hold at the fast corner. Sign-off extracts its own parasitics and read
-1.036 ns and 0.056 ns on the same layout.
+In runs 10 and 12 every read-back passed. The final netlist read 0.899 ns of setup and
+0.228 ns of hold slack at the slow corner with the hand-off files, as the routed timing of
+the flow does, and 0.072 ns of hold at the fast corner. Sign-off extracts its own parasitics
+and read 1.036 ns and 0.056 ns on the same layout.
 
 What each view leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The GDS has no metal fill, and the kit's SRAMs in it are the kit's own layouts, which the
 block's DRC and LVS treat as black boxes. The netlist has no supply ports and no fill
-cells. In it, 25 SRAM data outputs that the logic does not read and two repair buffers
-drive no load.
+cells. In it, 25 SRAM data outputs that the logic does not read and one repair buffer
+drive no load (run 12).
 
 The SPEF files hold one extraction at the nominal rules of the flow, with coupling
 capacitances. The slow and fast files scale every capacitance by 1.12 and 0.88 through the
-capacitance unit of their header, and the resistance is nominal at every corner. The 27
+capacitance unit of their header, and the resistance is nominal at every corner. The 26
 drivers without a load have no parasitics.
 
 The SDC files choose their reference pins with the hand-off SPEF at all three corners in
@@ -446,12 +454,15 @@ setup, less the latency of the capture clock inside the block. That is right for
 synchronous path. Where the block bounds a path with a delay that ignores clock latency,
 the chip will bound it the same way, and the arc then hides the capture latency. The arcs
 of ``rst_n`` to ``clk``, of ``rst_n`` and ``presetn`` to ``pclk`` and of ``scan_in[5]`` to
-``pclk`` are wrong in this way, by about the capture clock's latency (1.98 ns on ``clk``
-and 0.72 ns on ``pclk`` at the slow corner in run 8). The views take these arcs from a
+``pclk`` are wrong in this way, by about the capture clock's insertion delay (about 2.1 ns
+on ``clk`` and 0.76 ns on ``pclk`` at the slow corner, section Insertion delay at the
+ports). The views take these arcs from a
 second model of the same layout, written with ideal clocks, which holds the delay and the
 check without the latency. A top that bounds ``rst_n`` and ``presetn`` from the ports as the
-block does then reads the block's own slack within 13 ps at every corner (run 10), and
-the read-back fails when the arcs are left as written.
+block does then reads the block's own slack within 13 ps at every corner (runs 10 and 12),
+and the read-back fails when the arcs are left as written. The arc of ``scan_in[5]`` is not
+compared, because the top gives that port an input delay on ``clk`` as the block's
+constraints do, so no path from it is unclocked at the top.
 
 The other arcs that an exception touches are at most pessimistic. The hold arc of
 ``scan_in[5]`` to ``pclk`` stands for a check that the block does not make, and the views

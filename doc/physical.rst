@@ -213,7 +213,8 @@ the 2P banks), so a pitch of 30.24 um puts at least one whole ``VDD`` strap acro
 
 The TopMetal1 straps carry the block's supply pins. The chip feeds them from its TopMetal2
 straps, and the static IR drop is judged with the supplies fed where those straps cross the
-pins. The assumed chip strap pitch is given in the integration notes. No strap enters the
+pins. The assumed chip strap pitch is given in the integration notes (section Chip grid
+and IR drop). No strap enters the
 keep-out, and nothing is drawn on TopMetal2.
 
 Clock structure
@@ -227,17 +228,20 @@ The trees are built by the router with both modes loaded. ``clk`` and ``pclk`` g
 trees from their muxes, and ``test_clk`` gets a buffered net to both muxes that is
 balanced against the two trees behind them, so that the scan chains shift with both
 domains clocked together. No net of a tree drives more than 8 pins, the kit's fanout
-limit, and the skew of each tree is bounded at 0.15 ns. The six clock gates of the core
+limit, and the tree builder is given a skew target of 0.15 ns. The trees came out with
+0.19 ns of skew over every register of ``clk`` and 0.20 ns over those of ``test_clk`` at
+the slow corner (integration notes, section Insertion delay at the ports). The six clock gates of the core
 domain stand one level above their registers, and their branches are balanced with the
 rest of the tree.
 
 The 13 macro clock pins (port A and port B of each bank, and the five single-port macros)
-are clocked about 0.8 ns ahead of the register leaves at the slow corner, about 0.4 ns at
-the fast corner. The wrapper registers drive the macro inputs directly, and the macros'
-input hold is 0.85 to 1.05 ns at the slow corner against 0.34 to 0.41 ns at the fast one,
-so the slow corner sets the lead. The early clock adds about 0.8 ns of hold margin on every
-macro input, which would otherwise take hold buffers, and adds the same to the macro read
-paths. The macro input setup keeps more than 5 ns.
+are clocked 0.70 to 0.71 ns ahead of the mean register arrival at the slow corner and
+0.25 to 0.30 ns ahead at the fast corner (run 12). The wrapper registers drive the macro
+inputs directly, and the macros' input hold is 0.85 to 1.05 ns at the slow corner against
+0.34 to 0.41 ns at the fast one. The early clock covers most of that hold, which would
+otherwise take hold buffers, and adds the same time to the macro read paths. The rest is
+repaired with hold buffers, most of them at the fast corner. The macro input setup keeps
+more than 5 ns.
 
 The macro pins are taken off the core tree while it is built. They then get a tree of
 their own (net ``macro_clock``), rooted at a buffer on the core mux output, which reaches
@@ -279,8 +283,8 @@ positions on that edge.
 
 A flop whose output feeds only the ``D`` input of one other flop, as a synchronizer's first
 stage does, is stitched right ahead of that flop. The first stage of a synchronizer then
-drives nothing but its second stage, and no chain can end on it. In run 5 the chains
-held 1,030 to 1,033 flops.
+drives nothing but its second stage, and no chain can end on it. In run 12 the chains
+held 1,031 to 1,032 flops.
 
 The chains cross between the clock domains freely, because both domains shift on
 ``test_clk``. Hold between the two trees in shift mode is repaired like any other hold
@@ -295,7 +299,8 @@ with ``clk`` at 8.474 ns and ``pclk`` at 20 ns, and ``constraints/mre_shift.sdc`
 shift, with ``test_clk`` at 40 ns reaching both domains. Both read
 ``constraints/mre_common.sdc`` for the uncertainty (0.25 ns setup, 0.05 ns hold), the 5%
 derates, the port drivers and the loads. Every port budget counts from the mean register
-arrival of its clock, as the interface specification states them.
+arrival of its clock. The budgets are the specification's limits, and the integration
+notes give them in a table (section Port budgets).
 
 ``clk`` and ``pclk`` are asynchronous. Every path between them is bounded by a maximum delay
 that ignores clock latency and has no hold check, and each bound names the registers it is
@@ -380,9 +385,9 @@ stage  make target         script              steps
 before it. It fails if a placed master has no layout, or a port has no label and pin shape.
 ``make signoff`` depends on it. The stages from 6 on share ``flow/scenes.tcl``, which loads
 both modes at both corners, and ``flow/summary.tcl``, which writes the stage report.
-The skew bound of the trees and the rule that global routes keep to the tracks are router
-options beyond OpenROAD's own, so they are set in the tools layer (``tools/tools.mk``) and
-reach the stages through the environment.
+The skew target of the trees and the rule that global routes keep to the tracks are
+options of the router that OpenROAD's command set lacks, so they are set in the tools layer
+(``tools/tools.mk``) and reach the stages through the environment.
 
 Global placement is timing-driven and aims at a density of 0.62. Without timing, the
 legalized placement of the first netlist read -1.07 ns of worst slack against -0.62 ns.
@@ -542,4 +547,4 @@ windows 20 um around every macro (``make kit-drc``), found no marker at a macro-
 macro-to-logic edge or over a macro; the markers it found lie inside the macros and are
 their own, belong to density rules (the GDS has no fill), or lie within 3 um of a window's
 cut. On the whole GDS (``make kit-drc-whole``) only the macros' own markers and those of
-density rules remain (``runs/r12_clean_rebuild.rst``).
+density rules remain (record of run 12, section The kit's deck at the macro edges).

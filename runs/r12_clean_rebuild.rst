@@ -1,7 +1,7 @@
 Run 12: clean rebuild on a new machine, the kit's deck on the final GDS, hand-off
 =================================================================================
 
-The machine was replaced between sessions, and its cache folder came back empty. With
+The machine was replaced after run 11, and its cache folder came back empty. With
 ``build/`` linked to a new empty folder, ``make signoff`` at commit 8958cb6 rebuilt the cell
 list, synthesis and every layout stage on 8 threads, ran the project's own checks and the
 whole sign-off, in 26 minutes on 15 cores. Since run 10 (commit c774e43) the commits changed
@@ -14,9 +14,10 @@ goal passing (``r12_signoff_report.txt``)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every figure that sign-off printed equalled run 10's and ``runs/signoff.csv`` to the last
-printed digit, so the flow repeats from committed files on another machine at the pinned
-thread count.
+Every figure recorded in ``runs/signoff.csv`` came out equal to its recorded digits, and so
+did every figure of the run 10 record's table, so the flow repeats from committed files on
+another machine at the pinned thread count. The slacks below are given to the digits of
+sign-off's report file (``report.json`` in its output folder).
 
 =================================  ====================================
 figure                             runs 10 and 12
@@ -31,8 +32,11 @@ timed endpoints                    37,573
 exceptions, excepted endpoints     17, 865
 wire length                        3.153 m
 static IR drop                     0.050% VDD, 0.047% VSS
+coverage                           99.8% lines, 98.9% branches
+mutants                            30 of 30, 20 of 20 of control
+rtl check                          91 of 27,396 compare points on random cycles
 power (workload, typical)          44.70 mW
-clock skew, port skew              0.20 ns, 0.10 ns
+clock skew, at port registers      0.20 ns, 0.10 ns
 DRC, LVS, antenna, routing         no marker
 =================================  ====================================
 
@@ -40,6 +44,10 @@ The project's own checks passed, 8 of 8 (``make signoff-own``), with the figures
 hold buffers 1.63% of the standard-cell area (2,111 of 54,892 cells), utilization 57.94%
 outside the keep-out, all 8,254 flops on the eight chains and shifting, the four-state reset
 check on the RTL and the final netlist, and 7 cycles in the lane latency bench.
+
+``make hold-paths`` on this layout listed the ten worst hold paths of run 10 again, all SRAM
+inputs of the point list and group table, with the same slack (0.056 to 0.076 ns at the fast
+corner, 0.196 to 0.259 ns at the slow one) and the same macro lead (0.20 to 0.23 ns fast).
 
 The layout picture of the README (``r12_final.png``) was drawn from this run's final DEF by
 the flow's picture script (``flow/picture.tcl``) with ``PICTURE_RESOLUTION=3``.
@@ -90,3 +98,12 @@ byte. The final netlist read 0.899 ns of setup and 0.228 ns of hold at the slow 
 counts 54,901 instances of 49 cell types (9 of them macros), 2,111 hold buffers and no
 banned instance. ``make handoff-bad-input-check`` showed each hand-off check failing on its
 bad input.
+
+What this run did not check
+---------------------------
+
+The clock insertion table (``make clock-insertion``), the IR drop of the four other chip
+grids and the ten worst hold paths were taken again on this layout after the run, and
+equalled run 10's. The route density picture was not drawn again. Sign-off's own notes
+(``r12_signoff_report.txt``) list what its checks leave out, among them density (the block
+has no fill), the shift mode in the crossing check, and the inside of the kit's macros.

@@ -11,13 +11,17 @@ minutes and passed with nothing open (``r13_release_report.txt``)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mre: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The report marks the run as a release, with nothing left unrun, and the project has no
-``signoff/pending`` file, since nothing is open. At a release of this size the DRC leaves out
-the kit's extra rules; the whole sign-off of run 12 ran them on the same GDS and passed.
-Every figure equalled run 12's but the simulator's run time.
+Sign-off's report file (``report.json`` in its output folder) marks the run as a release
+and lists no check as not run, and the project has no ``signoff/pending`` file, since
+nothing is open. At a release of this size the DRC leaves out the kit's extra rules; the
+whole sign-off of run 12 ran them on the same GDS and passed. Density was not checked in
+either run, since the block has no fill. Every figure of the report file equalled run 12's
+but the simulator's run time. The report excerpt starts at the tool's first line, without
+the command.
 
-The release's layout and netlist, by the digests (SHA-256) that the report lists and that
-``make handoff`` writes beside the views:
+The release's layout and netlist, by their SHA-256 digests. The report file lists the
+digests of the GDS and DEF among its inputs, and ``make handoff`` writes all three beside
+the views (``SHA256SUMS``):
 
 ====================  ================================================================
 file                  SHA-256
@@ -27,5 +31,5 @@ file                  SHA-256
 final netlist         ``6d4d52af51d17651b037c54d4107b166dd3e5833df9036425ca0dbf0db57946f``
 ====================  ================================================================
 
-The report lists the GDS and DEF; the final netlist's digest is from ``make handoff``
-(``build/handoff/SHA256SUMS``), which copies it from the flow's final netlist.
+The final netlist's digest is that of the flow's final netlist, which ``make handoff``
+copies unchanged.

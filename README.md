@@ -58,7 +58,7 @@ registers), `make kit-drc` (the kit's own deck around the macros; `make kit-drc-
 `make route-density` and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
 slow, typical and fast corners, LEF abstract, the constraints of both modes and the cell
 report, in `build/handoff/`, each read back as the integration notes describe).
-Build output goes to `build/`, which a developer links to a cache folder.
+Build output goes to `build/`, which may be a link to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off), the four tools named in
 `tools/README.rst` (synthesis, the router, the simulator and the equivalence checker), Verilator,
@@ -72,7 +72,7 @@ Release 1.0 is tagged `v1.0`. Its release run (run 13, `signoff run signoff/mre.
 built from an empty `build/` at commit 8958cb6 and signed off in run 12. The two commits hold
 the same RTL, constraints, flow and bench, and the tagged commit adds only documents and run
 records to b844778. The release's GDS has the SHA-256 digest `75346831ada9...e1e90bd`
-(`runs/r13_release.rst` gives it in full, with the DEF's and the final netlist's). An earlier
+(the record of run 13 gives it in full, with the DEF's and the final netlist's). An earlier
 release run on the run 10 layout passed too (run 11). `make handoff` builds the views that
 chip integration takes (GDS, final netlist, SPEF at three corners, SDC of both modes, LEF,
 Liberty at slow, typical and fast, and the cell report) from that layout and reads each one
@@ -96,15 +96,15 @@ Every check of sign-off passes, so `signoff/pending` does not exist and nothing 
 What follows is what the checks do not cover, or a figure that misses an estimate:
 
 - The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2
-  (42,444 logic cells in run 10). The group builder's 1,792 claim and release bits (about
+  (42,444 logic cells in runs 10 and 12). The group builder's 1,792 claim and release bits (about
   8,900 cells) and triangulation (about 13,000) are the largest parts (run 1). The locked
   size limit is 62,000 cells, twice the requirements' estimate, so the size check passes; the
   limit may misstate the requirements, and it cannot be changed here.
 - The rtl check of sign-off proves 27,305 of 27,396 compare points; 91 in the triangulation
-  multiplier rest on 20,000 random cycles (run 10).
+  multiplier rest on 20,000 random cycles (run 12).
 - The bench does not run test mode; the scan shift simulation (`make scan-sim`) shifts every
   chain of the final netlist instead, and the four-state reset check (`make xcheck`) covers
-  the outputs after reset.
+  the control outputs after reset.
 - A stuck camera bit in the claim hazard check also adds a stall where none is needed
   (camera c + 4 right after camera c). The directed case catches the mutant by the duplicate
   group it forms, but no cycle count checks the false stall.
@@ -115,11 +115,21 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   macros' own layouts carry, 129 density markers (the GDS has no fill), and 5,942 within
   3 um of the windows' cuts, which the windowed run leaves out. On the whole GDS (`make
   kit-drc-whole`) it found only the macros' own 4,612 and 108 density markers, and none
-  elsewhere (`runs/r12_clean_rebuild.rst`). Inside the macros, LVS and DRC rest on the kit's
+  elsewhere (record of run 12). Inside the macros, LVS and DRC rest on the kit's
   own layouts, and the block has no metal fill.
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
+- Sign-off's own notes say what its checks leave out (report of run 12). The crossing check
+  did not search the shift mode, takes two sources as static by their listed reason
+  (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
+  and checks structure only, leaving Gray coding, pulse widths and data stability to the
+  bench. Equivalence is proved with `scan_en` low, without the scan outputs. The slow and
+  fast parasitics scale the nominal extraction by 1.12 and 0.88. The router's checker skips
+  some enclosure rules of the LEF and holds the clock root nets that have a non-default
+  rule to the LEF's spacing, and the kit's deck, which sign-off also runs, passed. Power leaves out
+  glitches, and density was not checked, since the block has no fill. The release run (run
+  13) left out the kit's extra DRC rules at this size; the whole sign-off of run 12 ran them.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
 - A capture cycle of scan (`test_mode` high, `scan_en` low) is not a mode of the constraints
   and was not timed; functional and shift modes were (integration notes, section Scan).
