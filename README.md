@@ -125,10 +125,10 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
   and checks structure only, leaving Gray coding, pulse widths and data stability to the
   bench. Equivalence is proved with `scan_en` low, without the scan outputs. The slow and
-  fast parasitics scale the nominal extraction by 1.12 and 0.88. The router's checker skips
+  fast parasitics scale the nominal extraction by 1.12 and 0.88. The routing check skips
   some enclosure rules of the LEF and holds the clock root nets that have a non-default
-  rule to the LEF's spacing, and the kit's deck, which sign-off also runs, passed. Power leaves out
-  glitches, and density was not checked, since the block has no fill. The release run (run
+  rule to the LEF's spacing; the kit's DRC deck, which sign-off also runs, passed. Power
+  leaves out glitches, and density was not checked, since the block has no fill. The release run (run
   13) left out the kit's extra DRC rules at this size; the whole sign-off of run 12 ran them.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
 - A capture cycle of scan (`test_mode` high, `scan_en` low) is not a mode of the constraints
@@ -137,6 +137,6 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
   exceptions, and the arcs of `scan_out[5]` stay pessimistic (integration notes, section
   Exceptions in the timing views).
-- Hold at the fast corner keeps 56 ps after repair with a 0.1 ns margin (run 10), on the
+- Hold at the fast corner keeps 56 ps after repair with a 0.1 ns margin (runs 10 and 12), on the
   point list's SRAM inputs. The flow adds macro clock lead only up to 0.7 ns at the slow
   corner, so the hold buffers rose from 1.11% to 1.63% between runs 7 and 9.
