@@ -104,7 +104,10 @@ address    name              access  reset      bits
 0x050      TRI_DROPS         RO      0          15..0, saturating
 0x054      OVERRUNS          RO      0          15..0, saturating
 0x058      UNTRACKED         RO      0          15..0, saturating
-0x05C      ID                RO      see bits   31..8 0x4D5201, 7..0 LANES
+0x05C      ID                RO      see bits   31..16 0x4D52, 15..8 revision 0x02,
+                                                7..0 LANES
+0x060      FRAME_CYCLES      RO      0          23..0, core cycles of the last completed
+                                                frame, saturating
 0x800      CAL[0..511]       RW      undefined  word ``(address - 0x800) / 4`` of the
  .. 0xFFC                                       calibration RAM, 31..0
 =========  ================  ======  =========  =========================================
@@ -114,6 +117,18 @@ set when a trailer beat is transferred, OVERRUN on an overrun, BEAT_DROP, GROUP_
 UNTRACKED on each event that the matching counter counts, also once the counter has
 saturated. A write of 1 clears a status bit; an
 event in the same cycle sets it again.
+
+FRAME_CYCLES gives the length of the last completed frame as T - S, where S counts the
+rising ``clk`` edge of the sync event that started the frame and T the edge at which its
+trailer beat was transferred. This is the figure that the testbench reports as
+``frame_cycles``. The value is written one edge after T, at the same edge that sets
+FRAME_DONE, so software that takes the interrupt reads the new value. A read that the core
+takes at that edge returns the previous frame's value. From 2^24 - 1 cycles on, the
+register reads 0xFFFFFF. An overrun does not restart the count, and a sync event at edge T
+starts the next frame's count while the last one is written. A core reset clears the count
+and the value, and loses the frame in progress, so FRAME_CYCLES reads 0 until a frame
+completes. An APB reset alone changes neither. Revision 0x01 of the ID register had no
+FRAME_CYCLES, and 0x060 read 0 there as an unmapped address.
 
 Calibration access
 ~~~~~~~~~~~~~~~~~~
@@ -175,6 +190,8 @@ group table, point list                   the writer goes first and the reader w
 APB register write against the running    the order is free: the frame uses the old or the new
 engine                                    value from an unspecified point (write while idle)
 APB write of IRQ_STATUS against an event  the event wins: its bit stays set
+APB read of FRAME_CYCLES against its      the read returns the previous frame's value
+update                                    when the core takes it at the updating edge
 sync event against a beat at one edge     the beat belongs to the new frame
 sync event while busy                     overrun: the write half is discarded, the running frame
                                           completes

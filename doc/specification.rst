@@ -30,6 +30,12 @@ after the last sync.
 The engine is busy from the start of a frame until its trailer beat has been accepted on the
 marker output. Clearing the enable stops new frames. A frame in progress completes.
 
+From revision 0x02 of the ID register on, the engine times each frame in core cycles, from
+the sync event that started it to the transfer of its trailer beat, and holds the time of
+the last completed frame in ``FRAME_CYCLES``, so that firmware can watch the margin against
+the frame period. The count is 24 bits wide and saturates, because a frame held off by the
+marker output can last any time. An overrun does not restart it.
+
 Formats
 -------
 
