@@ -27,6 +27,7 @@ endef
 
 include $(wildcard tools/*.mk)
 -include flow/flow.mk
+-include eco/eco.mk
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_FINAL ?= gds
 PLACED_DB := $(FLOW_BUILD)/4_place_global.odb
