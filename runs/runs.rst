@@ -149,3 +149,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727
      - ``r13_release.rst``
+   * - 14
+     - 7c1d3e9
+     - timing of the run 12 layout in the functional, shift and capture modes (release 1.1
+       configuration, lock and timing only): all met
+     - 1.036
+     - 0
+     - 0.056
+     - -
+     - -
+     - 980,727
+     - ``r14_capture_on_1_0.rst``
