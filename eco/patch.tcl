@@ -61,7 +61,13 @@ proc attach {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
+# the database keeps the brackets of flat names escaped, as the released netlist wrote them
+proc db_name {name} {
+  return [string map {\[ \\[ \] \\]} $name]
+}
+
 proc named_net {name} {
+  set name [db_name $name]
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -79,7 +85,7 @@ proc cone_net {spec} {
       return [named_net $name]
     }
     pin {
-      set inst [$block findInst $name]
+      set inst [$block findInst [db_name $name]]
       if {$inst eq "NULL"} {
         fail "the cone reads $name, which the database lacks"
       }
@@ -257,6 +263,7 @@ foreach gate $eco_gates {
   if {$master eq "NULL"} {
     fail "no cell $master_name"
   }
+  set name [db_name $name]
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} {
     fail "cannot add $name"
@@ -272,6 +279,7 @@ set new_registers {}
 foreach register $eco_new_registers {
   lassign $register name master_name data output reset
   set master [$db findMaster [dict get $scan_cell_map $master_name]]
+  set name [db_name $name]
   set inst [odb::dbInst_create $block $master $name]
   if {$inst eq "NULL"} {
     fail "cannot add $name"
@@ -285,7 +293,7 @@ foreach register $eco_new_registers {
 # changed registers take their new data
 foreach register $eco_changed_registers {
   lassign $register name data
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL" || $data eq ""} {
     fail "cannot change $name"
   }
@@ -407,7 +415,7 @@ proc nearest_with_room {candidates pin place} {
   set best ""
   set best_any ""
   foreach name $candidates {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
       continue
     }
@@ -725,8 +733,13 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_cell_moves
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && ![[$inst getMaster] isFiller]} {
     unset_dont_touch [get_cells [$inst getName]]

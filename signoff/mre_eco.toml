@@ -109,13 +109,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through two-flop reset synchronizers"
 
-# test mode bypasses the reset synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["capture"]
-reason = "in test mode the pin resets reach the registers directly, and the tester holds both inactive through a capture cycle"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_registers.ack"]
