@@ -136,9 +136,11 @@ signoff-own:
 signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-own
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory signoff-eco
 
 # every ci step runs, and the run fails if any of them failed
-CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan
+CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
+  eco-signoff-rtl
 
 ci:
 	@mkdir -p $(BUILD)/ci

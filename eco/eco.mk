@@ -102,7 +102,7 @@ eco-clock-bad-input-check: $(ECO_FLOW)/eco_0_start.odb $(ECO_FLOW)/cones.tcl
 ECO_OWN_BUILD := $(ECO_BUILD)/own
 ECO_OWN := eco-frozen eco-power-sources eco-banned-check eco-hold-share eco-utilization eco-scan-sim eco-xcheck \
   eco-xcheck-netlist eco-sim-latency
-.PHONY: eco-frozen eco-clock-bad-input-check eco-own signoff-eco $(ECO_OWN)
+.PHONY: eco-frozen eco-clock-bad-input-check eco-own eco-signoff-rtl signoff-eco $(ECO_OWN)
 
 eco-power-sources: $(ECO_FLOW)/8_final.odb
 	@for grid in $(POWER_GRIDS); do \
@@ -145,6 +145,10 @@ eco-own:
 	  else failed=$$((failed + 1)); echo "$$step FAILED"; tail -n 20 $(ECO_BUILD)/own_$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# rtl checks of the eco's sign-off on the patched copy, so that the patch keeps applying
+eco-signoff-rtl: $(ECO_DESIGN)
+	signoff run signoff/mre_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_rtl
 
 # the eco's sign-off, after the release's
 signoff-eco: $(ECO_FLOW)/mre.gds
