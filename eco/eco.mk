@@ -7,7 +7,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_COPIED := rtl tb model tests/cases design.json
 ECO_COPIED_FILES := $(sort $(wildcard rtl/* tb/* model/*.py tests/cases/*)) design.json
-.PHONY: eco-src eco-synth eco-gds
+.PHONY: eco-src eco-synth eco-gds eco-picture
 
 # patched copy of the frozen sources, with its cases made again by the patched model
 $(ECO_BUILD)/src.sha: FORCE
@@ -154,3 +154,13 @@ eco-signoff-rtl: $(ECO_DESIGN)
 signoff-eco: $(ECO_FLOW)/mre.gds
 	$(MAKE) --no-print-directory eco-own
 	signoff run signoff/mre_eco.toml
+
+include eco/handoff.mk
+
+# picture of the eco layout
+$(ECO_FLOW)/final.png: flow/picture.tcl $(ECO_FLOW)/8_final.odb
+	@$(eco_env) PICTURE_DEF=$(ECO_FLOW)/8_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO_FLOW)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/final_picture.log; exit 1; }
+
+eco-picture: $(ECO_FLOW)/final.png
