@@ -160,3 +160,25 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - 980,727
      - ``r14_capture_on_1_0.rst``
+   * - 15
+     - 7b66450
+     - first ECO of release 1.1 on the run 12 database, GDS; sign-off without the function
+       checks: crossings, parasitics, frozen, power and ir fail
+     - 0.519
+     - 0
+     - 0.099
+     - 0
+     - 0 (router)
+     - 992,156
+     - ``r15_first_eco.rst``
+   * - 16
+     - 8ecc35f
+     - ECO layout of release 1.1, GDS; sign-off without the function checks: all 23 checks
+       pass in three modes
+     - 0.613
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 992,328
+     - ``r16_eco_layout.rst``
