@@ -142,3 +142,97 @@ Second review
      - Such a point leaves with the untracked bit set and track 0, counts in the trailer
        and in UNTRACKED, and changes no track.
      - bench run ``frames``: more than 256 live tracks
+
+Review of the ECO
+-----------------
+
+Release 1.1 adds FRAME_CYCLES and ID revision 0x02 as an ECO on the routed layout of
+release 1.0 and times the capture cycle of scan. The plan of that ECO was reviewed in the
+same way. Figures in the last column come from the reports of the named runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Capture hold sized from the functional trees, where ``clk`` arrives at about 2.1 ns
+       and ``pclk`` at 0.76 ns, would take hold buffers of about 1.3 ns. In capture both
+       clock muxes select ``test_clk``, which reaches the APB registers at 1.761 to
+       1.767 ns and every register at 1.761 to 1.965 ns at the slow corner (0.715 to
+       0.782 ns at the fast corner), so the domains lie at most about 0.2 ns apart.
+     - serious
+     - Capture hold is judged on the timed capture mode at every corner, in both
+       directions between the domains, and a miss is repaired from that slack alone.
+     - run 14: capture on the 1.0 layout, no failing endpoint, worst capture hold
+       0.056 ns, closest data path between the domains 0.168 ns; run 16: worst capture
+       hold 0.101 ns on the ECO layout
+   * - E2
+     - A delay added to the APB tree in test mode would move the APB registers in shift as
+       well. Chain 5 has a link from a core flop into an APB flop whose ``SCD`` hold in
+       shift would then miss by about 1 ns, and the capture paths from the core into the
+       APB registers would miss too.
+     - serious
+     - The clock trees are left as released. A capture miss is repaired with hold buffers
+       at the failing ``D`` pins.
+     - run 16: shift and capture timing of the ECO layout, worst hold 0.101 ns in both
+       modes; the frozen clock tree changed only by the 48 new flops and 3 leaf buffers
+   * - E3
+     - Capture timed by a script of the project would repeat a sign-off check on the
+       flow's parasitics, which differ from sign-off's extraction by up to 0.09 ns at the
+       fast corner.
+     - serious
+     - Capture is the third mode of the release 1.1 sign-off configuration, with a
+       constraints file and ``test_clk`` clock and port entries of its own. The ECO's repair
+       loads capture scenes beside the functional and shift ones, so its hold is repaired
+       in the layout flow.
+     - sign-off timing of the three modes on the 1.0 layout (run 14, timing checks only)
+       and on the ECO layout (run 16)
+   * - E4
+     - The clock leaf nearest the new flops may be a gated leaf of triangulation, which is
+       not enabled at the trailer beat, so the held frame time would never be written, or
+       a ``pclk`` leaf, which would count at 50 MHz.
+     - serious
+     - A new flop joins only an ungated ``clk`` leaf with a free slot whose arrival is
+       within 0.05 ns of the frame control registers', or a new leaf under the parent of
+       such leaves. The patch stage traces the clock of every new flop and fails on any
+       source but the core clock mux.
+     - the clock-source check of the patch stage, seen to fail on a flop put on a gated
+       leaf (``make eco-clock-bad-input-check``); equivalence of the ECO netlist with the
+       patched RTL, clocks of 8,302 of 8,302 registers (run 16); the bench (see run 17)
+   * - E5
+     - The released cases expect ID 0x4D520102 and read 0x060 as an unmapped address, and
+       the model asserts the old ID. No case reads the time of a frame with an overrun, so
+       a count restarted by every sync event would pass.
+     - serious
+     - The bench patch changes the model and the case generator, and the cases are made
+       again in the patched copy with the unmapped address moved to 0x064. The bench adds
+       an overrun in mid-frame and a sync event at the edge of the trailer transfer.
+     - bench runs ``frame_time`` and ``apb``, and the mutants of the new logic (see run
+       17)
+   * - E6
+     - The router moves neighbouring wires and clock trunks, and a leaf that takes new
+       sinks delays its old ones by 10 to 20 ps at the slow corner, while release 1.0
+       keeps 56 ps of hold at the fast corner. A repair of the changed paths alone leaves
+       misses, and a target that only the changed nets are rerouted cannot be met.
+     - minor
+     - After the ECO route, setup and hold are repaired over every endpoint in every mode
+       at both corners. The target of rerouted nets allows for the nets that the router
+       touches.
+     - run 16: every slack positive in the three modes at the three corners (setup
+       0.613 ns, hold 0.101 ns), 2,521 nets rerouted against a target of 4,000
+   * - E7
+     - 48 new flops put into the nearest chains cannot keep the eight chains of 1,031 and
+       1,032 flops within two flops of each other. Appended to the end of chain 5, they
+       would end it on a core flop, and the false path from ``pclk`` to ``scan_out`` would
+       match nothing.
+     - minor
+     - Every chain takes 4 to 8 new flops, inserted after a core flop near the new logic,
+       and keeps its first and last flop.
+     - run 16: scan shift simulation of the ECO netlist through every chain (1,037 to
+       1,038 flops), and sign-off's exception check with a path for each of the 21
+       exceptions; the floorplan check's scan item was not run on the ECO layout

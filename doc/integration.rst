@@ -287,36 +287,41 @@ Scan
 Every flip-flop of both domains is on one of eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. The pins of both lie on the south edge (section Pins).
 
-=====  ======  ====================================================
-chain  flops   first flop
-=====  ======  ====================================================
-0      1,032   ``u_bank0.a_rdata[0]``
-1      1,032   ``u_bank0.a_rdata[30]``
-2      1,031   ``u_line.line_unit.partial_sum[41]``
-3      1,032   ``u_cal.u_ram.rdata[2]``
-4      1,032   ``u_cal.u_ram.rdata[15]``
-5      1,032   ``u_apb.apb_rdata[19]``
-6      1,031   ``u_tri.sum[4][28]``
-7      1,032   ``u_track.u_pos_table.macro_write``
-=====  ======  ====================================================
+=====  ======  ======  ====================================================
+chain  flops   flops   first flop
+       1.0     1.1
+=====  ======  ======  ====================================================
+0      1,032   1,038   ``u_bank0.a_rdata[0]``
+1      1,032   1,038   ``u_bank0.a_rdata[30]``
+2      1,031   1,037   ``u_line.line_unit.partial_sum[41]``
+3      1,032   1,038   ``u_cal.u_ram.rdata[2]``
+4      1,032   1,038   ``u_cal.u_ram.rdata[15]``
+5      1,032   1,038   ``u_apb.apb_rdata[19]``
+6      1,031   1,037   ``u_tri.sum[4][28]``
+7      1,032   1,038   ``u_track.u_pos_table.macro_write``
+=====  ======  ======  ====================================================
 
 The chains are stitched by location after placement, so their order changes with the
-layout. The table is from runs 10 and 12 (``make scan-sim``, which shifts 0011 and a random
-tail through every chain of the final netlist). The order of every chain, flop by flop from
-``scan_in`` to ``scan_out``, is written to ``build/own/scan/chains.txt``. It is not one of
-the hand-off views, so a pattern generator takes it from that file or traces the final
-netlist. No test patterns and no fault coverage figure come with the block.
+layout. The figures of release 1.0 are from runs 10 and 12 (``make scan-sim``, which shifts
+0011 and a random tail through every chain of the final netlist). The order of every chain,
+flop by flop from ``scan_in`` to ``scan_out``, is written to ``build/own/scan/chains.txt``.
+Release 1.1 inserts six new flops into every chain and keeps each chain's first and last
+flop. Its figures are from the ECO layout of run 16 (``make eco-scan-sim``), and its order
+is written to ``build/eco/own/scan/chains.txt``. The order is not one of the hand-off views,
+so a pattern generator takes it from that file or traces the final netlist. No test
+patterns and no fault coverage figure come with the block.
 
 For shift the tester holds ``test_mode`` high, which gives both domains ``test_clk`` at the
 clock muxes and bypasses the reset synchronizers, holds ``rst_n`` and ``presetn`` high, and
 raises ``scan_en``, which also holds every clock gate open. ``test_clk`` runs at up to
 25 MHz (40 ns), with the shift budgets of section Port budgets. Shift was signed off at
-that rate. A capture cycle (``test_mode`` high, ``scan_en`` low) is not a mode
-of the constraints and was not timed. ``test_mode`` must stay low in functional use, and the
-macros are not on any chain. The wrappers hold the SRAMs' built-in self-test inputs
-inactive, so the block gives the chip no memory test access. Only the calibration RAM can be
-written and read back over APB (interface specification, section Calibration access), and
-the other SRAMs are exercised only by the engine's own traffic.
+that rate. A capture cycle (``test_mode`` high, ``scan_en`` low) was not timed for
+release 1.0. It is a mode of the constraints of release 1.1, timed on the layouts of both
+releases (runs 14 and 16) with no failing endpoint. ``test_mode`` must stay low in
+functional use, and the macros are not on any chain. The wrappers hold the SRAMs' built-in
+self-test inputs inactive, so the block gives the chip no memory test access. Only the
+calibration RAM can be written and read back over APB (interface specification, section
+Calibration access), and the other SRAMs are exercised only by the engine's own traffic.
 
 Hand-off views
 --------------

@@ -284,7 +284,8 @@ positions on that edge.
 A flop whose output feeds only the ``D`` input of one other flop, as a synchronizer's first
 stage does, is stitched right ahead of that flop. The first stage of a synchronizer then
 drives nothing but its second stage, and no chain can end on it. In run 12 the chains
-held 1,031 to 1,032 flops.
+held 1,031 to 1,032 flops. The ECO of release 1.1 inserts six flops into every chain, so
+that each holds 1,037 or 1,038 (section Release 1.1 ECO).
 
 The chains cross between the clock domains freely, because both domains shift on
 ``test_clk``. Hold between the two trees in shift mode is repaired like any other hold
@@ -548,3 +549,244 @@ macro-to-logic edge or over a macro; the markers it found lie inside the macros 
 their own, belong to density rules (the GDS has no fill), or lie within 3 um of a window's
 cut. On the whole GDS (``make kit-drc-whole``) only the macros' own markers and those of
 density rules remain (record of run 12, section The kit's deck at the macro edges).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the read-only register FRAME_CYCLES at 0x060 and ID revision 0x02
+(interface specification, section Registers). The change is made as an ECO on the routed
+database of release 1.0 (run 12), so the outline, pins, macros, supply grid, the place and
+master of every released cell and the clock tree stay as they were. The RTL change is a
+patch applied to a copy of the frozen sources. The ECO's scripts are in ``eco/``, its make
+targets in ``eco/eco.mk``, and all it writes goes to ``build/eco/``.
+
+Stages
+~~~~~~
+
+The stages from the cones on are file targets in ``build/eco/flow/``, and ``make eco-gds``
+builds all of them. The patch, repair and final stages are run by the router through
+``flow/stage.tcl``, as the release's stages are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - make target
+     - script
+     - steps
+   * - ``eco-src``
+     - ``scripts/eco_design.py``
+     - copies the RTL, testbench, model, cases and design description into
+       ``build/eco/src``, applies every ``eco/*.patch``, makes the cases again with the
+       patched model and writes the copy's design description ``build/eco/design.json``
+   * - ``eco-synth``
+     - as ``make synth``
+     - synthesis of the patched RTL with the release's script and cell list, into
+       ``build/eco/synth/mre.v``
+   * - ``cones.tcl``
+     - ``eco/cones.py``
+     - registers that the released netlist lacks are new (48), the register unit's read
+       data (``u_registers.resp_rdata``, 32) is changed, and the fan-in cone of each, back
+       to registers, macros and ports, is written as lists for the patch (948 gates, 465
+       boundary nets)
+   * - ``eco_1_route.odb``
+     - ``eco/patch.tcl``
+     - from a copy of ``build/flow/8_final.odb``: cone gates and new scan flops added,
+       changed registers given their new data, logic left without loads swept, new cells
+       placed with the released cells locked, resets, clock leaves and the source check,
+       scan insertion, sizing on placement estimates, incremental route of the touched
+       nets, antennas, detailed route and fill
+   * - ``eco_2_repair.odb``
+     - ``eco/repair.tcl``
+     - extraction, repair of drive limits, setup and hold in three modes at both corners,
+       reroute of the nets that the repair changed, antennas, detailed route, fill,
+       extraction again and ``eco_2_repair_timing.rpt``
+   * - ``eco-gds``
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - final netlist and DEF as in the release, streamed out to ``build/eco/flow/mre.gds``
+
+The cone gates keep their names from the patched netlist with an ``eco`` prefix, and every
+new name is escaped as the database keeps flat names (run 15). The sweep removes the cells
+whose outputs were left without loads, 128 cells of the old read data in run 16. Each new
+cell is first put at the mean position of the cells it connects and then legalized around
+the locked released cells. A new flop takes the reset net of a released register on the
+same reset, the nearest with a free slot.
+
+The copied gates come sized for the netlist's own wire estimate. In run 15 the first route
+of the patch missed setup by 1.88 ns at the slow corner, and repair on the extracted routes
+could not mend it. The patch stage therefore sizes the new cells on placement estimates
+before the route, with a setup margin of 0.3 ns, while the released cells are held
+untouchable and locked and no cell moves.
+
+The repair stage loads ``eco/scenes.tcl``, which defines the functional, shift and capture
+modes at the slow and the fast corner and reads the extracted parasitics as the release's
+routed timing does. It repairs every endpoint of the six scenes, not only the changed ones,
+and the released cells keep their masters and places. The hold margin is 0.05 ns. The
+released layout keeps about 0.07 ns of hold at the fast corner on the flow's parasitics,
+and the release's margin of 0.1 ns padded 845 endpoints that the patch had not moved
+(run 15).
+
+========================================  ====================================================
+make target                               check
+========================================  ====================================================
+``eco-frozen``                            the frozen table's exceptions written by
+                                          ``eco/frozen.py`` from the patch stage's lists of
+                                          removed cells, added flops and added leaf buffers
+                                          must equal ``signoff/mre_eco_frozen.toml``
+``eco-clock-bad-input-check``             the patch stage run with one new flop put on a gated
+                                          leaf, where the clock-source check must fail
+``eco-own``                               the release's own checks on the ECO layout and the
+                                          patched sources, logs in ``build/eco/own_*.log``
+``eco-signoff-rtl``                       sign-off's lock, design and bench checks on the
+                                          patched copy, in CI
+``signoff-eco``                           ``eco-own``, then sign-off with the release 1.1
+                                          configuration (``signoff/mre_eco.toml``)
+========================================  ====================================================
+
+``make signoff`` runs ``signoff-eco`` after the sign-off of the release. The release 1.1
+configuration times the three modes and holds the ECO to the release 1.0 DEF. Its frozen
+table keeps the ports, pins, pin order, outline, placement and clock tree, and lists the
+removed cells, the added flops and the added leaf buffers as the only allowed changes.
+
+Targets
+~~~~~~~
+
+The configuration sets a goal on four figures of the frozen check. The cells added allow
+for the patch (948 cone gates and 48 flops), the new leaf buffers, about 130 buffers of the
+sizing and the repair after the route. The patch touches about 1,600 nets, and the router
+also reroutes neighbours around congestion. Run 15 had 11 released cells moved by sizing,
+which now runs without cell moves.
+
+=================  ======  ======  ======  ===============================================
+figure             target  run 15  run 16  run 16 in parts
+=================  ======  ======  ======  ===============================================
+cells added        1,400   1,132   1,151   948 cone gates, 48 flops, 3 leaf buffers, 72
+                                           buffers of the sizing, 80 of the repair (79 for
+                                           hold)
+cells removed      200     128     128     cells of the old read data
+cells resized              0       0       released cells keep their masters
+cells moved        0       11      0       released cells locked
+nets rerouted      4,000   2,444   2,521   1,691 touched by the patch, 158 by the repair,
+                                           the rest moved by the router
+=================  ======  ======  ======  ===============================================
+
+The goals check was not run in run 16, so its figures were compared with the targets by
+hand.
+
+Clock leaves
+~~~~~~~~~~~~
+
+A leaf is a clock buffer that drives register clock pins alone. It is ungated when its
+input traces back to the core clock mux through buffers and inverters only. A new flop
+joins the nearest ungated leaf with fewer than 8 sinks whose arrival lies within 0.05 ns of
+the mean arrival of the frame control registers (``u_ctrl``), if that leaf is within
+150 um. Otherwise a new leaf (``sg13g2_buf_4``) is placed beside the flop, under the nearest
+parent of ungated leaves that has a free slot and whose leaves' mean arrival meets the same
+tolerance. The patch stage then traces every new flop's clock pin and fails on any source
+but the core clock mux, and writes the choices to ``build/eco/flow/eco_clock.txt``. The
+arrivals are taken in the patch stage before any wire parasitics are read, so they serve to
+compare leaves with each other and read lower than sign-off's.
+
+==============================================  ============================================
+item                                            run 16
+==============================================  ============================================
+frame control arrival, tolerance                1.596 ns, 0.05 ns
+ungated and gated core leaves                   629 and 632
+ungated leaves within the tolerance with a      434, with 735 free slots
+free slot
+their parents within the tolerance with a       72, with 114 free slots
+free slot
+new flops on released leaves                    34 on 22 leaves, 10 to 145 um from the leaf
+                                                buffer, arrival 1.620 to 1.627 ns
+new leaves                                      ``clkbuf_eco_0`` under ``clknet_6_64__f__00546_``
+                                                (8 flops), ``clkbuf_eco_1`` under
+                                                ``clknet_6_65__f__00546_`` (4),
+                                                ``clkbuf_eco_2`` under
+                                                ``clknet_6_63__f__00546_`` (2), mean leaf
+                                                arrival there 1.625 to 1.626 ns
+==============================================  ============================================
+
+``make eco-clock-bad-input-check`` puts ``u_ctrl.frame_cycles[0]`` on a gated leaf, and the
+check fails on it as gated by the clock gate of line lane 1
+(``build/eco/flow/bad/eco_bad.log``).
+
+Scan insertion
+~~~~~~~~~~~~~~
+
+The chains are traced from ``scan_in`` through the ``SCD`` pins of the routed database.
+Every chain takes an equal share of the new flops, six of the 48, after the core flop
+nearest the centre of the new flops. That flop is neither the first nor the last of its
+chain, nor a synchronizer stage, nor a flop whose next flop loads its output as data, so
+that every chain keeps both its ends and each synchronizer stays in one piece. Each new
+flop goes to the chain with the nearest insertion point that still has room in its share.
+The flops of a chain are stitched in nearest-neighbour order, with ``SCE`` on the nearest
+``scan_en`` net that has a free slot. The insertions are listed in
+``build/eco/flow/eco_scan.txt``.
+
+=====  =====  =====  =================================================  ==================================
+chain  1.0    1.1    new flops after (its place in 1.0)                 new flops, ``u_ctrl.`` bits
+=====  =====  =====  =================================================  ==================================
+0      1,032  1,038  ``u_line.lanes[1].lane_unit.valid_value`` (340)    frame_cycles 1, 4;
+                                                                        frame_timer 0, 3 to 5
+1      1,032  1,038  ``u_line.lanes[0].lane_unit.distance[15]`` (870)   frame_timer 6, 7, 10, 11, 15, 19
+2      1,031  1,037  ``u_line.line_unit.partial_last`` (905)            frame_cycles 8, 11, 17, 18, 22;
+                                                                        frame_timer 17
+3      1,032  1,038  ``u_tri.cal_issued[2]`` (917)                      frame_cycles 7, 9, 20, 21, 23;
+                                                                        frame_timer 14
+4      1,032  1,038  ``u_tri.operand_shift[1]`` (99)                    frame_cycles 5, 6, 12, 14, 15;
+                                                                        frame_timer 12
+5      1,032  1,038  ``u_tri.width_mask[31]`` (760)                     frame_cycles 13, 16, 19;
+                                                                        frame_timer 8, 9, 16
+6      1,031  1,037  ``u_registers.cfg_det_floor[0]`` (818)             frame_cycles 10;
+                                                                        frame_timer 13, 20 to 23
+7      1,032  1,038  ``u_registers.cfg_miss_limit[2]`` (204)            frame_cycles 0, 2, 3;
+                                                                        frame_timer 1, 2, 18
+=====  =====  =====  =================================================  ==================================
+
+Every chain kept its first and last flop, so chain 5 still starts and ends on APB flops and
+item 13 of the exception table still has its path. On the ECO netlist of run 16,
+``make eco-scan-sim`` found all 8,302 flops on the eight chains and shifted every chain
+without error, and sign-off's exception check found a path for each of the 21 exceptions.
+The floorplan check reads stages 1 and 5 of the release flow and was not run on the ECO
+layout.
+
+Timing and capture
+~~~~~~~~~~~~~~~~~~
+
+The capture cycle of scan is timed as a third mode (``constraints/mre_capture.sdc``).
+``test_mode`` is high, so both domains run on ``test_clk`` at 40 ns and the pin resets
+bypass the synchronizers, ``scan_en`` is low, both resets are held inactive, and every port
+has the tester's budget of 10 ns from the mean ``test_clk`` arrival. The mode has no
+exception besides its four case analyses, so the paths between the APB registers and the
+core registers behind the crossing are paths of one clock with a hold check.
+
+Run 14 timed the three modes by sign-off on the release 1.0 layout, and no endpoint failed.
+In capture the closest data path from the APB registers into the core kept 0.168 ns of hold
+at the fast corner (``u_apb.req_wdata[26]`` into the calibration RAM's write data), the
+closest the other way 0.195 ns, and the chain links between the domains, which are checked
+in capture too, 0.139 ns (record of run 14). The table gives the worst slacks in ns, the
+flow's on its own extraction and sign-off's on the ECO layout.
+
+=====================================  ======  ======  ======  ======  =======
+stage                                  setup   hold    hold    shift   capture
+                                       slow    slow    fast    hold    hold
+                                                               fast    fast
+=====================================  ======  ======  ======  ======  =======
+1.0 layout, sign-off (run 14)          1.036   0.196   0.056   0.056   0.056
+ECO route (run 16)                     0.492   0.258   0.066   0.075   0.075
+ECO after repair (run 16)              0.492   0.315   0.104   0.113   0.113
+ECO layout, sign-off (run 16)          0.613   0.318   0.101   0.101   0.101
+=====================================  ======  ======  ======  ======  =======
+
+The worst setup of the ECO layout lies on new logic, the frame timer in sign-off
+(``u_ctrl.frame_timer[1]`` to ``u_ctrl.frame_timer[23]``) and the register unit's read data
+in the flow. Before the repair the worst hold on the flow's parasitics was above the
+margin, and the repair still added 79 hold buffers at 78 endpoints that it judged too close
+for coupling and variation. Capture setup keeps 27.224 ns at the slow corner, as shift
+does. Hold buffers take 1.67% of the cell area (2,190 buffers, against 1.63% in release
+1.0), and the utilization of the final DEF is 58.27% (57.9% in release 1.0).
+
+Run 16 (commit 8ecc35f) ran sign-off's logic, timing, layout and deck checks on the ECO
+layout, and every check that ran passed, DRC and LVS among them. The bench, coverage,
+mutants and gate simulation of the patched sources and the lock, goals and record checks
+were not run.

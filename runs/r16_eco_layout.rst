@@ -15,13 +15,14 @@ function checks, since the bench patch was not finished (``r16_eco_layout_report
     PASS  drc          3 of 3 items passed, 1838 s
     SIGNOFF PARTIAL mre-eco (not signed off): 23 passed; not run: lock, design, bench, ...
 
-Every check that ran passed, in all three modes at the three corners. The worst setup path
-is new logic: the read data of the register unit from the APB request through the copied
-read multiplexer, bounded at one core period by the crossing's maximum delay. Setup there
-keeps 0.613 ns, against the 1.036 ns of the release's worst path, which the ECO leaves as
-it was. Hold rose to 0.101 ns at the fast corner, since the hold repair after the route
-padded the ends below 0.05 ns on the flow's parasitics with 79 buffers. The capture mode
-keeps 0.101 ns of hold, and no endpoint needed a buffer for it.
+Every check that ran passed, in all three modes at the three corners. Sign-off's worst
+setup path is new logic, the frame timer's carry from ``u_ctrl.frame_timer[1]`` to
+``u_ctrl.frame_timer[23]``, with 0.613 ns, against the 1.036 ns of the release's worst path,
+which the ECO leaves as it was. On the flow's parasitics the read data of the register unit
+came worst instead, at 0.492 ns. Hold rose to 0.101 ns at the fast corner. Before the repair
+after the route it was 0.066 ns on the flow's parasitics, above the repair margin of
+0.05 ns, and the repair still added 79 buffers at 78 ends that it judged too narrow. The
+capture mode keeps 0.101 ns of hold, and no endpoint needed a buffer for it.
 
 =============================  =============  =============
 figure                         target         run 16

@@ -160,7 +160,7 @@ names = ["apb_addr[0]", "apb_addr[1]", "apb_prot", "cin_data[32]", "cin_data[33]
 reason = "registers are words, so address bits 1..0 are not decoded; PPROT is ignored; centroid beat bits 63..32 are unused"
 
 # eco targets, on the figures of the frozen check
-# The patch adds 996 cells (948 cone gates, 48 flops, 3 clock leaves) and its sizing about 130
+# The patch adds 999 cells (948 cone gates, 48 flops, 3 clock leaves) and its sizing about 130
 # buffers; the rest allows for repair after the route. It sweeps 128 cells of the old read data.
 # It touches about 1,600 nets, and the router also reroutes neighbours around congestion.
 [[goal]]
