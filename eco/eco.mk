@@ -101,7 +101,7 @@ eco-clock-bad-input-check: $(ECO_FLOW)/eco_0_start.odb $(ECO_FLOW)/cones.tcl
 # the project's own checks of the eco layout
 ECO_OWN_BUILD := $(ECO_BUILD)/own
 ECO_OWN := eco-frozen eco-power-sources eco-banned-check eco-hold-share eco-utilization eco-scan-sim eco-xcheck \
-  eco-xcheck-netlist eco-sim-latency
+  eco-xcheck-netlist eco-sim-latency eco-saturation
 .PHONY: eco-frozen eco-clock-bad-input-check eco-own eco-signoff-rtl signoff-eco $(ECO_OWN)
 
 eco-power-sources: $(ECO_FLOW)/8_final.odb
@@ -135,6 +135,21 @@ eco-xcheck-netlist: $(ECO_FLOW)/8_final.odb
 
 eco-sim-latency: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-latency RTL_FILES="$(ECO_RTL_FILES)" SIM_BUILD=$(ECO_BUILD)/tb
+
+# saturation of FRAME_CYCLES: a frame held off past 2^24 cycles, too long for sign-off's bench runs
+$(ECO_BUILD)/tb/verilator/bench: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BUILD)/tb
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  -j 2 -I$(ECO_SRC)/tb --top-module mre_tb --Mdir $(ECO_BUILD)/tb/verilator -o bench \
+	  $(SIM_MODELS) $(ECO_RTL_FILES) $(ECO_SRC)/tb/mre_tb.sv > $(ECO_BUILD)/tb/verilator.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/tb/verilator.log; exit 1; }
+
+eco-saturation: $(ECO_BUILD)/tb/verilator/bench
+	@$< +verilator+seed+1 +test=frame_time +saturation +cases=$(ECO_SRC)/tests/cases +period_ns=$(BENCH_PERIOD) \
+	  > $(ECO_BUILD)/tb/saturation.log 2>&1; \
+	  grep -v '^- ' $(ECO_BUILD)/tb/saturation.log | tail -n 3; \
+	  [ "$$(grep -v '^- \|^FIGURE\|^$$' $(ECO_BUILD)/tb/saturation.log | tail -n 1)" = "BENCH PASS" ] \
+	  && ! grep -q "BENCH FAIL" $(ECO_BUILD)/tb/saturation.log
 
 eco-own:
 	@mkdir -p $(ECO_BUILD)
