@@ -13,3 +13,17 @@ mre,setup_slack_ns,1.03626
 mre,synth_cells,44759
 mre,timed_endpoints,37573
 mre,wire_length_um,3.15266e+06
+mre-eco,bench_frame_cycles,291699
+mre-eco,cell_area_um2,992328
+mre-eco,core_area_um2,3.82915e+06
+mre-eco,die_area_um2,3.89018e+06
+mre-eco,excepted_endpoints,865
+mre-eco,exceptions,21
+mre-eco,hold_slack_ns,0.100894
+mre-eco,max_delays_ns,28.474
+mre-eco,period_ns,8.474
+mre-eco,power_mw,45.0366
+mre-eco,setup_slack_ns,0.613298
+mre-eco,synth_cells,44945
+mre-eco,timed_endpoints,55146
+mre-eco,wire_length_um,3.30971e+06
