@@ -182,3 +182,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 992,328
      - ``r16_eco_layout.rst``
+   * - 17
+     - ef01123
+     - ECO layout of run 16, whole sign-off of release 1.1: SIGNOFF PASS
+     - 0.613
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 992,328
+     - ``r17_eco_signoff.rst``

@@ -7,25 +7,33 @@ every marker from frame to frame, at 360 frames/s. It is one flat block on IHP S
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
 (`LANES` = 2).
 
-![routed layout, run 12](runs/r12_final.png)
+![routed layout of release 1.1, run 16](runs/r16_eco_final.png)
 
-The block is **signed off**: `make signoff` from an empty `build/` at commit c774e43 rebuilt
-every stage, passed the project's own checks and ended `SIGNOFF PASS` (run 10). On a
-replaced machine, the same from an empty `build/` at commit 8958cb6 gave every figure of
-run 10 again (run 12), and the release run of the sign-off command passed on that layout
-with nothing open (run 13, release 1.0 below).
+Two releases stand in this repository, each named by the commit at which it was signed off.
 
-The RTL is frozen at commit e94ac24 (`LANES` = 2) and the outline at 2415.84 x 1610.28 um
-(3.890 mm2), with the PLL keep-out in the northeast corner.
+- **Release 1.0** (commit 7c1d3e9) is the block as first signed off: `make signoff` from an
+  empty `build/` gave `SIGNOFF PASS` (runs 10 and 12), and the release run of the sign-off
+  command passed with nothing open on the run 12 layout (run 13). Its RTL is frozen at
+  commit e94ac24 (`LANES` = 2), its outline at 2415.84 x 1610.28 um (3.890 mm2), with the PLL
+  keep-out in the northeast corner. Its RTL, constraints and flow scripts are not edited
+  afterwards, and `make signoff` still rebuilds and signs off its database.
+- **Release 1.1** adds one read-only register, FRAME_CYCLES at 0x060 (the core cycles of the
+  last completed frame), and revision 0x02 in the ID register, as a functional ECO on the
+  routed database of release 1.0, and signs off the capture cycle of scan as a third timing
+  mode. The RTL and bench changes are patches in `eco/`, which make applies to a copy of the
+  frozen sources; the ECO is a sequence of scripted stages on the 1.0 database with its own
+  sign-off configuration (`signoff/mre_eco.toml`), whose frozen table keeps the ports, pins,
+  pin order, outline, placement and clock tree of 1.0. Release 1.1 is
+  commit aacae1a: the whole sign-off of the ECO passed (run 17, `SIGNOFF PASS mre-eco`),
+  and its release run passed with nothing open (run 18).
 
-## Targets
+## Targets of release 1.0
 
 Figures are from run 12 (commit 8958cb6) unless the row names another run; run 12 rebuilt
 the layout from an empty `build/` and repeated every figure of sign-off and of the project's
 own checks that run 10 (commit c774e43) gave. Sign-off figures are at the slow (1.08 V,
 125 C), typical and fast corners with extracted parasitics and 5% derates, over the
 functional and the shift mode.
-
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, all modes and corners | 118 MHz (8.474 ns) | setup slack +1.036 ns | 12 |
@@ -43,21 +51,56 @@ functional and the shift mode.
 | mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 12 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes); kit deck at the macro edges: none | 12 |
 
+## Targets of release 1.1
+
+Figures are from run 17 (the whole sign-off of `signoff/mre_eco.toml` on the ECO layout of
+commit ef01123, which aacae1a repeats) unless the row names another run, over the
+functional, shift and capture modes at the three corners. The limits are those of release
+1.0; the ECO's own targets bound the figures of the frozen check and were set before its
+first sign-off.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, three modes and corners | 118 MHz (8.474 ns) | setup slack +0.613 ns (1.0: +1.036 ns) | 17 |
+| hold, three modes and corners | 0 ns | +0.101 ns (1.0: +0.056 ns) | 17 |
+| capture mode of scan | timed, no miss | no failing endpoint on 1.0 (run 14) or 1.1; hold +0.101 ns | 14, 17 |
+| banned cells in the ECO netlist and its hold fixes | 0 | 0 (patched synthesis, ECO netlist and DEF) | 16 |
+| hold buffers | under 8% of cell area | 1.67% (2,190 buffers, 79 of them new) | 16 |
+| static IR drop | under 3% a rail | 0.050% | 17 |
+| frame time, eight cameras at 128 centroids | 327,777 cycles | 291,699; FRAME_CYCLES equal to the bench's figure on every frame | 17 |
+| outline, ports, pins, pin order | unchanged | unchanged (frozen check) | 17 |
+| placement and clock tree of 1.0 | unchanged but for the listed cells | 0 cells moved; 128 removed and 48 flops and 3 leaf buffers added, each listed | 17 |
+| cells added | 1,400 | 1,151 | 17 |
+| cells removed | 200 | 128 | 17 |
+| nets rerouted | 4,000 | 2,521 | 17 |
+| RTL coverage | 90% lines and branches | 99.83% lines, 98.88% branches | 17 |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20; 4 of 5 in the new logic over 16 draws, the fifth caught by `make eco-saturation` | 17 |
+| DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes) | 17 |
+
 ## Building and testing
 
 The test command is `make ci`. It runs the RTL checks of sign-off (lock, design, bench,
 coverage, mutants), the four-state reset check, synthesis, the layout flow through global
 placement, the banned-cell report, equivalence of the placed netlist with the RTL, the scan
-shift simulation of the placed netlist, the early sign-off of the placed design, and the
-floorplan check. `.ci/run` installs what a fresh machine lacks and calls it.
+shift simulation of the placed netlist, the early sign-off of the placed design, the
+floorplan check, and the RTL checks of the release 1.1 configuration (lock, design, bench)
+on the patched copy of the sources, so that the patches keep applying. `.ci/run` installs
+what a fresh machine lacks and calls it.
 
-Other targets: `make synth`, `make place`, `make sim-bench` (every bench run in both
-simulators), `make sim-latency`, `make signoff` (every stage to GDS, the project's own checks,
-then the whole sign-off), `make clock-insertion` (insertion delay and skew at the port
-registers), `make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole GDS), `make hold-paths`,
-`make route-density` and `make handoff` (GDS, final netlist and DEF, SPEF and Liberty views at the
-slow, typical and fast corners, LEF abstract, the constraints of both modes and the cell
-report, in `build/handoff/`, each read back as the integration notes describe).
+`make signoff` builds every stage of release 1.0 to GDS, runs the project's own checks and
+the whole sign-off of `signoff/mre.toml`, then builds the ECO on that database and runs the
+ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`. Other targets of release
+1.0: `make synth`, `make place`, `make sim-bench` (every bench run in both simulators),
+`make sim-latency`, `make clock-insertion` (insertion delay and skew at the port registers),
+`make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole
+GDS), `make hold-paths`, `make route-density` and `make handoff` (GDS, final netlist and
+DEF, SPEF and Liberty views at the slow, typical and fast corners, LEF abstract, the
+constraints of both modes and the cell report, in `build/handoff/`, each read back as the
+integration notes describe). Targets of release 1.1: `make eco-src` (the patched copy in
+`build/eco/src` and its cases), `make eco-gds` (the ECO's stages to the merged GDS in
+`build/eco/flow`), `make eco-own` (its own checks, the 2^24-cycle saturation run among
+them), `make eco-clock-bad-input-check`, `make eco-handoff` (the views of 1.1 with the
+constraints of all three modes, in `build/eco/handoff/`) and `make signoff-eco`.
 Build output goes to `build/`, which may be a link to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off), the four tools named in
@@ -67,16 +110,35 @@ four tools is in `tools/`.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its release run (run 13, `signoff run signoff/mre.toml
+Release 1.0 is commit 7c1d3e9. Its release run (run 13, `signoff run signoff/mre.toml
 --release`) passed with nothing open on commit b844778, on the layout that `make signoff`
-built from an empty `build/` at commit 8958cb6 and signed off in run 12. The two commits hold
-the same RTL, constraints, flow and bench, and the tagged commit adds only documents and run
+built from an empty `build/` at commit 8958cb6 and signed off in run 12. The three commits
+hold the same RTL, constraints, flow and bench, and 7c1d3e9 adds only documents and run
 records to b844778. The release's GDS has the SHA-256 digest `75346831ada9...e1e90bd`
 (the record of run 13 gives it in full, with the DEF's and the final netlist's). An earlier
 release run on the run 10 layout passed too (run 11). `make handoff` builds the views that
 chip integration takes (GDS, final netlist, SPEF at three corners, SDC of both modes, LEF,
 Liberty at slow, typical and fast, and the cell report) from that layout and reads each one
 back (run 12); the integration notes describe them.
+
+## Release 1.1
+
+Release 1.1 is commit aacae1a. The whole sign-off of `signoff/mre_eco.toml` passed on
+the ECO layout (run 17), and its release run (run 18, `signoff run signoff/mre_eco.toml
+--release`) passed with nothing open on the same layout at commit aacae1a. The later
+commits add only documents and run records. The ECO's stages run on the routed database of
+release 1.0 in about three minutes: the patched RTL is synthesized with the release's script
+and cell list, the fan-in cones of the 48 new registers and of the register unit's 32 read
+data bits are copied in, the 128 cells that only the old read data used are swept, the new
+cells take free sites next to the logic that they serve with every released cell locked,
+the new flops join ungated core clock leaves (three of them on new leaves) and six of them
+go into each scan chain, and the touched nets are routed again before setup and hold are
+repaired in all three modes (physical plan, section Release 1.1 ECO; runs 15 to 17).
+`make eco-handoff` builds the views of 1.1 from that layout, with the constraints of all
+three modes, and reads each one back; the abstract and the timing views' pins and arcs are
+those of release 1.0 (integration notes, section Release 1.1). From an empty `build/`,
+`make gds` and `make eco-gds` at commit aacae1a rebuilt both layouts with DEFs equal to
+those of runs 12 and 17 (run 19).
 
 ## Documents
 
@@ -95,13 +157,13 @@ back (run 12); the integration notes describe them.
 Every check of sign-off passes, so `signoff/pending` does not exist and nothing is waived.
 What follows is what the checks do not cover, or a figure that misses an estimate:
 
-- The cell count is about 37% above the requirements' estimate of 31,000 at `LANES` = 2
-  (42,444 logic cells in runs 10 and 12). The group builder's 1,792 claim and release bits (about
-  8,900 cells) and triangulation (about 13,000) are the largest parts (run 1). The locked
-  size limit is 62,000 cells, twice the requirements' estimate, so the size check passes; the
-  limit may misstate the requirements, and it cannot be changed here.
+- The cell count is 42,444 logic cells in release 1.0 (runs 10 and 12) and 42,695 in
+  release 1.1 (run 17), about 37% above the specification's estimate of 31,000 at
+  `LANES` = 2. The group builder's 1,792 claim and release bits (about 8,900 cells) and
+  triangulation (about 13,000) are the largest parts (run 1). The specification's ceiling
+  is 62,000 cells, twice the estimate, and both releases stay under it.
 - The rtl check of sign-off proves 27,305 of 27,396 compare points; 91 in the triangulation
-  multiplier rest on 20,000 random cycles (run 12).
+  multiplier rest on 20,000 random cycles (run 12). In release 1.1 it is 89 of 27,540 (run 17).
 - The bench does not run test mode; the scan shift simulation (`make scan-sim`) shifts every
   chain of the final netlist instead, and the four-state reset check (`make xcheck`) covers
   the control outputs after reset.
@@ -116,10 +178,13 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   3 um of the windows' cuts, which the windowed run leaves out. On the whole GDS (`make
   kit-drc-whole`) it found only the macros' own 4,612 and 108 density markers, and none
   elsewhere (record of run 12). Inside the macros, LVS and DRC rest on the kit's
-  own layouts, and the block has no metal fill.
+  own layouts, and the block has no metal fill. The kit's deck was not run on the GDS of
+  release 1.1, whose changes lie in the logic rows and leave the macros and their
+  surroundings as in 1.0; sign-off's DRC and LVS passed on it (run 17).
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
+  Release 1.1 was analysed on the 200 um grid only (0.050%, run 17).
 - Sign-off's own notes say what its checks leave out (report of run 12). The crossing check
   did not search the shift mode, takes two sources as static by their listed reason
   (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
@@ -131,12 +196,27 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   leaves out glitches, and density was not checked, since the block has no fill. The release run (run
   13) left out the kit's extra DRC rules at this size; the whole sign-off of run 12 ran them.
 - The block is one level, so its own timing is its flat timing; no separate flat run exists.
-- A capture cycle of scan (`test_mode` high, `scan_en` low) is not a mode of the constraints
-  and was not timed; functional and shift modes were (integration notes, section Scan).
-- The timing views of `make handoff` cover the functional mode only, so shift is timed flat
-  at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
+- Release 1.0 did not constrain or time the capture cycle of scan (`test_mode` high,
+  `scan_en` low). Release 1.1 times it as a mode of its own; on the 1.0 layout no endpoint
+  fails either (run 14), so release 1.0 needs no change for it.
+- The timing views of `make handoff` and `make eco-handoff` cover the functional mode only,
+  so shift and capture are timed flat at the chip. Their arcs of `rst_n`, `presetn` and `scan_in[5]` are edited for the block's
   exceptions, and the arcs of `scan_out[5]` stay pessimistic (integration notes, section
   Exceptions in the timing views).
 - Hold at the fast corner keeps 56 ps after repair with a 0.1 ns margin (runs 10 and 12), on the
   point list's SRAM inputs. The flow adds macro clock lead only up to 0.7 ns at the slow
-  corner, so the hold buffers rose from 1.11% to 1.63% between runs 7 and 9.
+  corner, so the hold buffers rose from 1.11% to 1.63% between runs 7 and 9. Release 1.1
+  keeps 101 ps (run 17): its repair after the ECO route added 79 buffers at ends that it
+  judged too narrow, although none was below its 0.05 ns margin on the flow's parasitics.
+- Release 1.1's setup slack is 0.613 ns against 1.036 ns in 1.0. The worst path is new, the
+  carry of the 24-bit frame timer; the release's paths keep their slack.
+- The ECO picks the new flops' clock leaves by arrival, from a timing session that reads no
+  wire parasitics, so the arrivals only rank the leaves. The chosen leaves' arrivals lie
+  within 0.031 ns of the frame control registers' there; sign-off's clock checks passed on
+  the result (run 17).
+- The floorplan and scan check of CI reads the release's own stages, so it was not run on
+  the ECO layout; the scan shift simulation of the ECO netlist (`make eco-scan-sim`) and the
+  frozen check cover the chains and the placement there.
+- One mutant of the new logic, which moves the saturation value, shows only after 14.7
+  million cycles and survives sign-off's bench runs. `make eco-saturation` catches it and
+  runs among the ECO's own checks, not in sign-off.
