@@ -203,7 +203,8 @@ same way. Figures in the last column come from the reports of the named runs.
        source but the core clock mux.
      - the clock-source check of the patch stage, seen to fail on a flop put on a gated
        leaf (``make eco-clock-bad-input-check``); equivalence of the ECO netlist with the
-       patched RTL, clocks of 8,302 of 8,302 registers (run 16); the bench (see run 17)
+       patched RTL, clocks of 8,302 of 8,302 registers (run 16); the bench and gate
+       simulation of the ECO netlist, 17 of 17 and 24 of 24 (run 17)
    * - E5
      - The released cases expect ID 0x4D520102 and read 0x060 as an unmapped address, and
        the model asserts the old ID. No case reads the time of a frame with an overrun, so
@@ -212,8 +213,9 @@ same way. Figures in the last column come from the reports of the named runs.
      - The bench patch changes the model and the case generator, and the cases are made
        again in the patched copy with the unmapped address moved to 0x064. The bench adds
        an overrun in mid-frame and a sync event at the edge of the trailer transfer.
-     - bench runs ``frame_time`` and ``apb``, and the mutants of the new logic (see run
-       17)
+     - bench runs ``frame_time`` and ``apb`` (run 17); of five mutants drawn in the frame
+       timer over sixteen draws, four are caught by ``frame_time`` and the fifth, a moved
+       saturation value, by ``make eco-saturation`` (record of run 17)
    * - E6
      - The router moves neighbouring wires and clock trunks, and a leaf that takes new
        sinks delays its old ones by 10 to 20 ps at the slow corner, while release 1.0
