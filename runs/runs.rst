@@ -192,3 +192,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 992,328
      - ``r17_eco_signoff.rst``
+   * - 18
+     - aacae1a
+     - ECO layout of runs 16 and 17, release run of release 1.1: SIGNOFF PASS, nothing open
+     - 0.613
+     - 0
+     - 0.101
+     - 0
+     - 0
+     - 992,328
+     - ``r18_eco_release.rst``
