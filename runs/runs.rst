@@ -202,3 +202,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 992,328
      - ``r18_eco_release.rst``
+   * - 19
+     - aacae1a
+     - clean clone with an empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0
+       and for the ECO
+     - 1.036 / 0.613
+     - 0
+     - 0.056 / 0.101
+     - 0
+     - 0
+     - 980,727 / 992,328
+     - ``r19_clean_rebuild.rst``

@@ -137,8 +137,9 @@ repaired in all three modes (physical plan, section Release 1.1 ECO; runs 15 to 
 `make eco-handoff` builds the views of 1.1 from that layout, with the constraints of all
 three modes, and reads each one back; the abstract and the timing views' pins and arcs are
 those of release 1.0 (integration notes, section Release 1.1). From an empty `build/`,
-`make gds` and `make eco-gds` at commit aacae1a rebuilt both layouts with DEFs equal to
-those of runs 12 and 17 (run 19).
+`make signoff` at commit aacae1a rebuilt both layouts, with DEFs equal to those of runs 12
+and 17, and gave `SIGNOFF PASS` for release 1.0 and for the ECO, with every recorded figure
+repeated (run 19).
 
 ## Documents
 
