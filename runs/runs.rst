@@ -213,3 +213,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328
      - ``r19_clean_rebuild.rst``
+   * - 20
+     - 5af4f18
+     - power split of the 1.1 layout (sign-off's power check alone); goal of 1.2 set
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r20_power_split.rst``
