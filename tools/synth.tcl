@@ -1,4 +1,4 @@
-array set arg {hierarchy flat}
+array set arg {hierarchy flat gating off gating_min_bits 2 gating_except {}}
 array set arg $argv
 set out $arg(out)
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,6 +29,27 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Release 1.2 only: clock gates with test enable inferred on load enables, on a switch that the
+# release flow and the ECO stages never set. Groups narrower than the physical plan's minimum width
+# keep their multiplexer, and the registers of the except file (one pattern a line, from the
+# layout's clock-gating slack report) keep theirs too.
+if {$arg(gating) eq "on"} {
+    set except {}
+    if {$arg(gating_except) ne ""} {
+        set channel [open $arg(gating_except)]
+        foreach line [split [read $channel] \n] {
+            set line [string trim $line]
+            if {$line ne "" && ![string match "#*" $line]} { lappend except $line }
+        }
+        close $channel
+    }
+    set options [list -cells sg13g2_slgcp_1 -min_bits $arg(gating_min_bits)]
+    if {[llength $except]} { lappend options -except $except }
+    set_clock_gating {*}$options
+} elseif {$arg(gating) ne "off"} {
+    error "gating is on or off, not $arg(gating)"
+}
+
 # modules are kept only to count cells by instance, and the netlist is built flat
 if {$arg(hierarchy) eq "modules"} {
     set_keep_hierarchy -all -across
@@ -41,6 +62,11 @@ read_sdc -read_dir /opt/signoff $arg(sdc)
 # Port budgets count from the mean clock arrival at the registers, which the constraints can only
 # name once the tree exists. A latency of 0 makes synthesis count them from the registers too.
 set_clock_latency 0 [all_clocks]
+# With gating, a latency above 0 makes synthesis count the tree behind each gate, so that an
+# enable is judged against the gate's clock, which leads its registers by the gated branch.
+if {$arg(gating) eq "on"} {
+    set_clock_latency 0.001 [all_clocks]
+}
 
 # instantiated clock gates and clock muxes stay as written, also where an enable is constant
 set kept [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_*"]

@@ -8,13 +8,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/mre.v
 SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# Release 1.2 passes its switches (clock gating and its except list) in SYNTH_ARGS, and the
+# files that they name in SYNTH_INPUTS; the release and the ECO pass none.
+SYNTH_ARGS ?=
+SYNTH_INPUTS ?=
+
 $(SYNTH_DIR)/inputs.sha: FORCE $(BANNED_LIST)
-	$(call stamp,$@,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(BANNED_LIST) $(SYNTH_LIBS),lanes $(LANES) $(RTL_FILES) $(TOOL_VERSIONS))
+	$(call stamp,$@,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(BANNED_LIST) $(SYNTH_LIBS) $(SYNTH_INPUTS),lanes $(LANES) $(RTL_FILES) $(TOOL_VERSIONS)$(if $(SYNTH_ARGS), $(SYNTH_ARGS)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $@ $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl top mre lanes $(LANES) out $(SYNTH_DIR) sdc $(SDC_FUNC) banned $(BANNED_LIST) \
-	  files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	  $(SYNTH_ARGS) files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
 
