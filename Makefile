@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/mre.toml
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := synth
-.PHONY: cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed power-sources clock-insertion clock-bad-input-check signoff-own bench ci signoff signoff-rtl signoff-early FORCE
+.PHONY: release-defs cells synth synth-modules banned-check bad-input-check equiv-synth equiv-place scan-sim-placed power-sources clock-insertion clock-bad-input-check signoff-own bench ci signoff signoff-rtl signoff-early FORCE
 FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
@@ -28,6 +28,7 @@ endef
 include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include eco/eco.mk
+-include lp/lp.mk
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_FINAL ?= gds
 PLACED_DB := $(FLOW_BUILD)/4_place_global.odb
@@ -133,14 +134,21 @@ signoff-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The DEFs of releases 1.0 and 1.1 must equal those of runs 13 and 18, since release 1.2's
+# switches sit in scripts that both releases read too.
+release-defs:
+	sha256sum -c runs/release_defs.sha256
+
 signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-own
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory release-defs
+	$(MAKE) --no-print-directory signoff-lp
 
 # every ci step runs, and the run fails if any of them failed
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
-  eco-signoff-rtl
+  eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -29,6 +29,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(FLOW_TREE
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
+if {$flow_variant eq "lp"} {
+  read_sdc -mode capture $lp_sdc_capture
+}
 estimate_parasitics -placement
 
 proc rising_arrival {pin scene} {

@@ -6,8 +6,13 @@ FLOW_BANNED ?= build/cells/banned.txt
 PNR_TREE_OPTIONS ?=
 PNR_GLOBAL_ROUTE_OPTIONS ?=
 
+# release 1.2 runs the stages as the variant lp, with the capture mode's constraints
+FLOW_VARIANT ?= release
+FLOW_SDC_CAPTURE ?=
+
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT) \
-  FLOW_BANNED=$(FLOW_BANNED) FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_GLOBAL_ROUTE_OPTIONS="$(PNR_GLOBAL_ROUTE_OPTIONS)"
+  FLOW_BANNED=$(FLOW_BANNED) FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_GLOBAL_ROUTE_OPTIONS="$(PNR_GLOBAL_ROUTE_OPTIONS)" \
+  FLOW_VARIANT=$(FLOW_VARIANT) FLOW_SDC_CAPTURE=$(FLOW_SDC_CAPTURE)
 flow_common = flow/settings.tcl flow/stage.tcl
 
 # A stage's digest holds the sums of its own inputs, the router's version and options, and
@@ -71,7 +76,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum $(FLOW_BUILD)/6_cts.odb
 	$(call flow_stage,6_cts,route.tcl,7_route)
 
 # routed timing, extracted, in a session that writes no database
-$(FLOW_BUILD)/7_route_timing.sum: flow/routed_timing.tcl $(flow_common) $(flow_timing) FORCE
+$(FLOW_BUILD)/7_route_timing.sum: flow/routed_timing.tcl flow/gating_slack.tcl $(flow_common) $(flow_timing) FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/7_route_timing.rpt: $(FLOW_BUILD)/7_route_timing.sum $(FLOW_BUILD)/7_route.odb

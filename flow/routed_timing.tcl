@@ -30,16 +30,28 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   set file [open $spef w]
   puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
   close $file
-  foreach scene [list $corner shift_$corner] {
+  set scenes [list $corner shift_$corner]
+  if {$flow_variant eq "lp"} {
+    lappend scenes capture_$corner
+  }
+  foreach scene $scenes {
     read_spef -corner $scene $spef
   }
 }
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-foreach scene {slow fast shift_slow shift_fast} {
+set scenes {slow fast shift_slow shift_fast}
+if {$flow_variant eq "lp"} {
+  lappend scenes capture_slow capture_fast
+}
+foreach scene $scenes {
   report_checks -path_delay min_max -scenes $scene
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 write_summary $build_dir/${stage}_timing.rpt
+if {$flow_variant eq "lp"} {
+  source $flow_dir/gating_slack.tcl
+  write_gating_slack $build_dir/${stage}_gating.rpt
+}

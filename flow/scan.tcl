@@ -40,6 +40,52 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops replaced by scan flops"
 
+# Release 1.2: synthesis ties the test enable of the clock gates that it infers, so each is
+# joined to the scan enable here, as the RTL's gates are, and every flop shifts in shift mode.
+if {$flow_variant eq "lp" && $swapped > 0} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set ties {}
+  foreach inst $gates {
+    set iterm [$inst findITerm SCE]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL" && [$tie getName] eq [$scan_enable getName]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $scan_enable
+    if {$tie ne "NULL"} {
+      dict set ties [$tie getName] $tie
+    }
+  }
+  # tie cells that now drive nothing go, with their nets
+  dict for {name tie} $ties {
+    if {[llength [$tie getBTerms]] != 0} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach other [$tie getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach driver $drivers {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts "scan: test enables of [llength $gates] clock gates on $scan_enable_port, [dict size $ties] tie nets freed"
+}
+
 # chains, once the cells have places
 proc scan_flops {} {
   set flops {}
@@ -142,6 +188,48 @@ if {[placed_flops_exist] && ![already_stitched]} {
 
   puts "scan: [dict size $leader] flops kept right behind the flop that alone feeds them"
 
+  # Release 1.2: the fixed ends of one chain leave the strips, and the strip of that chain's
+  # port is cut two flops shorter, so that the chains stay within two flops of each other.
+  set bounds {}
+  for {set chain 1} {$chain < $scan_chains} {incr chain} {
+    lappend bounds [expr {round(double($total) * $chain / $scan_chains)}]
+  }
+  set fixed_chain -1
+  if {$flow_variant eq "lp"} {
+    lassign $lp_scan_fixed_ends fixed_chain fixed_names
+    set fixed {}
+    foreach name $fixed_names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+        error "scan: fixed end $name is no scan flop"
+      }
+      set at [lsearch -exact -index 2 $units [list $inst]]
+      if {$at < 0} {
+        error "scan: fixed end $name stands in a run of followers"
+      }
+      set units [lreplace $units $at $at]
+      lappend fixed $inst
+    }
+    set order {}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+      set term [$block findBTerm "$scan_in_port\[$index\]"]
+      lappend order [list [[[lindex [$term getBPins] 0] getBBox] xMin] $index]
+    }
+    set fixed_strip [lsearch -exact [lmap pair [lsort -integer -index 0 $order] {lindex $pair 1}] $fixed_chain]
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+      set start [expr {round(double($total) * $chain / $scan_chains)}]
+      set end [expr {round(double($total) * ($chain + 1) / $scan_chains)}]
+      lappend lengths [expr {$end - $start - ($chain == $fixed_strip ? [llength $fixed] : 0)}]
+    }
+    set bounds {}
+    set sum 0
+    foreach length [lrange $lengths 0 end-1] {
+      incr sum $length
+      lappend bounds $sum
+    }
+  }
+
   # strips of equal length from west to east, cut between units
   set units [lsort -integer -index 0 $units]
   set strips {}
@@ -149,9 +237,20 @@ if {[placed_flops_exist] && ![already_stitched]} {
   set count 0
   set chain 1
   foreach entry $units {
+    set size [llength [lindex $entry 2]]
+    # Release 1.2 closes a strip ahead of a run of followers that would overshoot its bound by
+    # more than it falls short without it, so that the chains stay within two flops.
+    if {$flow_variant eq "lp" && $chain < $scan_chains && [llength $strip]} {
+      set bound [lindex $bounds [expr {$chain - 1}]]
+      if {$count < $bound && $count + $size > $bound && $count + $size - $bound > $bound - $count} {
+        lappend strips $strip
+        set strip {}
+        incr chain
+      }
+    }
     lappend strip $entry
-    incr count [llength [lindex $entry 2]]
-    if {$chain < $scan_chains && $count >= round(double($total) * $chain / $scan_chains)} {
+    incr count $size
+    if {$chain < $scan_chains && $count >= [lindex $bounds [expr {$chain - 1}]]} {
       lappend strips $strip
       set strip {}
       incr chain
@@ -183,6 +282,9 @@ if {[placed_flops_exist] && ![already_stitched]} {
   # stitch
   foreach flops $chains pair $pairs {
     set index [lindex $pair 1]
+    if {$index == $fixed_chain} {
+      set flops [concat [lindex $fixed 0] $flops [lindex $fixed 1]]
+    }
     set previous [port_net "$scan_in_port\[$index\]"]
     foreach inst $flops {
       [$inst findITerm SCD] connect $previous

@@ -103,3 +103,15 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # final
 set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set layer_map $platform_dir/sg13g2.map
+
+# release 1.2 (power recovery): settings that only the variant lp reads
+# The release flow and the ECO stages run the variant release, which reads none of them.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "release"}]
+if {$flow_variant ni {release lp}} {
+  error "flow variant is release or lp, not $flow_variant"
+}
+# Chain 5 starts and ends on the APB flops that start and end it in release 1.1, so that the
+# false path from pclk to scan_out[5] and the crossing entry from u_apb to scan_out still hold.
+set lp_scan_fixed_ends {5 {u_apb.apb_rdata[19]$_DFF_PP0_ u_apb.apb_rdata[1]$_DFF_PP0_}}
+# the capture mode's constraints, whose scenes the repairs of lp take beside func and shift
+set lp_sdc_capture [expr {[info exists ::env(FLOW_SDC_CAPTURE)] ? $::env(FLOW_SDC_CAPTURE) : ""}]

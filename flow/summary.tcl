@@ -1,7 +1,11 @@
 # slack of every scene, area and the clock tree, as name value lines
 proc write_summary {path} {
   set file [open $path w]
-  foreach scene {slow fast shift_slow shift_fast} {
+  set scenes {slow fast shift_slow shift_fast}
+  if {$::flow_variant eq "lp"} {
+    lappend scenes capture_slow capture_fast
+  }
+  foreach scene $scenes {
     puts $file [format "setup_wns_ns %s %.3f" $scene [worst_slack -max -scene $scene]]
     puts $file [format "setup_tns_ns %s %.3f" $scene [total_negative_slack -max -scene $scene]]
     puts $file [format "hold_wns_ns %s %.3f" $scene [worst_slack -min -scene $scene]]

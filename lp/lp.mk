@@ -1,0 +1,125 @@
+# release 1.2: the 1.1 block laid out again for power, with clock gates inferred at synthesis
+# Its RTL is the ECO's patched copy (build/eco/src). Synthesis and the layout stages run with the
+# switches of release 1.2 (gating on, and the flow variant lp), which the release flow and the
+# ECO stages never set, in folders of their own.
+
+LP_BUILD := $(BUILD)/lp
+LP_SYNTH_DIR := $(LP_BUILD)/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/mre.v
+LP_FLOW := $(LP_BUILD)/flow
+LP_GATING_EXCEPT := lp/gating_except.txt
+LP_CONFIG := signoff/mre_lp.toml
+lp_make = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+lp_env = $(flow_env) FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+.PHONY: lp-synth lp-place-global lp-place lp-gds lp-check-floorplan lp-signoff-early lp-signoff-rtl lp-own \
+  signoff-lp lp-gating-check lp-power-split lp-picture lp-bad-input-check lp-chain-ends-placed
+
+# synthesis of the patched rtl with inferred clock gates
+lp-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
+	@grep -h "SEQ-011" $(LP_SYNTH_DIR)/synth.log
+
+# no inferred gate behind another gate, and every gate's test enable on scan_en once stitched
+lp-gating-check: lp-synth
+	@python3 scripts/gating_check.py $(LP_SYNTH_NETLIST) --synthesis
+
+# layout stages, as far as each target goes
+lp-place-global: lp-synth
+	@$(lp_make) place-global
+
+lp-place: lp-synth
+	@$(lp_make) place
+
+lp-gds: lp-synth
+	@$(lp_make) gds
+	@python3 scripts/gating_check.py $(LP_FLOW)/8_final.v
+
+lp-check-floorplan: lp-synth
+	@$(lp_make) check-floorplan
+
+# constraints and taps of the placed block
+lp-signoff-early: lp-place-global
+	signoff run $(LP_CONFIG) --early $(LP_FLOW)/4_place_global.def --out $(LP_BUILD)/signoff_early
+
+# rtl checks of release 1.2's sign-off on the patched copy
+lp-signoff-rtl: $(ECO_DESIGN)
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_BUILD)/signoff_rtl
+
+# the project's own checks of the 1.2 layout, as for release 1.0
+LP_OWN_BUILD := $(LP_BUILD)/own
+LP_OWN := lp-power-sources lp-banned-check lp-hold-share lp-utilization lp-scan-sim lp-xcheck-netlist \
+  lp-gating-final lp-chain-ends
+.PHONY: $(LP_OWN)
+
+lp-power-sources: $(LP_FLOW)/8_final.odb
+	@for grid in $(POWER_GRIDS); do \
+	  python3 scripts/power_sources.py --grid $$grid $(LP_FLOW)/8_final.def $(LP_BUILD)/power_sources_$$grid.toml || exit 1; \
+	  cmp -s $(LP_BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the 1.2 layout's straps"; exit 1; }; \
+	done
+
+lp-banned-check: $(BANNED_LIST) $(LP_FLOW)/8_final.odb
+	tclsh scripts/banned_report.tcl $(BANNED_LIST) $(LP_SYNTH_NETLIST) $(wildcard $(LP_FLOW)/*.v $(LP_FLOW)/*.def)
+
+lp-hold-share: $(LP_FLOW)/8_final.odb
+	@$(lp_make) hold-share
+
+lp-utilization: $(LP_FLOW)/8_final.odb
+	@$(lp_make) utilization
+
+lp-scan-sim: $(LP_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LP_FLOW)/8_final.v OWN_BUILD=$(LP_OWN_BUILD)
+
+lp-xcheck-netlist: $(LP_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(LP_FLOW)/8_final.v OWN_BUILD=$(LP_OWN_BUILD)
+
+lp-gating-final: $(LP_FLOW)/8_final.odb
+	@python3 scripts/gating_check.py $(LP_FLOW)/8_final.v
+
+# chain 5 starts and ends on the flops that start and end it in release 1.1
+lp-chain-ends: lp-scan-sim
+	@python3 scripts/chain_ends.py $(LP_OWN_BUILD)/scan/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
+
+lp-own:
+	@mkdir -p $(LP_BUILD)
+	@passed=0; failed=0; \
+	for step in $(LP_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(LP_BUILD)/own_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$step passed"; \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; tail -n 20 $(LP_BUILD)/own_$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# power split of the 1.2 layout, from its sign-off's power run
+lp-power-split:
+	@python3 scripts/power_split.py $(BUILD)/signoff/mre-lp $(LP_FLOW)/8_final.v $(LP_BUILD)/power_split.txt
+
+# the sign-off of release 1.2, after those of 1.0 and 1.1
+signoff-lp: lp-gds
+	$(MAKE) --no-print-directory lp-own
+	signoff run $(LP_CONFIG)
+
+lp-picture: lp-gds
+	@$(lp_make) final
+
+# chain 5's ends and the chain lengths, on the chains stitched after global placement
+lp-chain-ends-placed: lp-place-global
+	@$(lp_make) $(LP_FLOW)/4_place_global.v
+	@mkdir -p $(LP_BUILD)/placed
+	@python3 scripts/scan_chains.py $(LP_FLOW)/4_place_global.v --order $(LP_BUILD)/placed/chains.txt \
+	  --plusargs $(LP_BUILD)/placed/chains.args | tail -n 1
+	@python3 scripts/chain_ends.py $(LP_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
+
+# both checks of release 1.2 must fail on these inputs: a netlist whose inferred gates still
+# have their test enables tied, and a chain table whose chain 5 is asked to end elsewhere
+lp-bad-input-check: lp-chain-ends-placed
+	@if python3 scripts/gating_check.py $(LP_SYNTH_NETLIST) > /dev/null; then \
+	  echo "gating check passed test enables that are not on scan_en"; exit 1; fi
+	@if python3 scripts/chain_ends.py $(LP_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[1]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[19]$$_DFF_PP0_' > /dev/null; then echo "chain ends passed swapped ends"; exit 1; fi
+	@echo "both checks failed on their bad inputs, as they must"
