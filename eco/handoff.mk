@@ -28,6 +28,7 @@ endef
 # dates, so the views follow a new eco layout.
 eco_handoff_options = --no-print-directory FLOW_BUILD=$(ECO_LAYOUT) FLOW_NETLIST=$(ECO_SYNTH_NETLIST) \
   HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_MODES="func shift capture" HANDOFF_TABLES="$(ECO_HANDOFF_TABLES)" \
+  HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_1 HANDOFF_TARGET=eco-handoff \
   SIGNOFF_CONFIG=signoff/mre_eco.toml $(addprefix -o $(ECO_LAYOUT)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
 
 eco-handoff:
@@ -60,8 +61,8 @@ eco-handoff-bad-input-check:
 	@grep "^read-back: FAIL: mre_capture.sdc reads back unlike" $(eco_handoff_bad)/readback.log
 	@echo "the capture read-back failed on its bad input, as it must"
 
-# rules for the capture mode, in the release's hand-off run on the eco layout only
-ifeq ($(HANDOFF_DIR),$(ECO_HANDOFF))
+# rules for the capture mode, in the release's hand-off run on the layouts of 1.1 and 1.2 only
+ifeq ($(HANDOFF_CAPTURE),1)
 
 $(HANDOFF_WORK)/sdc_capture.sum: eco/handoff_sdc.tcl
 
@@ -75,9 +76,9 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/readback_final_%.log): $(HANDOFF_WORK)/readb
   $(HANDOFF_MODES:%=$(HANDOFF_DIR)/mre_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/mre_%_source.sdc)
 	$(call handoff_check,$(handoff_env) HANDOFF_CORNER=$* $(PNR) eco/readback_final.tcl)
 
-# tables of release 1.1, compared with their own committed copies
-$(ECO_HANDOFF_TABLES:%=$(HANDOFF_WORK)/%): $(HANDOFF_WORK)/%_1_1.inc: $(HANDOFF_WORK)/%.inc
-	@sed '1s/ of make handoff, / of make eco-handoff, /' $< > $@
-	@head -n 1 $@ | grep -q ' of make eco-handoff, ' || { rm -f $@; echo "$<: no make handoff in its first line"; exit 1; }
+# tables of the release, compared with their own committed copies
+$(HANDOFF_TABLES:%=$(HANDOFF_WORK)/%): $(HANDOFF_WORK)/%_$(HANDOFF_RELEASE).inc: $(HANDOFF_WORK)/%.inc
+	@sed '1s/ of make handoff, / of make $(HANDOFF_TARGET), /' $< > $@
+	@head -n 1 $@ | grep -q ' of make $(HANDOFF_TARGET), ' || { rm -f $@; echo "$<: no make handoff in its first line"; exit 1; }
 
 endif

@@ -5,6 +5,24 @@ set dbu [$block getDbUnitsPerMicron]
 
 # port buffers
 buffer_ports
+# Release 1.2: the port buffers stay through timing repair, which may otherwise take one out
+if {$flow_variant eq "lp"} {
+  set port_buffers {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        dict set port_buffers [$inst getName] 1
+      }
+    }
+  }
+  set_dont_touch [get_cells [dict keys $port_buffers]]
+  puts "port buffers: [dict size $port_buffers] held through repair"
+}
 detailed_placement
 
 # macro clock pins
@@ -25,7 +43,12 @@ foreach inst [$block getInsts] {
 }
 
 # trees of clk, pclk and test_clk
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(FLOW_TREE_OPTIONS)
+set tree_options $::env(FLOW_TREE_OPTIONS)
+# Release 1.2: the leaves are driven by the buffer that the slew limit needs and no larger
+if {$flow_variant eq "lp"} {
+  lappend tree_options -sink_clustering_buffer $lp_leaf_buffer
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$tree_options
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift

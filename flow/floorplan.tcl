@@ -207,6 +207,11 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:*
 set_io_pin_constraint -pin_names clk -region top:$clock_low-$clock_high
 
 # south pins stay off the edges of the macros that touch it
+# Release 1.2 keeps the pins of release 1.1 where they are, since the pin placer follows the
+# netlist; their positions are the committed table generated from 1.1's DEF.
+if {$flow_variant eq "lp"} {
+  source $lp_pin_table
+} else {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance \
   -exclude bottom:[span [[lindex $banks 0] getBBox]] \
@@ -214,6 +219,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude bottom:$table_x-$die_width \
   -exclude top:$keep_x0-$die_width \
   -exclude right:$keep_y0-$die_height
+}
 
 set_routing_layers -signal $signal_layers
 

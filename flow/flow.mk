@@ -31,7 +31,8 @@ define flow_stage
   || { tail -n 30 $(FLOW_BUILD)/$(3).log; exit 1; }
 endef
 
-$(FLOW_BUILD)/1_floorplan.sum: $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) $(FLOW_BANNED) $(flow_common) flow/floorplan.tcl FORCE
+$(FLOW_BUILD)/1_floorplan.sum: $(FLOW_NETLIST) $(wildcard $(dir $(FLOW_SDC))*.sdc) $(FLOW_BANNED) $(flow_common) flow/floorplan.tcl \
+  $(wildcard lp/pins_1_1.tcl) FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sum

@@ -1,8 +1,31 @@
+# Release 1.2: the nets of the tie cells are held whole through placement, so that no buffer
+# tree carries a constant across the die, and each load then gets a tie cell of its own.
+if {$flow_variant eq "lp"} {
+  set tie_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend tie_nets [get_nets [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  set_dont_touch $tie_nets
+}
 global_placement -timing_driven -density $place_density
+if {$flow_variant eq "lp"} {
+  unset_dont_touch $tie_nets
+}
 
 # the chains follow the placement, and the cells then settle around their new nets
 source $flow_dir/scan.tcl
 global_placement -incremental -density $place_density
+if {$flow_variant eq "lp"} {
+  foreach port $lp_tie_ports {
+    repair_tie_fanout $port
+  }
+}
 
 estimate_parasitics -placement
 set report [open $build_dir/4_place_global.rpt w]

@@ -115,3 +115,10 @@ if {$flow_variant ni {release lp}} {
 set lp_scan_fixed_ends {5 {u_apb.apb_rdata[19]$_DFF_PP0_ u_apb.apb_rdata[1]$_DFF_PP0_}}
 # the capture mode's constraints, whose scenes the repairs of lp take beside func and shift
 set lp_sdc_capture [expr {[info exists ::env(FLOW_SDC_CAPTURE)] ? $::env(FLOW_SDC_CAPTURE) : ""}]
+# The tree's leaf buffers drive eight clock pins at most; the smallest buffer that keeps their
+# slew under the limit takes less power than the larger ones that the tree builder picks.
+set lp_leaf_buffer sg13g2_buf_2
+# the pin positions of release 1.1, generated from its DEF by scripts/pin_positions.py
+set lp_pin_table [file join [file dirname $flow_dir] lp pins_1_1.tcl]
+# tie cells, which the placer must not buffer as a tree, and which then drive one load each
+set lp_tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}

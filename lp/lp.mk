@@ -14,7 +14,7 @@ lp_make = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_S
 lp_env = $(flow_env) FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
   FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
 .PHONY: lp-synth lp-place-global lp-place lp-gds lp-check-floorplan lp-signoff-early lp-signoff-rtl lp-own \
-  signoff-lp lp-gating-check lp-power-split lp-picture lp-bad-input-check lp-chain-ends-placed
+  signoff-lp lp-gating-check lp-power-split lp-picture lp-bad-input-check lp-chain-ends-placed lp-clock-insertion lp-handoff
 
 # synthesis of the patched rtl with inferred clock gates
 lp-synth: $(ECO_DESIGN)
@@ -50,9 +50,16 @@ lp-signoff-rtl: $(ECO_DESIGN)
 
 # the project's own checks of the 1.2 layout, as for release 1.0
 LP_OWN_BUILD := $(LP_BUILD)/own
-LP_OWN := lp-power-sources lp-banned-check lp-hold-share lp-utilization lp-scan-sim lp-xcheck-netlist \
+LP_OWN := lp-pins lp-power-sources lp-banned-check lp-hold-share lp-utilization lp-scan-sim lp-xcheck-netlist \
   lp-gating-final lp-chain-ends
 .PHONY: $(LP_OWN)
+
+# the committed pin table equals the one generated from release 1.1's DEF
+lp-pins: $(ECO_FLOW)/8_final.def
+	@mkdir -p $(LP_BUILD)
+	@python3 scripts/pin_positions.py $(ECO_FLOW)/8_final.def $(LP_BUILD)/pins_1_1.tcl
+	@cmp -s $(LP_BUILD)/pins_1_1.tcl lp/pins_1_1.tcl \
+	  || { echo "lp/pins_1_1.tcl differs from release 1.1's pins: copy $(LP_BUILD)/pins_1_1.tcl"; exit 1; }
 
 lp-power-sources: $(LP_FLOW)/8_final.odb
 	@for grid in $(POWER_GRIDS); do \
@@ -123,3 +130,38 @@ lp-bad-input-check: lp-chain-ends-placed
 	@if python3 scripts/chain_ends.py $(LP_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[1]$$_DFF_PP0_' \
 	  'u_apb.apb_rdata[19]$$_DFF_PP0_' > /dev/null; then echo "chain ends passed swapped ends"; exit 1; fi
 	@echo "both checks failed on their bad inputs, as they must"
+
+# insertion delay at the port registers of 1.2 and, beside it, of 1.1 (the ECO's database with
+# its last extraction, which the final stage does not change), one corner a session
+LP_ECO_CLOCK := $(LP_BUILD)/eco_clock
+
+lp-clock-insertion: $(LP_FLOW)/8_final.odb $(ECO_FLOW)/8_final.odb
+	@$(lp_make) clock-insertion
+	@mkdir -p $(LP_ECO_CLOCK)
+	@ln -sf $(abspath $(ECO_FLOW))/8_final.odb $(LP_ECO_CLOCK)/8_final.odb
+	@for corner in $(CLOCK_CORNERS); do \
+	  ln -sf $(abspath $(ECO_FLOW))/eco_2_repair_$$corner.spef $(LP_ECO_CLOCK)/7_route_$$corner.spef; \
+	  $(flow_env) FLOW_BUILD=$(LP_ECO_CLOCK) CLOCK_CORNER=$$corner CLOCK_REPORT=$(LP_ECO_CLOCK)/clock_insertion_$$corner.rpt \
+	    $(PNR) scripts/clock_insertion.tcl > $(LP_ECO_CLOCK)/clock_insertion_$$corner.log 2>&1; \
+	  if tail -n 1 $(LP_ECO_CLOCK)/clock_insertion_$$corner.log | grep -q '^clock insertion: passed'; then \
+	    cat $(LP_ECO_CLOCK)/clock_insertion_$$corner.rpt; else tail -n 5 $(LP_ECO_CLOCK)/clock_insertion_$$corner.log; exit 1; fi; \
+	done
+
+# hand-off views of release 1.2, by the release's rules and those of 1.1 for the capture mode,
+# from the 1.2 layout as it stands (run make lp-gds first); pins and arcs must equal 1.1's
+LP_HANDOFF := $(LP_BUILD)/handoff
+LP_HANDOFF_TABLES := integration_pins_1_2.inc integration_arcs_1_2.inc
+lp_handoff_options = --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP_HANDOFF) HANDOFF_MODES="func shift capture" \
+  HANDOFF_TABLES="$(LP_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_2 HANDOFF_TARGET=lp-handoff \
+  SIGNOFF_CONFIG=$(LP_CONFIG) $(addprefix -o $(LP_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
+
+lp-handoff:
+	@test -f $(LP_FLOW)/mre.gds || { echo "lp hand-off: no $(LP_FLOW)/mre.gds, run make lp-gds first"; exit 1; }
+	@$(MAKE) $(lp_handoff_options) handoff
+	@for table in pins arcs; do \
+	  sed 1d doc/integration_$${table}_1_1.inc > $(LP_HANDOFF)/work/integration_$${table}_1_1.rows; \
+	  if sed 1d $(LP_HANDOFF)/work/integration_$$table.inc | cmp -s - $(LP_HANDOFF)/work/integration_$${table}_1_1.rows; then \
+	    echo "integration_$${table}_1_2.inc: rows equal to release 1.1"; \
+	  else echo "integration_$${table}_1_2.inc: rows differ from release 1.1"; exit 1; fi; \
+	done

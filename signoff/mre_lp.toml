@@ -16,6 +16,12 @@ synth = "$synth"
 def = "$flow/8_final.def"
 gds = "$flow/mre.gds"
 
+# ports, pin shapes and order, and the outline of release 1.1, whose layout the chip takes in place
+[frozen]
+start = "build/eco/flow/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 replaces release 1.1 in the chip's floorplan without a change to its pins"
+
 # modes
 [[mode]]
 name = "func"
