@@ -238,3 +238,81 @@ same way. Figures in the last column come from the reports of the named runs.
      - run 16: scan shift simulation of the ECO netlist through every chain (1,037 to
        1,038 flops), and sign-off's exception check with a path for each of the 21
        exceptions; the floorplan check's scan item was not run on the ECO layout
+
+Review of release 1.2
+---------------------
+
+Release 1.2 lays the block of release 1.1 out again for power, with clock gates inferred at
+synthesis. Its plan was reviewed by working cases through it before the work; each finding
+gives the failing case, its severity, the fix, and the test or run that covers it. Figures
+in the last column come from the records of the named runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan counted six clock gates in the core domain, but the RTL has 60 (56 on the
+       group builder's claim and release words, one in each lane, one in triangulation,
+       one in the track unit). A goal set from the wrong count would ask more of the
+       remaining registers than they hold, and a gate inferred behind an RTL gate would put
+       two gates in one branch.
+     - serious
+     - The physical plan counts 60 gates. The goal is set from the measured split before
+       the first layout of 1.2. No gate is inferred behind an RTL gate, and a check of the
+       netlist traces every gate's clock.
+     - run 20: split of the 1.1 layout, 4,179 registers behind the 60 RTL gates and 4,123
+       on free leaves, 334 load-enable groups with width and load fraction, gap to
+       sign-off's figure 0.000 mW, goal 42.50 mW committed before the first 1.2 layout
+       was measured; ``scripts/gating_check.py`` on the synthesis and final netlists, seen
+       to fail on test enables that are not on ``scan_en`` (``make lp-bad-input-check``);
+       sign-off's ``power_mw`` of 1.2 (run 23)
+   * - P2
+     - Synthesis with zero clock latency judges every enable against the registers' edge,
+       while a gate's clock leads its registers by the gated branch, so an enable loses
+       about 0.4 ns that layout cannot give back.
+     - serious
+     - Synthesis runs with a latency above zero under gating, so that it counts the tree
+       behind each gate. The layout writes a clock-gating slack report, and synthesis takes
+       an except list made from it.
+     - run 22: gating setup 6.175 ns or more on every inferred gate and 2.100 ns or more on
+       the RTL's (``7_route_gating.rpt``), no gate under the 0.2 ns threshold, so the
+       except list stays empty; sign-off's slack in three modes (run 23)
+   * - P3
+     - Stitching by location on a new placement moves every strip; chain 5 could end on a
+       core flop, leaving the false path from ``pclk`` to ``scan_out[5]`` matching nothing
+       and the crossing entry from ``u_apb`` to ``scan_out`` untrue.
+     - serious
+     - Chain 5's first and last flops are fixed by name as 1.1's (``u_apb.apb_rdata[19]``,
+       ``u_apb.apb_rdata[1]``), its strip is cut two flops shorter, and a strip closes
+       ahead of a run of followers that would overshoot.
+     - ``make lp-chain-ends`` on the final netlist and ``make lp-chain-ends-placed`` in CI,
+       seen to fail on swapped ends; scan shift simulation through all eight chains
+       (1,037 to 1,038 flops, run 22); sign-off's exceptions and crossings checks (run 23);
+       the arcs of the 1.2 timing views against 1.1's (``make lp-handoff``, run 22)
+   * - P4
+     - 1.1's ECO synthesizes the same patched RTL with the same script, so gating turned on
+       in the shared script would change the copied cones and 1.1's DEF, which a check of
+       1.0's DEF alone would not see.
+     - serious
+     - The gating switch and the layout variant ``lp`` are set only by 1.2's targets;
+       ``make signoff`` checks the DEFs of 1.0 and 1.1 against runs 13 and 18 by digest
+       (``runs/release_defs.sha256``).
+     - run 22: both DEFs rebuilt with the edited scripts of commits f129305 and fe163bb
+       equal those of runs 13 and 18; ``make signoff`` from an empty build folder (run 25)
+   * - P5
+     - The rebuilt tree moves the ``test_clk`` arrivals behind 1.1's capture hold of
+       0.101 ns, and only functional gating checks were named as close.
+     - minor
+     - Every repair of 1.2 takes the capture scenes, and the capture constraints are read
+       again after the tree so that their port budgets count from the tree's arrivals. The
+       insertion delay of each clock at the port registers is given beside 1.1's.
+     - run 21: the first 1.2 layout with capture budgets left at the ideal clock took
+       3,359 hold buffers; run 22: capture hold 0.069 ns at the fast corner after repair
+       on the flow's parasitics; run 23: sign-off's capture hold 0.065 ns (fast) and
+       0.227 ns (slow); integration notes, section Release 1.2 (insertion delay table)

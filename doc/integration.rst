@@ -569,3 +569,94 @@ fails when these copies differ from its views.
 .. include:: integration_pins_1_1.inc
 
 .. include:: integration_arcs_1_1.inc
+
+Release 1.2
+-----------
+
+Release 1.2 is the block of release 1.1 laid out again for power (physical plan, section
+Release 1.2 power recovery). Function, register map (ID revision 0x02), ports, pin
+positions, outline, keep-out, macro placement, supply pins and grid, modes and port budgets
+are those of release 1.1, so the chip takes 1.2 in place of 1.1 without a change to its
+floorplan, budgets or software. Sign-off's frozen check holds the ports, pin shapes, pin
+order and outline to 1.1's DEF. ``make lp-handoff`` writes the views into
+``build/lp/handoff/`` with the rules of ``make eco-handoff``, from the 1.2 layout, and
+reads each one back; its pin and arc tables must equal 1.1's row for row, and they do
+(run 22). The views have the files of 1.1. One read-back misses its tolerance: at the slow
+corner, a top reading the abstract and the timing view gets 6.646 ns of slack on the arc
+from ``rst_n`` to ``clk`` where the block has 6.670 ns, 24 ps apart against the check's
+20 ps; the typical and fast views are within it. The view is the more pessimistic, so a
+chip that takes it loses no hold or setup to it, and ``make lp-handoff`` ends with that
+failure until it is resolved. The final netlist, read back with the hand-off SPEF and the
+constraints of all three modes, gave setup 1.111 / 2.616 / 3.123 ns and hold 0.237 /
+0.139 / 0.069 ns in the functional mode at the slow, typical and fast corner.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power, sustained workload, typical corner
+     - 45.037 mW (run 17)
+     - 40.391 mW (run 23)
+   * - clock gates
+     - 60 (RTL)
+     - 147 (60 RTL, 87 inferred)
+   * - registers behind a gate
+     - 4,179
+     - 4,666
+   * - scan chains
+     - 8, of 1,037 to 1,038 flops
+     - 8, of 1,037 to 1,038 flops
+   * - chain 5's first and last flop
+     - ``u_apb.apb_rdata[19]``, ``u_apb.apb_rdata[1]``
+     - the same
+   * - standard cells
+     - 55,915, 992,328 um2
+     - 54,873, 969,363 um2
+   * - hold buffers
+     - 2,190 (1.67%)
+     - 1,846 (1.44%)
+
+The inferred gates are the kit's ``sg13g2_slgcp_1`` with their test enable on ``scan_en``,
+as the RTL's: in shift every flop is clocked, and in capture the gates follow their
+enables. The chain order is new except for chain 5's ends, so a pattern generator takes it
+from ``build/lp/own/scan/chains.txt`` or traces the final netlist.
+
+Insertion delay at the port registers of release 1.2 beside release 1.1, in ns, each the
+mean of early and late arrival, by ``make lp-clock-insertion`` on the layouts of run 22
+(release 1.1: the ECO's database with its last extraction):
+
+============  ===============  ======  ==========================  ==========================
+clock         registers        count   slow, 1.1 / 1.2             fast, 1.1 / 1.2
+============  ===============  ======  ==========================  ==========================
+``clk``       centroid input       75  2.146-2.173 / 2.158-2.209   0.868-0.881 / 0.852-0.876
+``clk``       marker output        69  2.218-2.239 / 2.181-2.210   0.888-0.896 / 0.869-0.881
+``clk``       frame sync, irq       2  2.136-2.319 / 2.168-2.182   0.861-0.920 / 0.859-0.862
+``clk``       scan                 13  2.137-2.227 / 2.163-2.206   0.863-0.890 / 0.855-0.882
+``clk``       every register    8,209  2.096-2.355 / 2.108-2.308   0.844-0.934 / 0.832-0.903
+``pclk``      APB                  83  0.761-0.767 / 0.709-0.727   0.307-0.311 / 0.293-0.306
+``pclk``      scan                  3  0.765-0.767 / 0.715-0.727   0.311-0.311 / 0.298-0.306
+``pclk``      every register       93  0.761-0.767 / 0.709-0.727   0.307-0.311 / 0.293-0.306
+``test_clk``  centroid input       75  1.832-1.859 / 1.930-1.982   0.741-0.754 / 0.757-0.780
+``test_clk``  marker output        69  1.904-1.925 / 1.954-1.983   0.761-0.769 / 0.774-0.785
+``test_clk``  APB                  83  1.765-1.772 / 1.605-1.624   0.724-0.728 / 0.663-0.676
+``test_clk``  frame sync, irq       2  1.822-2.005 / 1.941-1.954   0.734-0.793 / 0.764-0.767
+``test_clk``  scan                 16  1.770-1.913 / 1.611-1.979   0.728-0.763 / 0.669-0.786
+``test_clk``  every register    8,302  1.765-2.041 / 1.605-2.081   0.717-0.807 / 0.663-0.808
+============  ===============  ======  ==========================  ==========================
+
+The count is 1.2's; the scan rows change with the chain ends. ``clk`` stays within
+0.05 ns of 1.1's arrivals at every port group, and ``pclk`` comes up to 0.05 ns earlier.
+In shift, ``test_clk`` reaches the APB registers 0.14 to 0.16 ns earlier than in 1.1 at
+the slow corner, since both trees were built again. The port budgets count from the mean
+arrival of each clock, as before, so the chip balances against these figures.
+
+The tables of release 1.2 are generated as those of 1.1, and ``make lp-handoff`` fails when
+these copies differ from its views; their rows equal those of 1.1.
+
+.. include:: integration_pins_1_2.inc
+
+.. include:: integration_arcs_1_2.inc

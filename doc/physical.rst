@@ -230,9 +230,13 @@ balanced against the two trees behind them, so that the scan chains shift with b
 domains clocked together. No net of a tree drives more than 8 pins, the kit's fanout
 limit, and the tree builder is given a skew target of 0.15 ns. The trees came out with
 0.19 ns of skew over every register of ``clk`` and 0.20 ns over those of ``test_clk`` at
-the slow corner (integration notes, section Insertion delay at the ports). The six clock gates of the core
-domain stand one level above their registers, and their branches are balanced with the
-rest of the tree.
+the slow corner (integration notes, section Insertion delay at the ports). The core domain
+has 60 clock gates written in the RTL: 56 on the group builder's claim and release words,
+one in each of the two lanes, one in triangulation and one in the track unit. Together
+they gate 4,179 of the 8,302 registers (power split of the 1.1 layout, run 20). Each
+gate is a sink of the tree, its branch is built behind it, and the branches are balanced
+with the rest of the tree. Release 1.2 adds 87 gates that synthesis infers (section
+Release 1.2 power recovery).
 
 The 13 macro clock pins (port A and port B of each bank, and the five single-port macros)
 are clocked 0.70 to 0.71 ns ahead of the mean register arrival at the slow corner and
@@ -790,3 +794,90 @@ Run 16 (commit 8ecc35f) ran sign-off's logic, timing, layout and deck checks on 
 layout, and every check that ran passed, DRC and LVS among them. The bench, coverage,
 mutants and gate simulation of the patched sources and the lock, goals and record checks
 were not run.
+
+Release 1.2 power recovery
+--------------------------
+
+Release 1.2 lays the block of release 1.1 out again for power, with the function, register
+map, ports, pin positions, outline, macro placement, power grid, modes and port budgets of
+1.1. Its RTL is the ECO's patched copy of the frozen sources (``build/eco/src``), unchanged:
+no further RTL patch was needed for the goal. Its make targets are in ``lp/lp.mk`` and all
+that it writes goes to ``build/lp/``. Synthesis runs the release script with its gating
+switch on (``gating on`` in ``SYNTH_ARGS``), and the layout runs the release's stage scripts
+as the variant ``lp`` (``FLOW_VARIANT=lp``); the release flow and the ECO stages set neither,
+and ``make signoff`` checks that the DEFs of 1.0 and 1.1 still equal those of runs 13 and 18.
+
+Power split and goal
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_split.py`` splits sign-off's power of a layout by class, by unit and by
+load-enable group, from the instance power and pin activity of sign-off's power run. On the
+1.1 layout (run 20) the clock network took 11.911 mW, registers on free leaves 19.046 mW,
+registers behind the RTL's gates 6.982 mW, combinational logic 4.074 mW and the macros
+3.025 mW, 45.037 mW in all. The goal, 42.50 mW, was set from that split before the first
+layout of 1.2 was measured (record of run 20).
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis infers gates with the kit's integrated gate with test enable (``sg13g2_slgcp_1``)
+on registers whose enable it can take. A gate pays for itself in a group of ``W`` registers
+that load in a fraction ``f`` of cycles when ``W x E_reg x (1 - f) > E_gate``, with
+``E_reg`` the clock energy of one register and ``E_gate`` that of the gate. Run 20 gives an
+idle register on a free leaf 5.1 uW (43 fJ a cycle at 118 MHz) and the RTL's gates 1.93 uW
+(16 fJ). One register pays below ``f`` = 0.63 and two below 0.81. In area a gate
+(30.84 um2) replaces ``W`` multiplexers of 18.14 um2, which it recovers from ``W`` = 2. The
+minimum group width is therefore 2.
+
+With the latency of every clock above 0, synthesis counts the tree behind each gate, so
+each enable is judged against the gate's own clock, which leads its registers by the gated
+branch. It infers 87 gates for 487 register bits, the read-data registers of the SRAM
+wrappers, whose enable is a register of the wrapper. The other load-enable groups of the
+split keep their multiplexers: synthesis counts 954 bits as having a late or untimed
+enable, and the configuration registers keep theirs because the crossing's maximum-delay
+exception ends at their data pins. No gate is inferred behind an RTL gate: every inferred
+gate's clock comes from the core clock mux (``scripts/gating_check.py``). Synthesis ties
+the test enables of the gates that it infers, and the scan stage joins each to
+``scan_en``, as the RTL's gates are; the same check then finds all 147 test enables on
+``scan_en`` in the final netlist.
+
+The layout's clock-gating slack report (``build/lp/flow/7_route_gating.rpt``) gives each
+gate's enable setup and hold over every scene. The inferred gates keep 6.175 ns of gating
+setup or more, since their enables are registers, and the RTL's keep 2.100 ns (group
+builder) and more (run 22). No inferred gate keeps less than the 0.2 ns threshold, so the except
+list of synthesis (``lp/gating_except.txt``) stays empty, and synthesis run again from the
+report gives the same netlist.
+
+Placement, tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate is moved to the centroid of its registers before legalization. The tree is
+built with the skew bound of 1.0 (0.15 ns) and the macro clock lead of 1.0, and its leaves
+are driven by ``sg13g2_buf_2``, the smallest buffer that keeps eight clock pins under the
+slew limit; the tree builder's own choice (``sg13g2_buf_4`` to ``sg13g2_buf_16``) took
+1.31 mW more in the clock network (run 22). The scan chains are stitched again by
+placement. Chain 5's first and last flops are fixed by name as release 1.1's
+(``u_apb.apb_rdata[19]`` and ``u_apb.apb_rdata[1]``), its strip is cut two flops shorter,
+and a strip is closed ahead of a run of followers that would overshoot its bound by more
+than it falls short without it. The chains hold 1,037 to 1,038 flops.
+
+The pin placer follows the netlist, so on the gated netlist it moved pins of the west edge
+(37 rows of the pin table differed from 1.1's, run 22). The variant therefore places every signal pin from a table
+generated from 1.1's DEF (``lp/pins_1_1.tcl``, by ``scripts/pin_positions.py``; ``make
+lp-pins`` checks it against that DEF), and sign-off's frozen check holds ports, pin shapes,
+pin order and outline to 1.1's DEF. The nets of the tie cells are held whole through the
+timing-driven placement, which had built a buffer tree on one constant that reached 1,436
+SRAM test pins and gave three of them a slew of 1.3 ns that the flow, which takes constant
+nets as still, did not see; after placement each load gets a tie cell of its own, and repair later lets
+neighbouring loads share one (2,731 tie cells in the final netlist, 1,144 in 1.1). The nets
+between the ports and their buffers are held whole through timing repair, which had taken
+the buffer of ``rst_n`` out (sign-off's port-buffer check); the buffers may still be sized.
+
+Every repair takes the capture scenes beside the functional and shift ones, and the
+capture constraints are read again once the tree is built, as the others are, so that its
+port budgets count from the mean ``test_clk`` arrival. Two measures were tried and taken
+out (run 21): power recovery by sizing after the tree, which removed 1,317 buffers and
+resized 3,249 cells and left 731 hold misses that took 3,305 hold buffers, and buffers at
+the root of the APB tree to bring it to the core tree's mean arrival, which made shift and
+capture hold miss by up to 1.4 ns on the links between the domains (as the review of the
+ECO, finding E2, foresaw).

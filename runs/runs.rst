@@ -223,3 +223,33 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r20_power_split.rst``
+   * - 21
+     - f129305
+     - first layouts of 1.2: recovery by sizing, capture budgets, APB tree offset, 42.107 mW
+     - 1.226
+     - 0
+     - 0.008
+     - 0
+     - not run
+     - 970,094
+     - ``r21_first_lp_layouts.rst``
+   * - 22
+     - fe163bb
+     - 1.2 layout: leaf buffers, then pins of 1.1, one tie cell a load, port buffers held
+     - 1.111
+     - 0
+     - 0.069
+     - 0
+     - 0
+     - 969,363
+     - ``r22_lp_layout.rst``
+   * - 23
+     - fe163bb
+     - whole sign-off of 1.2: SIGNOFF PASS mre-lp, 40.391 mW against the goal of 42.50
+     - 1.211
+     - 0
+     - 0.065
+     - 0
+     - 0
+     - 969,360
+     - ``r23_lp_signoff.rst``

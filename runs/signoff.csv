@@ -27,3 +27,17 @@ mre-eco,setup_slack_ns,0.613298
 mre-eco,synth_cells,44945
 mre-eco,timed_endpoints,55146
 mre-eco,wire_length_um,3.30971e+06
+mre-lp,bench_frame_cycles,291699
+mre-lp,cell_area_um2,969363
+mre-lp,core_area_um2,3.82915e+06
+mre-lp,die_area_um2,3.89018e+06
+mre-lp,excepted_endpoints,900
+mre-lp,exceptions,21
+mre-lp,hold_slack_ns,0.064858
+mre-lp,max_delays_ns,28.474
+mre-lp,period_ns,8.474
+mre-lp,power_mw,40.3909
+mre-lp,setup_slack_ns,1.21134
+mre-lp,synth_cells,44590
+mre-lp,timed_endpoints,55406
+mre-lp,wire_length_um,3.05234e+06

@@ -26,6 +26,15 @@ Two releases stand in this repository, each named by the commit at which it was 
   pin order, outline, placement and clock tree of 1.0. Release 1.1 is
   commit aacae1a: the whole sign-off of the ECO passed (run 17, `SIGNOFF PASS mre-eco`),
   and its release run passed with nothing open (run 18).
+- **Release 1.2** is the block of release 1.1 laid out again for power, with the same
+  function, register map, ports, pin positions, outline, macro placement, power grid, modes
+  and port budgets. Synthesis infers 87 clock gates with test enable on the SRAM read-data
+  registers, the layout places each gate at its registers, drives the clock leaves with the
+  smallest buffer that meets the slew limit, repairs hold in the capture scenes too and
+  stitches the scan chains again with chain 5's ends fixed. It draws 40.391 mW on
+  the sustained workload against 45.037 mW for 1.1 (10.3% less), under its goal of 42.50 mW
+  set from the power split of 1.1 before its first layout (runs 20 to 23). Its sign-off configuration is
+  `signoff/mre_lp.toml`, its targets are in `lp/lp.mk`, and it is commit RELEASE12_COMMIT.
 
 ## Targets of release 1.0
 
@@ -77,19 +86,49 @@ first sign-off.
 | mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20; 4 of 5 in the new logic over 16 draws, the fifth caught by `make eco-saturation` | 17 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes) | 17 |
 
+## Targets of release 1.2
+
+Figures are from run 23 (the whole sign-off of `signoff/mre_lp.toml` on the layout of
+run 22) unless the row names another run, over the functional, shift and capture modes at
+the three corners. The limits are those of releases 1.0 and 1.1; the power goal is
+release 1.2's own, set in run 20 before its first layout.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power on the sustained workload | goal 42.50 mW (ceiling 42.8, aim 40.5) | 40.391 mW (1.1: 45.037) | 23 |
+| core clock, three modes and corners | 118 MHz (8.474 ns) | setup slack +1.211 ns (1.1: +0.613) | 23 |
+| hold, three modes and corners | 0 ns | +0.065 ns (1.1: +0.101) | 23 |
+| banned cells in every netlist | 0 | 0 (synthesis, every flow netlist and DEF) | 22 |
+| hold buffers | under 8% of cell area | 1.44% (1,846 buffers; 1.1: 1.67%, 2,190) | 22 |
+| static IR drop | under 3% a rail | 0.042% (200 um grid); feed points of all five grids equal to the committed tables | 22, 23 |
+| frame time, eight cameras at 128 centroids | 327,777 cycles, and equal to 1.1 | 291,699 | 23 |
+| outline, ports, pins, pin order | those of 1.1 | unchanged (sign-off's frozen check against the 1.1 DEF; pin and arc tables of the views equal 1.1's) | 22, 23 |
+| clock gates | none behind another; test enable on `scan_en` | 147 (60 of the RTL, 87 inferred for 487 bits), none behind another, all on `scan_en` | 22 |
+| scan chains | eight, within two flops; chain 5's ends as 1.1's | 1,037 to 1,038 flops; chain 5 from `u_apb.apb_rdata[19]` to `u_apb.apb_rdata[1]` | 22 |
+| standard cells | about 31,000 (estimate) | 42,220 logic cells (1.1: 42,695); 54,873 cells with buffers and ties, 969,363 um2 (1.1: 55,915, 992,328 um2) | 22, 23 |
+| utilization | 52% at the floorplan | 57.62% routed (1.1: 58.27%) | 22 |
+| RTL coverage | 90% lines and branches | 99.83% lines, 98.88% branches | 23 |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 23 |
+| DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes, the kit's extra DRC rules included) | 23 |
+
 ## Building and testing
 
 The test command is `make ci`. It runs the RTL checks of sign-off (lock, design, bench,
 coverage, mutants), the four-state reset check, synthesis, the layout flow through global
 placement, the banned-cell report, equivalence of the placed netlist with the RTL, the scan
 shift simulation of the placed netlist, the early sign-off of the placed design, the
-floorplan check, and the RTL checks of the release 1.1 configuration (lock, design, bench)
-on the patched copy of the sources, so that the patches keep applying. `.ci/run` installs
-what a fresh machine lacks and calls it.
+floorplan check, the RTL checks of the release 1.1 configuration (lock, design, bench)
+on the patched copy of the sources, so that the patches keep applying, and for release 1.2
+the RTL checks of its configuration, the synthesis with inferred clock gates and its gating
+check, its flow through global placement with the early sign-off, the floorplan check and
+the chain-end check, and the bad inputs of its two own checks. `.ci/run` installs what a
+fresh machine lacks and calls it.
 
 `make signoff` builds every stage of release 1.0 to GDS, runs the project's own checks and
 the whole sign-off of `signoff/mre.toml`, then builds the ECO on that database and runs the
-ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`. Other targets of release
+ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`, checks that the DEFs of
+1.0 and 1.1 equal those of runs 13 and 18 (`make release-defs`), and last builds release
+1.2 and runs its own checks and the whole sign-off of `signoff/mre_lp.toml`. Other targets of release
 1.0: `make synth`, `make place`, `make sim-bench` (every bench run in both simulators),
 `make sim-latency`, `make clock-insertion` (insertion delay and skew at the port registers),
 `make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole
@@ -100,7 +139,12 @@ integration notes describe). Targets of release 1.1: `make eco-src` (the patched
 `build/eco/src` and its cases), `make eco-gds` (the ECO's stages to the merged GDS in
 `build/eco/flow`), `make eco-own` (its own checks, the 2^24-cycle saturation run among
 them), `make eco-clock-bad-input-check`, `make eco-handoff` (the views of 1.1 with the
-constraints of all three modes, in `build/eco/handoff/`) and `make signoff-eco`.
+constraints of all three modes, in `build/eco/handoff/`) and `make signoff-eco`. Targets of
+release 1.2 (`lp/lp.mk`, all output in `build/lp/`): `make lp-synth`, `make lp-gds`,
+`make lp-own` (its own checks), `make lp-clock-insertion` (beside 1.1's),
+`make lp-handoff` (its views, each read back), `make lp-bad-input-check` and
+`make signoff-lp`. `make lp-power-split` splits the power of its sign-off run by class,
+unit and load-enable group, as `scripts/power_split.py` did for 1.1 in run 20.
 Build output goes to `build/`, which may be a link to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off), the four tools named in
@@ -140,6 +184,24 @@ those of release 1.0 (integration notes, section Release 1.1). From an empty `bu
 `make signoff` at commit aacae1a rebuilt both layouts, with DEFs equal to those of runs 12
 and 17, and gave `SIGNOFF PASS` for release 1.0 and for the ECO, with every recorded figure
 repeated (run 19).
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE12_COMMIT. The power split of the 1.1 layout (run 20) found
+26% of its 45.037 mW in the clock network and 42% in the registers on ungated clock
+leaves, whose 334 load-enable groups it lists with width and load fraction; the goal of
+42.50 mW was committed from it before any 1.2 layout was measured. Synthesis of the ECO's
+patched RTL with the release script's gating switch infers 87 gates (the kit's
+`sg13g2_slgcp_1`, minimum width 2 from the physical plan) for 487 bits; the layout runs the
+release's stage scripts as the variant `lp`, which joins every gate's test enable to
+`scan_en`, places each gate at its registers, drives the leaves with `sg13g2_buf_2`,
+repairs hold in the capture scenes too and fixes chain 5's ends by name (physical plan,
+section Release 1.2 power recovery; runs 21 and 22). Two measures were tried and taken
+out: power recovery by sizing, which tripled the hold buffers, and an offset of the APB
+tree, which broke hold between the domains (run 21). The whole sign-off of
+`signoff/mre_lp.toml` passed on that layout (run 23, `SIGNOFF PASS mre-lp`): 40.391 mW, setup
++1.211 ns, hold +0.065 ns in all three modes, frame time 291,699 cycles, cell area 969,363
+um2 against 992,328 um2 in 1.1.
 
 ## Documents
 
@@ -221,3 +283,26 @@ What follows is what the checks do not cover, or a figure that misses an estimat
 - One mutant of the new logic, which moves the saturation value, shows only after 14.7
   million cycles and survives sign-off's bench runs. `make eco-saturation` catches it and
   runs among the ECO's own checks, not in sign-off.
+- Release 1.2 gates only the 487 read-data bits that synthesis takes (87 gates). The power
+  split of 1.1 lists wider groups that load in under 1% of cycles and keep their
+  multiplexers: the frame controller's counts (95 bits), the group table's write address
+  and data (65), the line unit's coefficients (59 and 48), the track unit's point (54), and
+  others; synthesis counts 954 bits as having a late or untimed enable and does not report
+  the rest as candidates. The configuration registers (about 375 bits) keep theirs because
+  the crossing's maximum-delay exception ends at their data pins. No RTL patch was written
+  for them, since the goal was met without one (runs 20 and 23).
+- `make lp-handoff` fails on one read-back: at the slow corner the arc from `rst_n` to `clk`
+  of the timing view gives 24 ps less slack at a top than the block has (6.646 against
+  6.670 ns), over the check's 20 ps tolerance; the typical and fast views are within it. The
+  view is the more pessimistic. Every other view and read-back passed, and the pin and arc
+  tables equal 1.1's (run 22).
+- Power recovery by sizing, which the plan names, was tried and taken out: after the tree it
+  removed 1,317 buffers and resized 3,249 cells, and hold repair then added 3,305 buffers
+  (run 21). The saving of 1.2 comes from the gates, the leaf buffers and the tree.
+- Release 1.2's capture hold at the fast corner is 0.065 ns, below 1.1's 0.101 ns, at the
+  point list's SRAM write data, where the functional hold sits too.
+- Release 1.2 has 2,731 tie cells (1.1: 1,144), since each load first gets its own and
+  repair then merges neighbours; they take 2.0% of the cell area and no switching power.
+- The scan chains of 1.2 are new but for chain 5's ends; no test patterns come with the block.
+- `make signoff` checks the DEFs of 1.0 and 1.1 by digest; their GDS files differ between
+  builds only in their time stamps.
