@@ -242,7 +242,7 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 0
      - 969,363
-     - ``r22_lp_layout.rst``
+     - ``r22_lp_layout.rst``, picture ``r22_lp_final.png``
    * - 23
      - fe163bb
      - whole sign-off of 1.2: SIGNOFF PASS mre-lp, 40.391 mW against the goal of 42.50

@@ -7,7 +7,7 @@ every marker from frame to frame, at 360 frames/s. It is one flat block on IHP S
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
 (`LANES` = 2).
 
-![routed layout of release 1.1, run 16](runs/r16_eco_final.png)
+![routed layout of release 1.2, run 22](runs/r22_lp_final.png)
 
 Two releases stand in this repository, each named by the commit at which it was signed off.
 
