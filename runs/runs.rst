@@ -253,3 +253,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 969,360
      - ``r23_lp_signoff.rst``
+   * - 24
+     - 3b4b55f
+     - release run of 1.2: SIGNOFF PASS, release true, nothing open; CI 18 of 18
+     - 1.211
+     - 0
+     - 0.065
+     - 0
+     - 0
+     - 969,360
+     - ``r24_lp_release.rst``

@@ -34,7 +34,8 @@ Two releases stand in this repository, each named by the commit at which it was 
   stitches the scan chains again with chain 5's ends fixed. It draws 40.391 mW on
   the sustained workload against 45.037 mW for 1.1 (10.3% less), under its goal of 42.50 mW
   set from the power split of 1.1 before its first layout (runs 20 to 23). Its sign-off configuration is
-  `signoff/mre_lp.toml`, its targets are in `lp/lp.mk`, and it is commit RELEASE12_COMMIT.
+  `signoff/mre_lp.toml`, its targets are in `lp/lp.mk`, and it is commit 3b4b55f: its
+  release run passed with nothing open (run 24).
 
 ## Targets of release 1.0
 
@@ -187,7 +188,9 @@ repeated (run 19).
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE12_COMMIT. The power split of the 1.1 layout (run 20) found
+Release 1.2 is commit 3b4b55f, at which its release run (run 24, `signoff run
+signoff/mre_lp.toml --release`) passed with nothing open on the layout of runs 22 and 23;
+the later commits add only documents and run records. The power split of the 1.1 layout (run 20) found
 26% of its 45.037 mW in the clock network and 42% in the registers on ungated clock
 leaves, whose 334 load-enable groups it lists with width and load fraction; the goal of
 42.50 mW was committed from it before any 1.2 layout was measured. Synthesis of the ECO's
