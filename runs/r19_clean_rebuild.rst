@@ -20,6 +20,6 @@ differ from those runs only in the time stamps that the stream-out writes into t
 records (3,126 bytes, the same file size). The ECO's own checks included the 2^24-cycle
 saturation run this time.
 
-The lock check reads ``../shared/lock`` beside the checkout, which the clean clone in another
+The lock check reads the specification's copy of the locked files beside the checkout, which the clean clone in another
 folder did not have, so it reported not applicable here. It passed in runs 17 and 18 in the
 project's own checkout.

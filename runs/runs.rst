@@ -263,3 +263,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 969,360
      - ``r24_lp_release.rst``
+   * - 25
+     - 3b4b55f
+     - clean clone, empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0, 1.1 and
+       1.2, DEFs equal to runs 13, 18 and 24
+     - 1.036 / 0.613 / 1.211
+     - 0
+     - 0.056 / 0.101 / 0.065
+     - 0
+     - 0
+     - 980,727 / 992,328 / 969,360
+     - ``r25_clean_rebuild.rst``

@@ -190,7 +190,9 @@ repeated (run 19).
 
 Release 1.2 is commit 3b4b55f, at which its release run (run 24, `signoff run
 signoff/mre_lp.toml --release`) passed with nothing open on the layout of runs 22 and 23;
-the later commits add only documents and run records. The power split of the 1.1 layout (run 20) found
+the later commits add only documents and run records. From an empty `build/`, `make
+signoff` at commit 3b4b55f rebuilt all three releases, with DEFs equal to those of runs 13,
+18 and 24, and gave `SIGNOFF PASS` for 1.0, 1.1 and 1.2 (run 25, 91 minutes). The power split of the 1.1 layout (run 20) found
 26% of its 45.037 mW in the clock network and 42% in the registers on ungated clock
 leaves, whose 334 load-enable groups it lists with width and load fraction; the goal of
 42.50 mW was committed from it before any 1.2 layout was measured. Synthesis of the ECO's
