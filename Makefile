@@ -29,6 +29,7 @@ include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include eco/eco.mk
 -include lp/lp.mk
+-include l4/l4.mk
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_FINAL ?= gds
 PLACED_DB := $(FLOW_BUILD)/4_place_global.odb
