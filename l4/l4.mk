@@ -1,11 +1,11 @@
 # release 2.0: the four-lane derivative, a new layout of the ECO's RTL with LANES = 4
-# Its copy of the sources takes the ECO's patches and then its own (l4/*.patch, in name order),
+# Its copy of the sources takes the ECO's patches and then its own (L4_PATCHES, in order),
 # and the cases are made again by the copied model. Synthesis runs with the switches of release
 # 1.2, and the layout stages as the variant lp with the derivative's own settings on top.
 
 L4_BUILD := $(BUILD)/l4
 L4_SRC := $(L4_BUILD)/src
-L4_PATCHES := $(sort $(wildcard l4/*.patch))
+L4_PATCHES := l4/lanes.patch
 L4_RTL_FILES := $(patsubst rtl/%,$(L4_SRC)/rtl/%,$(RTL_FILES))
 L4_DESIGN := $(L4_BUILD)/design.json
 L4_CONFIG := signoff/mre_l4.toml
