@@ -149,7 +149,8 @@ signoff: $(FLOW_FINAL)
 
 # every ci step runs, and the run fails if any of them failed
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
-  eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check
+  eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
+  lp-gds lp-handoff-bad-input-check
 
 ci:
 	@mkdir -p $(BUILD)/ci

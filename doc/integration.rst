@@ -580,15 +580,84 @@ are those of release 1.1, so the chip takes 1.2 in place of 1.1 without a change
 floorplan, budgets or software. Sign-off's frozen check holds the ports, pin shapes, pin
 order and outline to 1.1's DEF. ``make lp-handoff`` writes the views into
 ``build/lp/handoff/`` with the rules of ``make eco-handoff``, from the 1.2 layout, and
-reads each one back; its pin and arc tables must equal 1.1's row for row, and they do
-(run 22). The views have the files of 1.1. One read-back misses its tolerance: at the slow
-corner, a top reading the abstract and the timing view gets 6.646 ns of slack on the arc
-from ``rst_n`` to ``clk`` where the block has 6.670 ns, 24 ps apart against the check's
-20 ps; the typical and fast views are within it. The view is the more pessimistic, so a
-chip that takes it loses no hold or setup to it, and ``make lp-handoff`` ends with that
-failure until it is resolved. The final netlist, read back with the hand-off SPEF and the
-constraints of all three modes, gave setup 1.111 / 2.616 / 3.123 ns and hold 0.237 /
-0.139 / 0.069 ns in the functional mode at the slow, typical and fast corner.
+reads each one back; its pin and functional arc tables must equal 1.1's row for row, and
+they do (run 22). The views were written by ``make lp-handoff`` at commit ``<commit>``
+(run 26). They hold the files of 1.1 and timing views of shift and capture, and every
+read-back passes at all three corners. The final netlist, read back with the hand-off SPEF
+and the constraints of all three modes, gave setup 1.111 / 2.616 / 3.123 ns and hold
+0.237 / 0.139 / 0.069 ns in the functional mode at the slow, typical and fast corner.
+
+The views of 1.2 are written at hand-off level 2, which ``make lp-handoff`` sets
+(``HANDOFF_LEVEL=2``) and ``make handoff`` and ``make eco-handoff`` leave at 1. The level
+changes two things, and the views of 1.0 and 1.1 stay as released: ``make handoff-digests``
+builds both and compares every view but the GDS with the digests in
+``runs/handoff_views_1_0_1_1.sha256``. The GDS carries the time of its stream-out and is
+held by its DEF.
+
+The first change is in the ideal-clock model that the exception arcs are taken from
+(section Exceptions in the timing views). Ideal clocks drop the clock latency, as they
+must, but also the clock slew at the registers, and the recovery and setup times of the
+reset synchronizers depend on that slew. At the slow corner of 1.2 the recovery time of
+``u_core_reset.stage1`` is 0.2179 ns with the real clock slew of 0.126 ns at its clock pin
+and 0.2419 ns at zero slew, so the view of 1.2 read 6.646 ns at the top on the arc from
+``rst_n`` to ``clk``, where the block has 6.670 ns, and missed the read-back's 20 ps. At
+level 2 each ideal clock takes, before the model is written, the propagated slew at the
+clock pin of the worst register under each latency-free bound. Bounds on one clock whose
+registers see different slews get ideal models of their own, and each arc comes from its
+own model. ``pclk`` needs three at every corner, one each for ``presetn``, ``rst_n`` and
+``scan_in[5]``. The top then reads the block's own slack within 1 ps.
+
+======  ===========================  ===========================  ===========================
+corner  ``rst_n`` to ``clk``         ``rst_n`` to ``pclk``        ``presetn`` to ``pclk``
+======  ===========================  ===========================  ===========================
+slow    6.670 / 6.670 (6.646)        7.815 / 7.815 (7.799)        19.613 / 19.613 (19.598)
+typ     7.380 / 7.380 (7.369)        8.079 / 8.079 (8.071)        19.765 / 19.765 (19.758)
+fast    7.781 / 7.780 (7.775)        8.226 / 8.226 (8.222)        19.847 / 19.847 (19.843)
+======  ===========================  ===========================  ===========================
+
+Each figure is the slack in ns in the block and at the top, with the top's figure before
+the change in parentheses (run 26).
+
+The second change adds timing views of the test modes, written as the functional ones
+from the hand-off constraints of each mode without the driving cells, each corner in a
+run of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - view
+   * - ``mre_shift_slow.lib``, ``mre_shift_typ.lib``, ``mre_shift_fast.lib``
+     - timing views of shift at the three corners
+   * - ``mre_capture_slow.lib``, ``mre_capture_typ.lib``, ``mre_capture_fast.lib``
+     - timing views of capture at the three corners
+
+In both modes ``test_clk`` is the only clock, and every arc of these views is related to
+it. ``clk`` and ``pclk`` have no arcs, since the clock muxes select ``test_clk``, and
+neither have ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn``, which the modes hold by
+case analysis. The inputs that reach no register (``apb_addr[1:0]``, ``apb_prot`` and
+``cin_data[63:32]``) have no arcs, as in the functional views. Every other port has setup
+and hold arcs or delay arcs on ``test_clk``, the functional ports included, and no arc is
+edited, because the test modes have no exceptions. The kit's scan flip-flops time their
+data and scan data pins whatever the level of their scan enable, so ``scan_en`` moves no
+arc from one pin to another. The views of shift and capture therefore have the same 414
+timing groups, and their values differ by less than 0.5 ps.
+
+A top holding the block reads each view back as it reads the functional one. It links the
+abstract with the view, times a path through an input and an output arc on ``test_clk``
+(``scan_in[0]`` and ``scan_out[0]`` in shift, ``cin_valid`` and ``mout_valid`` in capture),
+and checks that every arc of the view starts at ``test_clk`` and that each port has arcs
+exactly where the mode's table gives them. The block's slack is not compared for these
+modes, since they have no latency-free bound, and each port delay of the top counts from
+the clock port, not from the block's reference pin.
+
+The tables of release 1.2 are generated as those of 1.1, and ``make lp-handoff`` fails when
+these copies differ from its views. The pin and functional arc tables have the rows of 1.1.
+The abstract serves every mode, so the pin table is one for all three. The tables of the
+test modes list every port, the bits of a bus that agree in one row, with what the mode's
+constraints do at it and the arcs the views give it. They differ only in the case analysis
+of ``scan_en``.
 
 What changes for the chip:
 
@@ -654,9 +723,14 @@ In shift, ``test_clk`` reaches the APB registers 0.14 to 0.16 ns earlier than in
 the slow corner, since both trees were built again. The port budgets count from the mean
 arrival of each clock, as before, so the chip balances against these figures.
 
-The tables of release 1.2 are generated as those of 1.1, and ``make lp-handoff`` fails when
-these copies differ from its views; their rows equal those of 1.1.
-
 .. include:: integration_pins_1_2.inc
 
 .. include:: integration_arcs_1_2.inc
+
+Shift:
+
+.. include:: integration_arcs_shift_1_2.inc
+
+Capture:
+
+.. include:: integration_arcs_capture_1_2.inc

@@ -3,7 +3,7 @@ ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_SDC_CAPTURE := constraints/mre_capture.sdc
 ECO_HANDOFF_TABLES := integration_pins_1_1.inc integration_arcs_1_1.inc
-.PHONY: eco-handoff eco-handoff-bad-input-check
+.PHONY: eco-handoff eco-handoff-bad-input-check handoff-digests
 
 # eco file and its name in the release's flow, the nominal extraction as the typical one
 ECO_LAYOUT_LINKS := 8_final.odb:8_final.odb 8_final.def:8_final.def 8_final.v:8_final.v mre.gds:mre.gds \
@@ -40,8 +40,17 @@ eco-handoff:
 	  else echo "integration_$${table}_1_1.inc: rows differ from release 1.0"; fi; \
 	done
 
+# The views of 1.0 and 1.1 must stay as released while the scripts change for later
+# releases. Their digests are checked against the committed list, which this target
+# writes to the build folder first.
+HANDOFF_DIGESTS := runs/handoff_views_1_0_1_1.sha256
+
+handoff-digests: handoff eco-handoff
+	@python3 scripts/view_digests.py $(BUILD)/handoff_views_1_0_1_1.sha256 $(HANDOFF_DIGESTS) 1.0=$(HANDOFF_DIR) 1.1=$(ECO_HANDOFF)
+
 # the release's bad inputs, and capture constraints with scan_en set as in shift
 eco_handoff_bad = $(ECO_HANDOFF)/work/bad/capture
+eco_handoff_digests = $(ECO_HANDOFF)/work/bad/digests
 
 eco-handoff-bad-input-check:
 	$(eco_layout_links)
@@ -60,6 +69,18 @@ eco-handoff-bad-input-check:
 	  echo "read-back passed capture constraints with scan_en set as in shift"; exit 1; fi
 	@grep "^read-back: FAIL: mre_capture.sdc reads back unlike" $(eco_handoff_bad)/readback.log
 	@echo "the capture read-back failed on its bad input, as it must"
+	@rm -rf $(eco_handoff_digests)
+	@mkdir -p $(eco_handoff_digests)
+	@for view in SHA256SUMS $$(awk '{print $$2}' $(ECO_HANDOFF)/SHA256SUMS); do \
+	  ln -s $(abspath $(ECO_HANDOFF))/$$view $(eco_handoff_digests)/; done
+	@rm $(eco_handoff_digests)/mre_slow.lib
+	@cp $(ECO_HANDOFF)/mre_slow.lib $(eco_handoff_digests)/
+	@printf '#' | dd of=$(eco_handoff_digests)/mre_slow.lib bs=1 seek=1 conv=notrunc status=none
+	@test "$$(cmp -l $(ECO_HANDOFF)/mre_slow.lib $(eco_handoff_digests)/mre_slow.lib | wc -l)" = 1
+	@if python3 scripts/view_digests.py $(eco_handoff_digests)/digests.sha256 $(HANDOFF_DIGESTS) 1.1=$(eco_handoff_digests) \
+	  > $(eco_handoff_digests)/digests.log; then echo "digest check passed a view changed in one byte"; exit 1; fi
+	@cat $(eco_handoff_digests)/digests.log
+	@echo "the digest check of the 1.1 views failed on its bad input, as it must"
 
 # rules for the capture mode, in the release's hand-off run on the layouts of 1.1 and 1.2 only
 ifeq ($(HANDOFF_CAPTURE),1)

@@ -170,9 +170,10 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_LEVEL ?= 1
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_LAYERS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
-handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(HANDOFF_LEVEL)
 handoff_common = $(flow_common) flow/handoff_setup.tcl
 handoff_spef = $(FLOW_BUILD)/7_route_slow.spef $(FLOW_BUILD)/7_route.spef $(FLOW_BUILD)/7_route_fast.spef
 handoff_layout = $(FLOW_BUILD)/8_final.odb $(handoff_spef)
@@ -277,10 +278,35 @@ $(HANDOFF_WORK)/integration_pins.inc: scripts/pin_table.py $(HANDOFF_DIR)/mre.le
 $(HANDOFF_WORK)/integration_arcs.inc: scripts/arc_table.py $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/mre_%_arcs.txt)
 	@python3 scripts/arc_table.py $@ $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/mre_%_arcs.txt)
 
+# timing views of the test modes, from level 2 on, each with its read-back and table
+HANDOFF_VIEW_MODES := $(if $(filter-out 1,$(HANDOFF_LEVEL)),$(filter-out func,$(HANDOFF_MODES)))
+
+define handoff_mode_view
+$$(HANDOFF_WORK)/mre_$(1)_view.sdc: $$(HANDOFF_DIR)/mre_$(1).sdc ;
+
+$$(HANDOFF_WORK)/lib_$(1)_%.sum: flow/handoff_lib.tcl $$(handoff_common) $$(HANDOFF_WORK)/mre_$(1)_view.sdc $$(handoff_layout) FORCE
+	$$(flow_digest)
+
+$$(HANDOFF_DIR)/mre_$(1)_%.lib: $$(HANDOFF_WORK)/lib_$(1)_%.sum
+	$$(call handoff_run,flow/handoff_lib.tcl,$$(HANDOFF_WORK)/lib_$(1)_$$*.log,HANDOFF_CORNER=$$* HANDOFF_VIEW_MODE=$(1))
+
+$$(HANDOFF_WORK)/readback_top_$(1)_%.log: scripts/readback_top.tcl $$(handoff_common) $$(HANDOFF_DIR)/mre.lef \
+  $$(HANDOFF_DIR)/mre_$(1)_%.lib $$(HANDOFF_WORK)/mre_top.v $$(HANDOFF_WORK)/mre_$(1)_view.sdc $$(HANDOFF_WORK)/mre_$(1)_%_arcs.txt
+	$$(call handoff_check,$$(handoff_env) HANDOFF_CORNER=$$* HANDOFF_VIEW_MODE=$(1) $$(PNR) scripts/readback_top.tcl)
+
+$$(HANDOFF_WORK)/integration_arcs_$(1).inc: scripts/arc_table.py $$(HANDOFF_CORNERS:%=$$(HANDOFF_WORK)/mre_$(1)_%_arcs.txt)
+	@python3 scripts/arc_table.py $$@ $$(filter %_arcs.txt,$$^)
+
+.SECONDARY: $$(HANDOFF_CORNERS:%=$$(HANDOFF_WORK)/lib_$(1)_%.sum) $$(HANDOFF_CORNERS:%=$$(HANDOFF_WORK)/mre_$(1)_%_arcs.txt)
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_mode_view,$(mode))))
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mre.gds mre.def mre.v mre.lef mre_cells.txt \
-  $(HANDOFF_CORNERS:%=mre_%.spef) $(HANDOFF_CORNERS:%=mre_%.lib) $(HANDOFF_MODES:%=mre_%.sdc))
+  $(HANDOFF_CORNERS:%=mre_%.spef) $(HANDOFF_CORNERS:%=mre_%.lib) $(HANDOFF_MODES:%=mre_%.sdc) \
+  $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=mre_$(mode)_%.lib)))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.log check_gds.log $(HANDOFF_MODES:%=check_sdc_%.log) \
-  $(HANDOFF_CORNERS:%=readback_final_%.log) $(HANDOFF_CORNERS:%=readback_top_%.log))
+  $(HANDOFF_CORNERS:%=readback_final_%.log) $(HANDOFF_CORNERS:%=readback_top_%.log) \
+  $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=readback_top_$(mode)_%.log)))
 HANDOFF_TABLES := integration_pins.inc integration_arcs.inc
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/runs $(HANDOFF_CHECKS) $(HANDOFF_TABLES:%=$(HANDOFF_WORK)/%)

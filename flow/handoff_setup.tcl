@@ -2,6 +2,16 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
 set_thread_count $::env(HANDOFF_THREADS)
 set out_dir $::env(HANDOFF_DIR)
+
+# Level 2 is that of release 1.2 and later: the ideal-clock model keeps the clock
+# slew at each bounded register, and shift and capture get timing views. The views
+# of 1.0 and 1.1 are written at level 1.
+set handoff_level [expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : 1}]
+set view_mode [expr {[info exists ::env(HANDOFF_VIEW_MODE)] ? $::env(HANDOFF_VIEW_MODE) : "func"}]
+if {$view_mode ne "func" && $handoff_level < 2} {
+  error "a timing view of $view_mode needs HANDOFF_LEVEL 2"
+}
+set view_name [expr {$view_mode eq "func" ? "mre" : "mre_$view_mode"}]
 set work_dir $out_dir/work
 file mkdir $work_dir
 

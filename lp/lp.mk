@@ -150,10 +150,11 @@ lp-clock-insertion: $(LP_FLOW)/8_final.odb $(ECO_FLOW)/8_final.odb
 # hand-off views of release 1.2, by the release's rules and those of 1.1 for the capture mode,
 # from the 1.2 layout as it stands (run make lp-gds first); pins and arcs must equal 1.1's
 LP_HANDOFF := $(LP_BUILD)/handoff
-LP_HANDOFF_TABLES := integration_pins_1_2.inc integration_arcs_1_2.inc
+LP_HANDOFF_TABLES := integration_pins_1_2.inc integration_arcs_1_2.inc integration_arcs_shift_1_2.inc \
+  integration_arcs_capture_1_2.inc
 lp_handoff_options = --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
   FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP_HANDOFF) HANDOFF_MODES="func shift capture" \
-  HANDOFF_TABLES="$(LP_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_2 HANDOFF_TARGET=lp-handoff \
+  HANDOFF_TABLES="$(LP_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_2 HANDOFF_TARGET=lp-handoff HANDOFF_LEVEL=2 \
   SIGNOFF_CONFIG=$(LP_CONFIG) $(addprefix -o $(LP_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
 
 lp-handoff:
@@ -165,3 +166,35 @@ lp-handoff:
 	    echo "integration_$${table}_1_2.inc: rows equal to release 1.1"; \
 	  else echo "integration_$${table}_1_2.inc: rows differ from release 1.1"; exit 1; fi; \
 	done
+
+# the read-backs of 1.2 must fail on a functional view whose ideal-clock arcs lack the clock
+# slew at the reset synchronizers, and on a shift view written without the scan ports' budget
+lp_handoff_bad = $(LP_HANDOFF)/work/bad
+lp_handoff_bad_env = $(lp_env) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=slow
+.PHONY: lp-handoff-bad-input-check
+
+lp-handoff-bad-input-check: lp-handoff
+	@rm -rf $(lp_handoff_bad)
+	@for case in slew shift; do \
+	  mkdir -p $(lp_handoff_bad)/$$case/work; \
+	  ln -s $(abspath $(LP_HANDOFF))/mre.lef $(lp_handoff_bad)/$$case/; \
+	  ln -s $(abspath $(LP_HANDOFF))/work/mre_top.v $(lp_handoff_bad)/$$case/work/; \
+	done
+	@ln -s $(abspath $(LP_HANDOFF))/work/mre_func_view.sdc $(lp_handoff_bad)/slew/work/
+	@$(lp_handoff_bad_env) HANDOFF_DIR=$(lp_handoff_bad)/slew HANDOFF_LEVEL=1 $(PNR) flow/handoff_lib.tcl \
+	  > $(lp_handoff_bad)/slew/lib.log 2>&1 || { tail -n 5 $(lp_handoff_bad)/slew/lib.log; exit 1; }
+	@if $(lp_handoff_bad_env) HANDOFF_DIR=$(lp_handoff_bad)/slew HANDOFF_LEVEL=2 $(PNR) scripts/readback_top.tcl \
+	  > $(lp_handoff_bad)/slew/readback.log 2>&1; then echo "read-back passed a view without the clock slew"; exit 1; fi
+	@grep -m 1 "^read-back: FAIL: rst_n to clk differs" $(lp_handoff_bad)/slew/readback.log
+	@grep -v '^set_input_delay .* \[get_ports {scan_in\[' $(LP_HANDOFF)/work/mre_shift_view.sdc \
+	  > $(lp_handoff_bad)/shift/work/mre_shift_view.sdc
+	@if cmp -s $(LP_HANDOFF)/work/mre_shift_view.sdc $(lp_handoff_bad)/shift/work/mre_shift_view.sdc; then \
+	  echo "no input delay of scan_in in $(LP_HANDOFF)/work/mre_shift_view.sdc"; exit 1; fi
+	@$(lp_handoff_bad_env) HANDOFF_DIR=$(lp_handoff_bad)/shift HANDOFF_LEVEL=2 HANDOFF_VIEW_MODE=shift $(PNR) \
+	  flow/handoff_lib.tcl > $(lp_handoff_bad)/shift/lib.log 2>&1 || { tail -n 5 $(lp_handoff_bad)/shift/lib.log; exit 1; }
+	@cp $(LP_HANDOFF)/work/mre_shift_slow_arcs.txt $(lp_handoff_bad)/shift/work/
+	@if $(lp_handoff_bad_env) HANDOFF_DIR=$(lp_handoff_bad)/shift HANDOFF_LEVEL=2 HANDOFF_VIEW_MODE=shift $(PNR) \
+	  scripts/readback_top.tcl > $(lp_handoff_bad)/shift/readback.log 2>&1; then \
+	  echo "shift read-back passed a view without scan_in arcs"; exit 1; fi
+	@grep -m 1 "^read-back: FAIL: no constrained path through the input arc of scan_in" $(lp_handoff_bad)/shift/readback.log
+	@echo "both hand-off read-backs of 1.2 failed on their bad inputs, as they must"
