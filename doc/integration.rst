@@ -581,7 +581,7 @@ floorplan, budgets or software. Sign-off's frozen check holds the ports, pin sha
 order and outline to 1.1's DEF. ``make lp-handoff`` writes the views into
 ``build/lp/handoff/`` with the rules of ``make eco-handoff``, from the 1.2 layout, and
 reads each one back; its pin and functional arc tables must equal 1.1's row for row, and
-they do (run 22). The views were written by ``make lp-handoff`` at commit ``<commit>``
+they do (run 22). The views were written by ``make lp-handoff`` at commit ``36d3530``
 (run 26). They hold the files of 1.1 and timing views of shift and capture, and every
 read-back passes at all three corners. The final netlist, read back with the hand-off SPEF
 and the constraints of all three modes, gave setup 1.111 / 2.616 / 3.123 ns and hold
