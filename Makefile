@@ -146,10 +146,12 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-lp
+	$(MAKE) --no-print-directory signoff-l4
 
 # every ci step runs, and the run fails if any of them failed
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
-  eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check
+  eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
+  l4-signoff-rtl l4-case-compare l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -8,11 +8,12 @@ PNR_GLOBAL_ROUTE_OPTIONS ?=
 
 # release 1.2 runs the stages as the variant lp, with the capture mode's constraints
 FLOW_VARIANT ?= release
+FLOW_DERIVATIVE ?=
 FLOW_SDC_CAPTURE ?=
 
 flow_env = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT) \
   FLOW_BANNED=$(FLOW_BANNED) FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_GLOBAL_ROUTE_OPTIONS="$(PNR_GLOBAL_ROUTE_OPTIONS)" \
-  FLOW_VARIANT=$(FLOW_VARIANT) FLOW_SDC_CAPTURE=$(FLOW_SDC_CAPTURE)
+  FLOW_VARIANT=$(FLOW_VARIANT) FLOW_SDC_CAPTURE=$(FLOW_SDC_CAPTURE) FLOW_DERIVATIVE=$(FLOW_DERIVATIVE)
 flow_common = flow/settings.tcl flow/stage.tcl
 
 # A stage's digest holds the sums of its own inputs, the router's version and options, and
@@ -50,7 +51,7 @@ $(FLOW_BUILD)/3_pdn.sum: $(flow_common) flow/pdn.tcl FORCE
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/3_pdn.sum $(FLOW_BUILD)/2_scan.odb
 	$(call flow_stage,2_scan,pdn.tcl,3_pdn)
 
-$(FLOW_BUILD)/4_place_global.sum: $(flow_common) flow/place.tcl flow/scan.tcl FORCE
+$(FLOW_BUILD)/4_place_global.sum: $(flow_common) flow/place.tcl flow/scan.tcl flow/lanes.tcl FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/4_place_global.odb: $(FLOW_BUILD)/4_place_global.sum $(FLOW_BUILD)/3_pdn.odb

@@ -13,6 +13,23 @@ if {$flow_variant eq "lp"} {
   }
   set_dont_touch $tie_nets
 }
+# Release 2.0: the lanes, their registers and the logic that feeds only them, stay in a
+# region of their own, so that the placer does not spread them into the bank channels.
+if {$flow_derivative eq "l4"} {
+  source $flow_dir/lanes.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane_region [odb::dbRegion_create $block lanes]
+  lassign $l4_lane_region x0 y0 x1 y1
+  odb::dbBox_create $lane_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set lane_group [odb::dbGroup_create $lane_region lanes]
+  set lane_cells [lane_instances]
+  foreach inst $lane_cells {
+    $lane_group addInst $inst
+  }
+  puts "lanes: [llength $lane_cells] cells in the region ($l4_lane_region)"
+}
 global_placement -timing_driven -density $place_density
 if {$flow_variant eq "lp"} {
   unset_dont_touch $tie_nets

@@ -122,3 +122,16 @@ set lp_leaf_buffer sg13g2_buf_2
 set lp_pin_table [file join [file dirname $flow_dir] lp pins_1_1.tcl]
 # tie cells, which the placer must not buffer as a tree, and which then drive one load each
 set lp_tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# release 2.0 (four lanes): settings that only the derivative l4 reads, on top of those of lp
+set flow_derivative [expr {[info exists ::env(FLOW_DERIVATIVE)] ? $::env(FLOW_DERIVATIVE) : ""}]
+if {$flow_derivative ni {"" l4}} {
+  error "flow derivative is l4 or none, not $flow_derivative"
+}
+if {$flow_derivative eq "l4" && $flow_variant ne "lp"} {
+  error "the derivative l4 runs as the variant lp, not $flow_variant"
+}
+if {$flow_derivative eq "l4"} {
+  # region of the lanes in um, east of channel A's mouth (physical plan, section Release 2.0)
+  set l4_lane_region {775.0 230.0 1250.0 880.0}
+}

@@ -65,3 +65,131 @@ l4-synth: l4-lanes
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(L4_SYNTH_DIR) RTL_FILES="$(L4_RTL_FILES)" LANES=$(l4_lanes) \
 	  SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
 	@grep -h "SEQ-011" $(L4_SYNTH_DIR)/synth.log
+
+# layout stages, as the variant lp with the derivative's settings
+l4_make = $(MAKE) --no-print-directory FLOW_BUILD=$(L4_FLOW) FLOW_NETLIST=$(L4_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_DERIVATIVE=l4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+l4_env = $(flow_env) FLOW_BUILD=$(L4_FLOW) FLOW_NETLIST=$(L4_SYNTH_NETLIST) FLOW_VARIANT=lp FLOW_DERIVATIVE=l4 \
+  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+.PHONY: l4-place-global l4-place l4-gds l4-check-floorplan l4-signoff-early l4-lane-report l4-picture \
+  l4-gating-check l4-chain-ends-placed l4-bad-input-check l4-own signoff-l4 l4-power-split
+
+l4-gating-check: l4-synth
+	@python3 scripts/gating_check.py $(L4_SYNTH_NETLIST) --synthesis
+
+l4-place-global: l4-synth
+	@$(l4_make) place-global
+
+l4-place: l4-synth
+	@$(l4_make) place
+
+l4-gds: l4-synth
+	@$(l4_make) gds
+	@python3 scripts/gating_check.py $(L4_FLOW)/8_final.v
+
+l4-check-floorplan: l4-synth
+	@$(l4_make) check-floorplan
+
+l4-picture: l4-gds
+	@$(l4_make) final
+
+# constraints and taps of the placed block
+l4-signoff-early: l4-place-global
+	signoff run $(L4_CONFIG) --early $(L4_FLOW)/4_place_global.def --out $(L4_BUILD)/signoff_early
+
+# lanes in their region and out of the channels, slack at their registers, and the trial
+# global route's guide density over the bank column, the channels and their east mouths
+L4_LANE_REPORT := $(L4_BUILD)/lanes/lane_report.txt
+L4_GUIDE_AREAS := --area "bank column" 67.68 7.56 753.17 1602.72 --area "banks 2 and 1" 67.68 583.48 753.17 1026.80 \
+  --area "channel A" 67.68 227.33 753.17 583.48 --area "channel B" 67.68 1026.80 753.17 1382.95 \
+  --area "east mouth A" 713.17 227.33 793.17 583.48 --area "east mouth B" 713.17 1026.80 793.17 1382.95 \
+  --area "lane region" 775 230 1250 880 --area "core" 7.68 7.56 2408.16 1602.72
+
+l4-lane-report: l4-place
+	@mkdir -p $(dir $(L4_LANE_REPORT))
+	@$(l4_env) LANE_REPORT_THREADS=4 LANE_REPORT_DB=$(L4_FLOW)/5_place.odb LANE_REPORT=$(L4_LANE_REPORT) \
+	  $(PNR) scripts/lane_report.tcl > $(L4_LANE_REPORT).log 2>&1 || { tail -n 20 $(L4_LANE_REPORT).log; exit 1; }
+	@cat $(L4_LANE_REPORT)
+	@grep "GRT-9010\|GRT-0096" $(L4_LANE_REPORT).log || true
+	@python3 scripts/guide_usage.py $(L4_LANE_REPORT).guides $(HANDOFF_TECH_LEF) $(L4_GUIDE_AREAS)
+	@python3 scripts/unit_picture.py $(L4_FLOW)/5_place.def $(dir $(L4_LANE_REPORT))units.png \
+	  --names $(L4_LANE_REPORT).names --unit 'group=^u_group\.' --unit 'triangulation=^u_tri\.' \
+	  --unit 'line unit=^u_line\.' --unit 'track=^u_track\.' --box 775,230,1250,880 --width 1200 \
+	  $(foreach macro,$(KIT_MACROS),--lef $(KIT_MACRO_DIR)/lef/$(macro).lef)
+
+# chain 5's ends and the chain lengths, on the chains stitched after global placement
+l4-chain-ends-placed: l4-place-global
+	@$(l4_make) $(L4_FLOW)/4_place_global.v
+	@mkdir -p $(L4_BUILD)/placed
+	@python3 scripts/scan_chains.py $(L4_FLOW)/4_place_global.v --order $(L4_BUILD)/placed/chains.txt \
+	  --plusargs $(L4_BUILD)/placed/chains.args | tail -n 1
+	@python3 scripts/chain_ends.py $(L4_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
+
+# the project's own checks of the 2.0 layout, as for release 1.2
+L4_OWN_BUILD := $(L4_BUILD)/own
+L4_OWN := lp-pins l4-power-sources l4-banned-check l4-hold-share l4-utilization l4-scan-sim l4-xcheck \
+  l4-xcheck-netlist l4-sim-latency l4-gating-final l4-chain-ends l4-case-compare
+.PHONY: $(L4_OWN)
+
+l4-power-sources: $(L4_FLOW)/8_final.odb
+	@for grid in $(POWER_GRIDS); do \
+	  python3 scripts/power_sources.py --grid $$grid $(L4_FLOW)/8_final.def $(L4_BUILD)/power_sources_$$grid.toml || exit 1; \
+	  cmp -s $(L4_BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the 2.0 layout's straps"; exit 1; }; \
+	done
+
+l4-banned-check: $(BANNED_LIST) $(L4_FLOW)/8_final.odb
+	tclsh scripts/banned_report.tcl $(BANNED_LIST) $(L4_SYNTH_NETLIST) $(wildcard $(L4_FLOW)/*.v $(L4_FLOW)/*.def)
+
+l4-hold-share: $(L4_FLOW)/8_final.odb
+	@$(l4_make) hold-share
+
+l4-utilization: $(L4_FLOW)/8_final.odb
+	@$(l4_make) utilization
+
+l4-scan-sim: $(L4_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(L4_FLOW)/8_final.v OWN_BUILD=$(L4_OWN_BUILD)
+
+l4-xcheck: $(L4_DESIGN)
+	@$(MAKE) --no-print-directory xcheck RTL_FILES="$(L4_RTL_FILES)" OWN_BUILD=$(L4_OWN_BUILD)
+
+l4-xcheck-netlist: $(L4_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(L4_FLOW)/8_final.v OWN_BUILD=$(L4_OWN_BUILD)
+
+l4-sim-latency: $(L4_DESIGN)
+	@$(MAKE) --no-print-directory sim-latency RTL_FILES="$(L4_RTL_FILES)" SIM_BUILD=$(L4_BUILD)/tb
+
+l4-gating-final: $(L4_FLOW)/8_final.odb
+	@python3 scripts/gating_check.py $(L4_FLOW)/8_final.v
+
+l4-chain-ends: l4-scan-sim
+	@python3 scripts/chain_ends.py $(L4_OWN_BUILD)/scan/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
+
+l4-own:
+	@mkdir -p $(L4_BUILD)
+	@passed=0; failed=0; \
+	for step in $(L4_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(L4_BUILD)/own_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$step passed"; \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; tail -n 20 $(L4_BUILD)/own_$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# both checks of the derivative must fail on these inputs, beside release 1.2's
+l4-bad-input-check: l4-chain-ends-placed l4-case-compare-bad-input
+	@if python3 scripts/gating_check.py $(L4_SYNTH_NETLIST) > /dev/null; then \
+	  echo "gating check passed test enables that are not on scan_en"; exit 1; fi
+	@if python3 scripts/chain_ends.py $(L4_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[1]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[19]$$_DFF_PP0_' > /dev/null; then echo "chain ends passed swapped ends"; exit 1; fi
+	@echo "the checks of the derivative failed on their bad inputs, as they must"
+
+# power split of the 2.0 layout, from its sign-off's power run
+l4-power-split:
+	@python3 scripts/power_split.py $(BUILD)/signoff/mre-l4 $(L4_FLOW)/8_final.v $(L4_BUILD)/power_split.txt
+
+# the sign-off of release 2.0, after those of 1.0, 1.1 and 1.2
+signoff-l4: l4-gds
+	$(MAKE) --no-print-directory l4-own
+	signoff run $(L4_CONFIG)
