@@ -5,14 +5,15 @@
 
 L4_BUILD := $(BUILD)/l4
 L4_SRC := $(L4_BUILD)/src
-L4_PATCHES := l4/lanes.patch
+L4_PATCHES := l4/lanes.patch l4/triangulation.patch
 L4_RTL_FILES := $(patsubst rtl/%,$(L4_SRC)/rtl/%,$(RTL_FILES))
 L4_DESIGN := $(L4_BUILD)/design.json
 L4_CONFIG := signoff/mre_l4.toml
 L4_SYNTH_DIR := $(L4_BUILD)/synth
 L4_SYNTH_NETLIST := $(L4_SYNTH_DIR)/mre.v
 L4_FLOW := $(L4_BUILD)/flow
-.PHONY: l4-src l4-case-compare l4-case-compare-bad-input l4-signoff-rtl l4-synth l4-lanes
+.PHONY: l4-src l4-case-compare l4-case-compare-bad-input l4-signoff-rtl l4-synth l4-lanes l4-frame-split \
+  eco-frame-split frame-split-bad-input
 
 # the lane count is the default of the copied top, which sign-off elaborates
 l4_lanes = $(shell sed -n 's/^  parameter int LANES = \([0-9]*\)$$/\1/p' $(L4_SRC)/rtl/mre.sv)
@@ -55,6 +56,35 @@ l4-case-compare-bad-input: $(L4_DESIGN) $(ECO_DESIGN)
 	@if python3 scripts/case_compare.py $(ECO_SRC)/tests/cases $(L4_BUILD)/bad/cases $(L4_CASE_IDS); then \
 	  echo "case compare passed a changed output word"; exit 1; fi
 	@echo "the case compare failed on a changed output word, as it must"
+
+# Split of the workload's worst frame into search, line bubbles, boundary waits and drain, by a
+# monitor around the bench, on a patched copy of the sources. The terms must add up to the
+# bench's frame figure.
+define frame_split
+@mkdir -p $(2)
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+  -j 4 -I$(1)/tb --top-module frame_split --Mdir $(2)/verilator -o bench \
+  $(SIM_MODELS) $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) $(1)/tb/mre_tb.sv l4/frame_split.sv \
+  > $(2)/verilator.log 2>&1 || { tail -n 30 $(2)/verilator.log; exit 1; }
+$(2)/verilator/bench +verilator+seed+1 +test=workload +cases=$(1)/tests/cases +period_ns=$(BENCH_PERIOD) \
+  +split_log=$(2)/workload.split > $(2)/workload.log 2>&1
+python3 scripts/frame_split.py $(2)/workload.split $(2)/workload.log | tee $(2)/split.txt
+endef
+
+l4-frame-split: $(L4_DESIGN)
+	$(call frame_split,$(L4_SRC),$(L4_BUILD)/split)
+
+eco-frame-split: $(ECO_DESIGN)
+	$(call frame_split,$(ECO_SRC),$(ECO_BUILD)/split)
+
+# the split must fail on a record with one state line taken out
+frame-split-bad-input: l4-frame-split
+	@sed '/^tri 0 search PRODUCTS /d' $(L4_BUILD)/split/workload.split > $(L4_BUILD)/split/bad.split
+	@if cmp -s $(L4_BUILD)/split/workload.split $(L4_BUILD)/split/bad.split; then echo "no line to take out"; exit 1; fi
+	@if python3 scripts/frame_split.py $(L4_BUILD)/split/bad.split > $(L4_BUILD)/split/bad.txt 2>&1; then \
+	  echo "frame split passed a record with a line taken out"; exit 1; fi
+	@tail -n 1 $(L4_BUILD)/split/bad.txt
+	@echo "the frame split failed on its bad input, as it must"
 
 # rtl checks of release 2.0's sign-off on the four-lane copy
 l4-signoff-rtl: $(L4_DESIGN)
@@ -193,3 +223,29 @@ l4-power-split:
 signoff-l4: l4-gds
 	$(MAKE) --no-print-directory l4-own
 	signoff run $(L4_CONFIG)
+
+# insertion delay and skew at the port registers of 2.0, one corner a session
+.PHONY: l4-clock-insertion l4-handoff
+l4-clock-insertion: $(L4_FLOW)/8_final.odb
+	@$(l4_make) clock-insertion
+
+# hand-off views of release 2.0 at level 2, from its layout as it stands (run make l4-gds
+# first); its pins and functional arcs must equal 1.1's, as those of 1.2 do
+L4_HANDOFF := $(L4_BUILD)/handoff
+L4_HANDOFF_TABLES := integration_pins_2_0.inc integration_arcs_2_0.inc integration_arcs_shift_2_0.inc \
+  integration_arcs_capture_2_0.inc
+l4_handoff_options = --no-print-directory FLOW_BUILD=$(L4_FLOW) FLOW_NETLIST=$(L4_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_DERIVATIVE=l4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(L4_HANDOFF) \
+  HANDOFF_MODES="func shift capture" HANDOFF_TABLES="$(L4_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=2_0 \
+  HANDOFF_TARGET=l4-handoff HANDOFF_LEVEL=2 SIGNOFF_CONFIG=$(L4_CONFIG) \
+  $(addprefix -o $(L4_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
+
+l4-handoff:
+	@test -f $(L4_FLOW)/mre.gds || { echo "l4 hand-off: no $(L4_FLOW)/mre.gds, run make l4-gds first"; exit 1; }
+	@$(MAKE) $(l4_handoff_options) handoff
+	@for table in pins arcs; do \
+	  sed 1d doc/integration_$${table}_1_1.inc > $(L4_HANDOFF)/work/integration_$${table}_1_1.rows; \
+	  if sed 1d $(L4_HANDOFF)/work/integration_$$table.inc | cmp -s - $(L4_HANDOFF)/work/integration_$${table}_1_1.rows; then \
+	    echo "integration_$${table}_2_0.inc: rows equal to release 1.1"; \
+	  else echo "integration_$${table}_2_0.inc: rows differ from release 1.1"; exit 1; fi; \
+	done

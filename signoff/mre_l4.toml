@@ -163,3 +163,20 @@ load_ff = 10
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_prot", "cin_data[32]", "cin_data[33]", "cin_data[34]", "cin_data[35]", "cin_data[36]", "cin_data[37]", "cin_data[38]", "cin_data[39]", "cin_data[40]", "cin_data[41]", "cin_data[42]", "cin_data[43]", "cin_data[44]", "cin_data[45]", "cin_data[46]", "cin_data[47]", "cin_data[48]", "cin_data[49]", "cin_data[50]", "cin_data[51]", "cin_data[52]", "cin_data[53]", "cin_data[54]", "cin_data[55]", "cin_data[56]", "cin_data[57]", "cin_data[58]", "cin_data[59]", "cin_data[60]", "cin_data[61]", "cin_data[62]", "cin_data[63]"]
 reason = "registers are words, so address bits 1..0 are not decoded; PPROT is ignored; centroid beat bits 63..32 are unused"
+
+# power goal, estimated from the power split of the 1.2 layout (run 23) before the first 2.0
+# layout of the patched RTL, and not moved afterwards
+# The workload runs its frames back to back, so the power of the clock network and of the
+# registers on free leaves follows the cycles, and that of gated registers, logic and macros
+# follows the frames. 1.2 gives 9.558 and 16.570 mW of the first kind and 7.489, 3.754 and
+# 3.020 mW of the second over frames of 291,699 cycles. At four lanes synthesis counts 6.2%
+# more registers and 16% more logic cells, and a frame takes 182,941 cycles, 1.595 times as
+# many frames a second. Clock network 9.558 x 1.062 = 10.15; free-leaf registers 16.570,
+# a tenth of it data, 16.75 + 0.98 = 17.73; gated registers 7.489 x 1.5 = 11.23 (lanes gated
+# in every search cycle, triangulation busy 19% fewer cycles a group); logic
+# 3.754 x 1.16 x 1.595 = 6.95; macros 3.020 x 1.595 = 4.82. The sum is 50.86 mW.
+[[goal]]
+figure = "power_mw"
+max = 51.0
+kind = "block"
+kit = "ihp-sg13g2"
