@@ -135,8 +135,8 @@ signoff-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The DEFs of releases 1.0 and 1.1 must equal those of runs 13 and 18, since release 1.2's
-# switches sit in scripts that both releases read too.
+# The DEFs of releases 1.0, 1.1 and 1.2 must equal those of runs 13, 18 and 24, since the
+# switches of 1.2 and 2.0 sit in scripts that the earlier releases read too.
 release-defs:
 	sha256sum -c runs/release_defs.sha256
 
@@ -144,8 +144,8 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-own
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-lp
+	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-l4
 
 # every ci step runs, and the run fails if any of them failed

@@ -316,3 +316,89 @@ in the last column come from the records of the named runs.
        3,359 hold buffers; run 22: capture hold 0.069 ns at the fast corner after repair
        on the flow's parasitics; run 23: sign-off's capture hold 0.065 ns (fast) and
        0.227 ns (slow); integration notes, section Release 1.2 (insertion delay table)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 lays out the block of release 1.1 at four lanes, with a frame within 200,000
+cycles, in 1.1's outline and pins. Its plan, with the completion of 1.2's hand-off, was
+reviewed by working cases through it before the work. Each finding gives the failing case,
+its severity, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``LANES`` = 4 set only for synthesis: the top declares 2 and the bench instantiates
+       it without overrides, so sign-off's bench, coverage, mutants and gate simulation
+       run at two lanes, the frame reads 291,699 cycles against 200,000, and the rtl
+       check compares a four-lane netlist with two-lane RTL.
+     - serious
+     - A patch of the derivative (``l4/lanes.patch``) sets the default of ``LANES`` to 4
+       in the copied top after the ECO's patch, and synthesis takes the value from that
+       copy (``make l4-lanes`` fails unless it reads 4).
+     - run 28: sign-off's bench of ``mre-l4`` at four lanes, 205,597 and then 182,941
+       cycles; run 30: the whole sign-off of ``mre-l4``, rtl check on the four-lane
+       netlist, ID word 0x4D520204 read by the bench's ``apb`` case
+   * - D2
+     - The cases carry the ID word in their stimulus (0x4D520202 in the ECO copy), and the
+       generator takes the lane count from the model's constant, so at four lanes the
+       bench fails at the first ID read and the locked generator cannot write four-lane
+       cases.
+     - serious
+     - The same patch sets the model's constant to 4 in the copy, and the cases are made
+       again there. ``scripts/case_compare.py`` holds every ``.expect`` file equal to the
+       ECO copy's byte for byte and every ``.stim`` file equal but for the data of the ID
+       reads.
+     - ``make l4-case-compare`` in CI (12 files, 4 ID reads differ), seen to fail on a
+       workload case with one changed output word (``make l4-case-compare-bad-input``,
+       run by ``make l4-bad-input-check`` in CI)
+   * - D3
+     - The only placement at four lanes (run 2) put lanes into channel A and claimed bits
+       into channel B, with TopMetal1 overflow across the bank column; a density cap on
+       the channels cost 0.6 ns, and the plan looked only at the channels' east mouths.
+     - serious
+     - The lanes get an inclusive region of their own, sized in the physical plan from
+       their area at the placement density, and the first placement's trial route is
+       judged over the bank column, at the mouths and on the lane paths.
+     - run 29: 7,246 lane cells in channel A without the region and 7 with it, trial
+       routes within capacity over the bank column (TopMetal1 guides on 26% of its
+       tracks over banks 2 and 1), slack at the lane registers, eight regions tried and
+       two routed; ``make l4-lane-report``
+   * - D4
+     - The view scripts and the read-back are shared by the hand-offs of 1.0, 1.1 and 1.2,
+       so a fix there changes views already delivered, which DEF digests cannot see, and
+       new mode views add arcs that 1.2's comparison with 1.1 would reject.
+     - serious
+     - The fix and the mode views sit behind the hand-off level, which only the hand-offs
+       of 1.2 and 2.0 raise; the functional arc table is compared with 1.1's, and the test
+       modes get tables of their own.
+     - run 26: ``make handoff-digests``, 27 views of 1.0 and 1.1 equal to their digests
+       before and after, seen to fail on a view changed in one byte; ``make lp-handoff``
+       passing with every view read back at three corners
+   * - D5
+     - The 205,574 cycles at four lanes predate the rework of run 3. At four lanes the
+       line unit keeps up with the lanes, so the added cycles are boundary waits and
+       drain, that is triangulation, whose growth no estimate held.
+     - serious
+     - The frame is measured at four lanes on the released RTL and split first;
+       triangulation is changed where the split puts the cycles, and its area and timing
+       are estimated before the power goal is set.
+     - run 28: split before and after the patch (boundary waits 89,653 to 67,035 cycles,
+       frame 205,597 to 182,941), ``make l4-frame-split``, seen to fail on a record with
+       a line taken out; sign-off's ``bench_frame_cycles`` (run 30)
+
+Points left open by the review: whether 62,000 cells could be read against the final cells
+with one tie cell a load (sign-off checks the synthesized cells, 51,887 at four lanes);
+the line coefficients fanning out to four lanes if the lanes split toward both channels
+(the region keeps them together); 2.0's settings leaking into 1.2's layout, which only
+``make signoff``'s digest check would catch (they sit behind the derivative's switch); the
+calibration RAM's share between the line unit and triangulation (4,158 refused requests of
+triangulation in the worst frame, run 28); and the time of ``make signoff`` with four
+releases.

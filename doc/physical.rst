@@ -881,3 +881,55 @@ resized 3,249 cells and left 731 hold misses that took 3,305 hold buffers, and b
 the root of the APB tree to bring it to the core tree's mean arrival, which made shift and
 capture hold miss by up to 1.4 ns on the links between the domains (as the review of the
 ECO, finding E2, foresaw).
+
+Release 2.0 four-lane derivative
+--------------------------------
+
+Release 2.0 lays out the block of release 1.1 at ``LANES`` = 4, with 1.1's function,
+register map, ports, pin positions, outline, keep-out, macro places, power grid, modes and
+port budgets, so that a chip takes it in place of 1.2. Its sources are a copy of the frozen
+ones with the ECO's patches and two of its own (``l4/lanes.patch``, which sets the default
+of ``LANES`` to 4 in the top and the model's lane constant to 4, and
+``l4/triangulation.patch``, specification section Throughput). Its make targets are in
+``l4/l4.mk`` and all that it writes goes to ``build/l4/``. Synthesis runs with the switches
+of 1.2, and the layout as the variant ``lp`` with the derivative's own settings behind
+``FLOW_DERIVATIVE=l4``, which the stages of 1.0, 1.1 and 1.2 never set.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives 49,149 logic cells (51,887 with buffers and ties, 8,819 flip-flops) and
+865,657 um2 of cell area, against 42,229 and 770,372 um2 for 1.2. In the same outline the
+floorplan utilization is 54.67%, against 51.96%.
+
+Lane region
+~~~~~~~~~~~
+
+The lanes read every bank by the rotation of their operand multiplexers, and the bank
+data reach them through both channels' east mouths in the registered wire stage of the
+lane pipeline. Left to the placer at four lanes, half of the lanes' cells (7,246 of 14,443)
+filled channel A, as at the first placement of run 2 (run 29). The lanes are therefore held
+in an inclusive region of their own (``flow/lanes.tcl``): their registers and every cell
+that feeds only them, 176,282 um2 of cells, which need 284,000 um2 at the placement density
+of 0.62. The region is 475 x 650 um from (775, 230): its west edge is 22 um east of the bank
+column at channel A's mouth, its south edge lies on channel A's floor above the calibration
+RAM, and its north edge stands 147 um below channel B's mouth, which the group builder
+keeps. Other cells may enter it. A tall region facing both mouths drove the line unit and
+the group builder into the channels and left the group builder's distance paths 1.9 ns
+short at placement; a smaller one against channel A's mouth (255,000 um2) routed with
+0.17 ns less setup slack than the chosen one (run 29).
+
+With the region the channels hold the bank wrappers, part of the line unit and the group
+builder's claimed bits, as in 1.2. The trial global route of the first placements stayed
+within capacity over the bank column: TopMetal1 guides cover 25% of its tracks over banks 2
+and 1, which is the lanes' only way north across the column, and no layer overflowed at
+the mouths. The macros therefore keep the places of 1.0.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location as in 1.2, with chain 5's ends fixed by name. The
+greedy cut of 1.2 left one chain 3 flops longer than another at four lanes, since runs of
+followers move the cuts. The derivative chooses all seven cuts at once among the unit
+boundaries, the shortest chain length first for which every chain, fixed ends included,
+lies within two flops of the others (1,101 to 1,103 flops).

@@ -275,6 +275,37 @@ triangulation, whose time grows with the number of views and removals. The testb
 measures the worst frame of its sustained workload, from the sync event to the trailer beat,
 as ``FIGURE frame_cycles``; the limit is 327,777.
 
+The frame splits into the search, the line bubbles (the claim-hazard stalls), the waits at
+the six camera boundaries, in which the search waits for triangulation before the next
+camera's release bits apply, and the drain from the end of the search to the trailer beat.
+The groups depend only on the frame's data (section Camera boundaries), so the boundary
+waits are triangulation time. A monitor around the testbench takes the split of the
+workload's worst frame (``make eco-frame-split`` at L = 2, ``make l4-frame-split`` at
+L = 4), and the terms must add up to ``FIGURE frame_cycles``:
+
+===================  ==========  =====================  =====================
+term (cycles)        L = 2       L = 4, release RTL     L = 4, release 2.0
+===================  ==========  =====================  =====================
+sync to first step   54          54                     54
+search               229,376     114,688                114,688
+line bubbles         381         381                    381
+boundary waits       61,355      89,653                 67,035
+drain                533         821                    783
+frame                291,699     205,597                182,941
+===================  ==========  =====================  =====================
+
+Nearly all of the boundary waits fall at camera 0's boundary, since camera 0's scans form
+most of the frame's groups. At L = 4 the search is half as long and triangulation's share
+of the frame grows.
+
+Release 2.0 is built with ``LANES`` = 4, and its frame limit is 200,000 cycles. Its
+triangulation requests the 12 calibration words of a view row by row (row 2, then rows 0
+and 1, the order in which a view last reads them), each row as soon as the view before
+has read it for the last time, so that the next view's words arrive while the current view
+still runs. Every operation issues in the same order with the same operands as before,
+only earlier, so the results are those given above. A group then takes 667 cycles of
+triangulation instead of 820 in the workload's worst frame (run 28).
+
 Resets
 ------
 
@@ -321,3 +352,9 @@ a review or a failing test, written in its commit.
 
 The constraints were narrowed after the freeze (run 9), and synthesis of the same RTL now
 gives 42,444 logic cells (44,768 with buffers and ties) and 772,406 um2.
+
+Release 2.0 sets ``LANES`` to 4 and changes triangulation as above, by patches to a copy of
+the released sources. Its synthesis gives 49,149 logic cells (51,887 with buffers and ties,
+8,819 flip-flops) and 865,657 um2, so the planned size of the four-lane part is corrected
+from the 50,824 logic cells of the first synthesis (run 1, before the rework of run 3) to
+about 49,000. The ceiling of 62,000 cells stands.

@@ -232,31 +232,83 @@ if {[placed_flops_exist] && ![already_stitched]} {
 
   # strips of equal length from west to east, cut between units
   set units [lsort -integer -index 0 $units]
-  set strips {}
-  set strip {}
-  set count 0
-  set chain 1
-  foreach entry $units {
-    set size [llength [lindex $entry 2]]
-    # Release 1.2 closes a strip ahead of a run of followers that would overshoot its bound by
-    # more than it falls short without it, so that the chains stay within two flops.
-    if {$flow_variant eq "lp" && $chain < $scan_chains && [llength $strip]} {
-      set bound [lindex $bounds [expr {$chain - 1}]]
-      if {$count < $bound && $count + $size > $bound && $count + $size - $bound > $bound - $count} {
+
+  # Release 2.0 picks every cut at once, among the unit boundaries near each bound, so that
+  # all chains, fixed ends included, fall within two flops of each other where the units allow.
+  if {$flow_derivative eq "l4"} {
+    set prefix {0}
+    foreach entry $units {
+      lappend prefix [expr {[lindex $prefix end] + [llength [lindex $entry 2]]}]
+    }
+    set extras {}
+    for {set strip 0} {$strip < $scan_chains} {incr strip} {
+      lappend extras [expr {$strip == $fixed_strip ? [llength $fixed] : 0}]
+    }
+    set last [expr {[llength $prefix] - 1}]
+    set shortest [expr {[lindex $prefix end] / $scan_chains - 3}]
+    set found {}
+    for {set floor $shortest} {$floor <= $shortest + 6 && ![llength $found]} {incr floor} {
+      # cuts reachable after each strip, each with the cuts before it
+      set reached [dict create 0 {}]
+      for {set strip 0} {$strip < $scan_chains} {incr strip} {
+        set extra [lindex $extras $strip]
+        set next [dict create]
+        dict for {start cuts} $reached {
+          for {set cut [expr {$start + 1}]} {$cut <= $last} {incr cut} {
+            set length [expr {[lindex $prefix $cut] - [lindex $prefix $start] + $extra}]
+            if {$length > $floor + 2} {
+              break
+            }
+            if {$length >= $floor && ($strip < $scan_chains - 1 || $cut == $last) && ![dict exists $next $cut]} {
+              dict set next $cut [concat $cuts $cut]
+            }
+          }
+        }
+        set reached $next
+      }
+      if {[dict exists $reached $last]} {
+        set found [dict get $reached $last]
+        puts "scan: strips cut with chains of $floor to [expr {$floor + 2}] flops"
+      }
+    }
+    if {![llength $found]} {
+      error "scan: no cut of the strips gives chains within two flops of each other"
+    }
+    set strips {}
+    set start 0
+    foreach cut $found {
+      lappend strips [lrange $units $start [expr {$cut - 1}]]
+      set start $cut
+    }
+  }
+
+  if {$flow_derivative ne "l4"} {
+    set strips {}
+    set strip {}
+    set count 0
+    set chain 1
+    foreach entry $units {
+      set size [llength [lindex $entry 2]]
+      # Release 1.2 closes a strip ahead of a run of followers that would overshoot its bound by
+      # more than it falls short without it, so that the chains stay within two flops.
+      if {$flow_variant eq "lp" && $chain < $scan_chains && [llength $strip]} {
+        set bound [lindex $bounds [expr {$chain - 1}]]
+        if {$count < $bound && $count + $size > $bound && $count + $size - $bound > $bound - $count} {
+          lappend strips $strip
+          set strip {}
+          incr chain
+        }
+      }
+      lappend strip $entry
+      incr count $size
+      if {$chain < $scan_chains && $count >= [lindex $bounds [expr {$chain - 1}]]} {
         lappend strips $strip
         set strip {}
         incr chain
       }
     }
-    lappend strip $entry
-    incr count $size
-    if {$chain < $scan_chains && $count >= [lindex $bounds [expr {$chain - 1}]]} {
-      lappend strips $strip
-      set strip {}
-      incr chain
-    }
+    lappend strips $strip
   }
-  lappend strips $strip
 
   # each chain runs north along the west half of its strip and back south along the east half
   set chains {}

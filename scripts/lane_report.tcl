@@ -90,16 +90,32 @@ puts $report [format "lane cells span x %.1f to %.1f, y %.1f to %.1f" \
   [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 
 # slack at the lane registers
-estimate_parasitics -placement
-set lane_registers [lane_registers]
-set pins {}
-foreach inst $lane_registers {
-  lappend pins [get_pins [$inst getName]/D]
+proc worst_of {ends} {
+  if {![llength $ends]} {
+    error "no timing path"
+  }
+  set worst [lindex $ends 0]
+  foreach path_end $ends {
+    if {[$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  return [expr {[$worst slack] * 1e9}]
 }
-set worst [find_timing_paths -to $pins -path_delay max -group_path_count 1]
-puts $report [format "worst slack into the lane registers %.3f ns" [expr {[$worst slack] * 1e9}]]
-set worst [find_timing_paths -from [lmap inst $lane_registers {get_pins [$inst getName]/CLK}] -path_delay max -group_path_count 1]
-puts $report [format "worst slack from the lane registers %.3f ns" [expr {[$worst slack] * 1e9}]]
+
+estimate_parasitics -placement
+set data_pins {}
+set clock_pins {}
+foreach inst [lane_registers] {
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    lappend data_pins [get_pins [$inst getName]/D]
+    lappend clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+puts $report [format "worst slack into the lane registers %.3f ns" \
+  [worst_of [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]]]
+puts $report [format "worst slack from the lane registers %.3f ns" \
+  [worst_of [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]]]
 puts $report [format "worst slack %.3f ns" [worst_slack -max]]
 
 # trial global route, overflow by layer in each area
