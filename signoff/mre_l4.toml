@@ -178,5 +178,3 @@ reason = "registers are words, so address bits 1..0 are not decoded; PPROT is ig
 [[goal]]
 figure = "power_mw"
 max = 51.0
-kind = "block"
-kit = "ihp-sg13g2"
