@@ -5,7 +5,7 @@
 
 L4_BUILD := $(BUILD)/l4
 L4_SRC := $(L4_BUILD)/src
-L4_PATCHES := l4/lanes.patch l4/triangulation.patch
+L4_PATCHES := l4/lanes.patch l4/triangulation.patch l4/power.patch
 L4_RTL_FILES := $(patsubst rtl/%,$(L4_SRC)/rtl/%,$(RTL_FILES))
 L4_DESIGN := $(L4_BUILD)/design.json
 L4_CONFIG := signoff/mre_l4.toml
