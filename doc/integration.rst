@@ -137,21 +137,39 @@ analysed in the whole sign-off of each run. The other grids were run with the co
 on the same layout, each into a folder of its own. On the layout of run 5 the figures were
 within 0.02 points of these.
 
-===========  ==================  ==================
-grid         ``VDD`` drop        ``VSS`` drop
-===========  ==================  ==================
-``200``      0.050% (0.61 mV)    0.047% (0.56 mV)
-``400``      0.059% (0.71 mV)    0.063% (0.76 mV)
-``800``      0.102% (1.22 mV)    0.081% (0.98 mV)
-``edges``    0.208% (2.50 mV)    0.200% (2.40 mV)
-``south``    0.442% (5.30 mV)    0.423% (5.08 mV)
-===========  ==================  ==================
+Releases 1.1 and 1.2 keep the supply pins and straps of release 1.0, and the five feed-point
+files match the straps of both layouts. Run 27 analysed every grid on each layout with the
+command above and the release's own configuration (``signoff/mre_eco.toml`` or
+``signoff/mre_lp.toml``), at the workload power of 45.04 mW for 1.1 and 40.39 mW for 1.2.
+The drop follows the power, so 1.1 is within 0.005 points of 1.0 and 1.2 is lower by up to
+0.05 points.
+
+===========  =======  =======  ==================  ==================
+grid         release  runs     ``VDD`` drop        ``VSS`` drop
+===========  =======  =======  ==================  ==================
+``200``      1.0      10, 12   0.050% (0.61 mV)    0.047% (0.56 mV)
+``200``      1.1      27       0.050% (0.61 mV)    0.047% (0.56 mV)
+``200``      1.2      27       0.042% (0.50 mV)    0.040% (0.48 mV)
+``400``      1.0      10, 12   0.059% (0.71 mV)    0.063% (0.76 mV)
+``400``      1.1      27       0.059% (0.71 mV)    0.063% (0.76 mV)
+``400``      1.2      27       0.048% (0.58 mV)    0.057% (0.68 mV)
+``800``      1.0      10, 12   0.102% (1.22 mV)    0.081% (0.98 mV)
+``800``      1.1      27       0.102% (1.22 mV)    0.084% (1.01 mV)
+``800``      1.2      27       0.095% (1.14 mV)    0.071% (0.86 mV)
+``edges``    1.0      10, 12   0.208% (2.50 mV)    0.200% (2.40 mV)
+``edges``    1.1      27       0.211% (2.53 mV)    0.205% (2.46 mV)
+``edges``    1.2      27       0.189% (2.27 mV)    0.173% (2.07 mV)
+``south``    1.0      10, 12   0.442% (5.30 mV)    0.423% (5.08 mV)
+``south``    1.1      27       0.445% (5.34 mV)    0.426% (5.11 mV)
+``south``    1.2      27       0.396% (4.75 mV)    0.376% (4.51 mV)
+===========  =======  =======  ==================  ==================
 
 Every grid keeps the block far under 3%. The block therefore needs only that a TopMetal2
 strap of each net cross every regular strap of that net at least once. The coarsest grid
-that does so, one pair of straps inside the south edge (``south``), gives 0.44%, and any
-finer grid gives less. A chip grid that leaves regular straps unfed was not analysed, for
-example straps along the north edge alone, which miss the column below the keep-out.
+that does so, one pair of straps inside the south edge (``south``), gives at most 0.45%
+(release 1.1), and any finer grid gives less. A chip grid that leaves regular straps unfed
+was not analysed, for example straps along the north edge alone, which miss the column below
+the keep-out.
 
 The figures follow from the pins. A TopMetal1 strap 3.2 um wide and 1595 um long has 500
 squares of 0.021 ohm, or 10.5 ohm. The workload draws 37 mA, about 1.2 mA on each of the 32
@@ -734,3 +752,103 @@ Shift:
 Capture:
 
 .. include:: integration_arcs_capture_1_2.inc
+
+Release 2.0
+-----------
+
+Release 2.0 is the block of release 1.1 at four lanes (physical plan, section Release 2.0
+four-lane derivative). Its register map is 1.1's, and the ID register reads 0x4D520204
+(revision 0x02, lane field 4). Ports, pin positions, outline, keep-out, macro placement,
+supply pins and grid, modes and port budgets are those of release 1.1, so the chip takes
+2.0 in place of 1.2 without a change to its floorplan or budgets; software sees the lane
+field and a shorter frame. Sign-off's frozen check holds the ports, pin shapes, pin order
+and outline to 1.1's DEF. ``make l4-handoff`` writes the views into ``build/l4/handoff/``
+at hand-off level 2, from the 2.0 layout, and reads each one back at all three corners; its
+pin table and functional arc table equal 1.1's row for row, and the tables of shift and
+capture equal 1.2's (run 30).
+
+What changes for the chip, beside release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - ID register
+     - 0x4D520202
+     - 0x4D520204
+   * - worst frame of the workload, eight cameras at 128 centroids
+     - 291,699 cycles, 2.472 ms
+     - 182,941 cycles, 1.550 ms
+   * - power, sustained workload, typical corner
+     - 40.391 mW (run 23)
+     - POWER mW (run 30)
+   * - energy a frame at that power
+     - 99.8 uJ
+     - ENERGY uJ
+   * - clock gates
+     - 147 (60 RTL, 87 inferred)
+     - 150 (63 RTL, 87 inferred)
+   * - scan chains
+     - 8, of 1,037 to 1,038 flops
+     - 8, of 1,101 to 1,103 flops
+   * - chain 5's first and last flop
+     - ``u_apb.apb_rdata[19]``, ``u_apb.apb_rdata[1]``
+     - the same
+   * - standard cells
+     - 54,873, 969,363 um2
+     - 62,929, 1,077,287 um2
+   * - utilization, routed
+     - 57.62%
+     - 60.69%
+   * - hold buffers
+     - 1,846 (1.44%)
+     - 1,296 (0.92%)
+
+The workload runs its frames back to back, so the power of 2.0 is taken over more frames a
+second; the energy a frame is the power times the worst frame's time. The RTL gates of 2.0
+are those of 1.2, one more in each of the two added lanes, and one on the register unit's
+configuration registers, which run only at the start of an APB access. The chain order is
+new except for chain 5's ends, so a pattern generator takes it from
+``build/l4/own/scan/chains.txt`` or traces the final netlist.
+
+Insertion delay at the port registers of release 2.0 beside release 1.2, in ns, by ``make
+l4-clock-insertion`` on the layout of run 30:
+
+============  ===============  ======  ==========================  ==========================
+clock         registers        count   slow, 1.2 / 2.0             fast, 1.2 / 2.0
+============  ===============  ======  ==========================  ==========================
+``clk``       centroid input       75  2.158-2.209 / 2.198-2.432   0.852-0.876 / 0.868-0.939
+``clk``       marker output        69  2.181-2.210 / 2.250-2.351   0.869-0.881 / 0.906-0.941
+``clk``       frame sync, irq       2  2.168-2.182 / 2.310-2.367   0.859-0.862 / 0.915-0.920
+``clk``       scan                 14  2.163-2.206 / 2.204-2.318   0.855-0.882 / 0.886-0.927
+``clk``       every register    8,726  2.108-2.308 / 2.136-2.769   0.832-0.903 / 0.833-1.079
+``pclk``      APB                  83  0.709-0.727 / 0.834-0.867   0.293-0.306 / 0.329-0.346
+``pclk``      scan                  2  0.715-0.727 / 0.855-0.857   0.298-0.306 / 0.340-0.340
+``pclk``      every register       93  0.709-0.727 / 0.834-0.867   0.293-0.306 / 0.329-0.346
+``test_clk``  centroid input       75  1.930-1.982 / 1.946-2.180   0.757-0.780 / 0.765-0.836
+``test_clk``  marker output        69  1.954-1.983 / 1.998-2.099   0.774-0.785 / 0.803-0.838
+``test_clk``  APB                  83  1.605-1.624 / 1.780-1.813   0.663-0.676 / 0.723-0.741
+``test_clk``  frame sync, irq       2  1.941-1.954 / 2.058-2.115   0.764-0.767 / 0.812-0.817
+``test_clk``  scan                 16  1.611-1.979 / 1.801-2.066   0.669-0.786 / 0.734-0.824
+``test_clk``  every register    8,819  1.605-2.081 / 1.780-2.517   0.663-0.808 / 0.723-0.976
+============  ===============  ======  ==========================  ==========================
+
+The count is 2.0's. The core tree of 2.0 is longer, since it reaches 8,726 registers
+across a wider spread of gates, and its arrivals at the centroid input registers span
+0.234 ns at the slow corner against 0.051 ns in 1.2. ``pclk`` arrives 0.13 ns later. The
+port budgets count from the mean arrival of each clock, so the chip balances against these
+figures; sign-off's port timing passes in all three modes (run 30).
+
+.. include:: integration_pins_2_0.inc
+
+.. include:: integration_arcs_2_0.inc
+
+Shift:
+
+.. include:: integration_arcs_shift_2_0.inc
+
+Capture:
+
+.. include:: integration_arcs_capture_2_0.inc

@@ -933,3 +933,21 @@ greedy cut of 1.2 left one chain 3 flops longer than another at four lanes, sinc
 followers move the cuts. The derivative chooses all seven cuts at once among the unit
 boundaries, the shortest chain length first for which every chain, fixed ends included,
 lies within two flops of the others (1,101 to 1,103 flops).
+
+Power
+~~~~~
+
+The goal of 51.0 mW was set from 1.2's split (run 23) before the first layout of the
+patched RTL. The workload runs its frames back to back, so the clock network and the
+registers on free leaves were scaled with the register count, and the gated registers, the
+logic and the macros with the count and with the 1.595 times as many frames a second. The
+first whole sign-off of 2.0 read 51.817 mW (run 30). The registers (27.77 mW) and the clock
+network (9.85 mW) came in under the estimate, but the macros took 7.451 mW against 4.82:
+sign-off takes the probability of a macro's read condition as the product of the duties
+of its memory enable and read enable, which are one signal on the bank's port B, so the
+banks' power grew with the square of their read rate. The largest group of idle
+registers on free leaves was the register unit's 261 configuration and interrupt-enable
+bits, about 5.0 uW each, which load only on an APB write. ``l4/power.patch`` clocks them
+through one gate of the RTL's wrapper whose enable is ``start``, a function of core-domain
+registers only, so the crossing's bounds at their data pins stay as they are; the gate keeps
+4.7 ns of gating setup. The layout of the patched RTL reads 50.239 mW.

@@ -12,7 +12,13 @@ estimate_parasitics -global_routing
 write_summary $build_dir/7_route_global.rpt
 
 # repair on the global routes
-repair_design
+# Release 2.0 repairs drive limits with a margin, since the detailed route of a net that
+# crosses a macro comes out longer than its global route (run 30).
+if {$flow_derivative eq "l4"} {
+  repair_design -slew_margin $l4_route_slew_margin -cap_margin $l4_route_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

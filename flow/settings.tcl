@@ -134,4 +134,6 @@ if {$flow_derivative eq "l4" && $flow_variant ne "lp"} {
 if {$flow_derivative eq "l4"} {
   # region of the lanes in um, east of channel A's mouth (physical plan, section Release 2.0)
   set l4_lane_region {775.0 230.0 1250.0 880.0}
+  # margin in percent on slew and capacitance limits in the repair after global routing
+  set l4_route_slew_margin 20
 }

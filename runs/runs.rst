@@ -274,3 +274,47 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360
      - ``r25_clean_rebuild.rst``
+   * - 26
+     - 36d3530
+     - hand-off of 1.2 completed: reset read-back at its cause (recovery time at zero clock
+       slew in the ideal-clock model), views of shift and capture, views of 1.0 and 1.1
+       equal by digest
+     - 1.211
+     - 0
+     - 0.065
+     - 0
+     - 0
+     - 969,360
+     - ``r26_handoff_1_2.rst``
+   * - 27
+     - 1845ffb
+     - kit's deck at the macro edges (windowed and whole) and IR on five chip grids, 1.1 and
+       1.2
+     - 0.613 / 1.211
+     - 0
+     - 0.101 / 0.065
+     - 0
+     - no marker at a macro edge
+     - 992,328 / 969,360
+     - ``r27_kit_deck_ir.rst``
+   * - 28
+     - cd7f003
+     - four lanes on the release RTL (205,597 cycles), frame split, triangulation patch
+       (182,941 cycles)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 865,657 (synthesis)
+     - ``r28_l4_throughput.rst``
+   * - 29
+     - f6058ce
+     - first placements at four lanes, lane region (8 trials, 2 routed)
+     - -1.301 (placed), +1.326 (routed)
+     - -73.2 (placed)
+     - 0.080 (flow)
+     - 7 edges by 1 track, all with free tracks
+     - 0 (router)
+     - 1,073,038 (routed trial)
+     - ``r29_l4_placement.rst``
