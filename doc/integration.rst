@@ -783,10 +783,10 @@ What changes for the chip, beside release 1.2:
      - 182,941 cycles, 1.550 ms
    * - power, sustained workload, typical corner
      - 40.391 mW (run 23)
-     - POWER mW (run 30)
+     - 50.223 mW (run 30)
    * - energy a frame at that power
      - 99.8 uJ
-     - ENERGY uJ
+     - 77.9 uJ
    * - clock gates
      - 147 (60 RTL, 87 inferred)
      - 150 (63 RTL, 87 inferred)
@@ -798,13 +798,13 @@ What changes for the chip, beside release 1.2:
      - the same
    * - standard cells
      - 54,873, 969,363 um2
-     - 62,929, 1,077,287 um2
+     - 62,359, 1,072,218 um2
    * - utilization, routed
      - 57.62%
-     - 60.69%
+     - 60.55%
    * - hold buffers
      - 1,846 (1.44%)
-     - 1,296 (0.92%)
+     - 1,293 (0.92%)
 
 The workload runs its frames back to back, so the power of 2.0 is taken over more frames a
 second; the energy a frame is the power times the worst frame's time. The RTL gates of 2.0
@@ -819,25 +819,25 @@ l4-clock-insertion`` on the layout of run 30:
 ============  ===============  ======  ==========================  ==========================
 clock         registers        count   slow, 1.2 / 2.0             fast, 1.2 / 2.0
 ============  ===============  ======  ==========================  ==========================
-``clk``       centroid input       75  2.158-2.209 / 2.198-2.432   0.852-0.876 / 0.868-0.939
-``clk``       marker output        69  2.181-2.210 / 2.250-2.351   0.869-0.881 / 0.906-0.941
-``clk``       frame sync, irq       2  2.168-2.182 / 2.310-2.367   0.859-0.862 / 0.915-0.920
-``clk``       scan                 14  2.163-2.206 / 2.204-2.318   0.855-0.882 / 0.886-0.927
-``clk``       every register    8,726  2.108-2.308 / 2.136-2.769   0.832-0.903 / 0.833-1.079
-``pclk``      APB                  83  0.709-0.727 / 0.834-0.867   0.293-0.306 / 0.329-0.346
-``pclk``      scan                  2  0.715-0.727 / 0.855-0.857   0.298-0.306 / 0.340-0.340
-``pclk``      every register       93  0.709-0.727 / 0.834-0.867   0.293-0.306 / 0.329-0.346
-``test_clk``  centroid input       75  1.930-1.982 / 1.946-2.180   0.757-0.780 / 0.765-0.836
-``test_clk``  marker output        69  1.954-1.983 / 1.998-2.099   0.774-0.785 / 0.803-0.838
-``test_clk``  APB                  83  1.605-1.624 / 1.780-1.813   0.663-0.676 / 0.723-0.741
-``test_clk``  frame sync, irq       2  1.941-1.954 / 2.058-2.115   0.764-0.767 / 0.812-0.817
-``test_clk``  scan                 16  1.611-1.979 / 1.801-2.066   0.669-0.786 / 0.734-0.824
-``test_clk``  every register    8,819  1.605-2.081 / 1.780-2.517   0.663-0.808 / 0.723-0.976
+``clk``       centroid input       75  2.158-2.209 / 2.199-2.450   0.852-0.876 / 0.870-0.946
+``clk``       marker output        69  2.181-2.210 / 2.252-2.355   0.869-0.881 / 0.903-0.938
+``clk``       frame sync, irq       2  2.168-2.182 / 2.319-2.375   0.859-0.862 / 0.918-0.925
+``clk``       scan                 14  2.163-2.206 / 2.212-2.324   0.855-0.882 / 0.891-0.925
+``clk``       every register    8,726  2.108-2.308 / 2.138-2.765   0.832-0.903 / 0.840-1.079
+``pclk``      APB                  83  0.709-0.727 / 0.838-0.864   0.293-0.306 / 0.330-0.345
+``pclk``      scan                  2  0.715-0.727 / 0.853-0.855   0.298-0.306 / 0.339-0.340
+``pclk``      every register       93  0.709-0.727 / 0.838-0.865   0.293-0.306 / 0.330-0.345
+``test_clk``  centroid input       75  1.930-1.982 / 1.946-2.198   0.757-0.780 / 0.767-0.843
+``test_clk``  marker output        69  1.954-1.983 / 2.000-2.103   0.774-0.785 / 0.800-0.835
+``test_clk``  APB                  83  1.605-1.624 / 1.784-1.811   0.663-0.676 / 0.725-0.740
+``test_clk``  frame sync, irq       2  1.941-1.954 / 2.067-2.123   0.764-0.767 / 0.815-0.822
+``test_clk``  scan                 16  1.611-1.979 / 1.800-2.072   0.669-0.786 / 0.734-0.822
+``test_clk``  every register    8,819  1.605-2.081 / 1.784-2.513   0.663-0.808 / 0.725-0.976
 ============  ===============  ======  ==========================  ==========================
 
 The count is 2.0's. The core tree of 2.0 is longer, since it reaches 8,726 registers
 across a wider spread of gates, and its arrivals at the centroid input registers span
-0.234 ns at the slow corner against 0.051 ns in 1.2. ``pclk`` arrives 0.13 ns later. The
+0.251 ns at the slow corner against 0.051 ns in 1.2. ``pclk`` arrives 0.13 ns later. The
 port budgets count from the mean arrival of each clock, so the chip balances against these
 figures; sign-off's port timing passes in all three modes (run 30).
 

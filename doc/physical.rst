@@ -950,4 +950,5 @@ registers on free leaves was the register unit's 261 configuration and interrupt
 bits, about 5.0 uW each, which load only on an APB write. ``l4/power.patch`` clocks them
 through one gate of the RTL's wrapper whose enable is ``start``, a function of core-domain
 registers only, so the crossing's bounds at their data pins stay as they are; the gate keeps
-4.7 ns of gating setup. The layout of the patched RTL reads 50.239 mW.
+4.7 ns of gating setup. The layout of the patched RTL reads 50.239 mW, and the signed-off
+layout 50.223 mW (run 30).

@@ -318,3 +318,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0 (router)
      - 1,073,038 (routed trial)
      - ``r29_l4_placement.rst``
+   * - 30
+     - 99cdda3
+     - 2.0 layout, three tries (chain cut, port buffer, 51.817 mW, slew); whole sign-off:
+       SIGNOFF PASS mre-l4, 50.223 mW against the goal of 51.0, 182,941 cycles
+     - 0.547
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 1,072,218
+     - ``r30_l4_signoff.rst``

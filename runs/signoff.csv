@@ -27,6 +27,20 @@ mre-eco,setup_slack_ns,0.613298
 mre-eco,synth_cells,44945
 mre-eco,timed_endpoints,55146
 mre-eco,wire_length_um,3.30971e+06
+mre-l4,bench_frame_cycles,182941
+mre-l4,cell_area_um2,1.07222e+06
+mre-l4,core_area_um2,3.82915e+06
+mre-l4,die_area_um2,3.89018e+06
+mre-l4,excepted_endpoints,881
+mre-l4,exceptions,21
+mre-l4,hold_slack_ns,0.057986
+mre-l4,max_delays_ns,28.474
+mre-l4,period_ns,8.474
+mre-l4,power_mw,50.2233
+mre-l4,setup_slack_ns,0.547272
+mre-l4,synth_cells,51792
+mre-l4,timed_endpoints,58498
+mre-l4,wire_length_um,3.67739e+06
 mre-lp,bench_frame_cycles,291699
 mre-lp,cell_area_um2,969363
 mre-lp,core_area_um2,3.82915e+06

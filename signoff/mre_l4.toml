@@ -174,7 +174,7 @@ reason = "registers are words, so address bits 1..0 are not decoded; PPROT is ig
 # many frames a second. Clock network 9.558 x 1.062 = 10.15; free-leaf registers 16.570,
 # a tenth of it data, 16.75 + 0.98 = 17.73; gated registers 7.489 x 1.5 = 11.23 (lanes gated
 # in every search cycle, triangulation busy 19% fewer cycles a group); logic
-# 3.754 x 1.16 x 1.595 = 6.95; macros 3.020 x 1.595 = 4.82. The sum is 50.86 mW.
+# 3.754 x 1.16 x 1.595 = 6.95; macros 3.020 x 1.595 = 4.82. The sum is 50.88 mW.
 [[goal]]
 figure = "power_mw"
 max = 51.0
