@@ -104,9 +104,17 @@ and 6.35 mW of logic (sign-off's classes). The worst setup path lies in the trac
 worst hold (0.058 ns, fast corner) at the point list's SRAM inputs, as in 1.2. The chains
 hold 1,101 to 1,103 flops, chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``.
 
-One mutant of sign-off's draw survived: ``u_group.member[59]`` stuck at 1 (bit 3 of camera
-7's member index in the group builder). The check passed at 96.7% against its 85%, but no
-test yet catches that mutant; it is listed in the README's open items.
+One mutant of sign-off's draw survived: ``u_group.member[59]`` held at 1 on the hold input
+of its multiplexer, which synthesis maps to bit 3 of camera 0's member word (the mutated
+netlist's select is ``line_end && !line_camera``). The check passed at 96.7% against its
+85%. Camera 0 is never a line camera, so the word is always 0, and the table byte that it
+feeds is overwritten when the source is camera 0, while triangulation fetches and releases
+only member cameras and never releases camera 0. The RTL and a copy with the mutation made
+by hand ran side by side under a monitor that folds every output into a checksum each
+cycle, over all 12 bench runs: the outputs were equal in every cycle, and the mutation
+reached the group table 737 times. The mutant is equivalent by that reasoning and
+simulation; sign-off's own proof reached no verdict within its time limit, and no other
+proof was run.
 
 ``make l4-handoff`` wrote and read back the views of the three modes at all three corners;
 its pin table and functional arc table equal 1.1's row for row, and the tables of shift and

@@ -329,3 +329,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 1,072,218
      - ``r30_l4_signoff.rst``
+   * - 31
+     - 7ab53c0
+     - release run of 2.0: SIGNOFF PASS, release true, nothing open
+     - 0.547
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 1,072,218
+     - ``r31_l4_release.rst``

@@ -44,7 +44,7 @@ Four releases stand in this repository, each named by the commit at which it was
   configuration registers. Its worst workload frame takes 182,941 cycles (1.55 ms) against
   the goal of 200,000 and 1.2's 291,699. The lanes stand in a region of their own east of
   channel A's mouth. Its sign-off configuration is `signoff/mre_l4.toml` (`mre-l4`), its
-  targets are in `l4/l4.mk`, and it is commit {L4COMMIT} (runs 28 to {L4RUNS}).
+  targets are in `l4/l4.mk`, and it is commit 7ab53c0 (runs 28 to 32).
 
 ## Targets of release 1.0
 
@@ -146,7 +146,7 @@ its first layout of the patched RTL.
 | cells and area, routed | - | 62,359 cells, 1,072,218 um2 (54,873; 969,363) | 30 |
 | utilization | - | 54.66% at the floorplan, 60.55% routed (51.96%, 57.62%) | 29, 30 |
 | RTL coverage | 90% lines and branches | 99.83% lines, 99.02% branches | 30 |
-| mutants caught | 85% of all, 70% of control | 29 of 30 (one survivor, an open item), 20 of 20 of control | 30 |
+| mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor found equivalent by reasoning and simulation, an open item), 20 of 20 of control | 30 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes, the kit's extra DRC rules included) | 30 |
 
 ## Building and testing
@@ -262,7 +262,7 @@ um2 against 992,328 um2 in 1.1.
 
 ## Release 2.0
 
-Release 2.0 is commit {L4COMMIT}, at which its release run (run {RELRUN}, `signoff run
+Release 2.0 is commit 7ab53c0, at which its release run (run 31, `signoff run
 signoff/mre_l4.toml --release`) passed with nothing open on the layout of run 30. At four
 lanes on the released RTL the workload's worst frame took 205,597 cycles. Its split (run 28)
 put 89,653 of them in the waits at the camera boundaries, 87,941 at camera 0's, where the
@@ -398,6 +398,15 @@ What follows is what the checks do not cover, or a figure that misses an estimat
 - Release 2.0's core tree reaches its centroid input registers over 0.251 ns at the slow
   corner (1.2: 0.051 ns), and its port budgets count from the mean arrival as before
   (integration notes, section Release 2.0).
+- One mutant of 2.0's draw survived sign-off's bench runs: `u_group.member[59]` held at 1
+  where the register keeps its value, which is bit 3 of camera 0's member word. Camera 0 is
+  never a line camera, so that word is always 0 in the design; the table byte that it
+  feeds is overwritten for source camera 0, and for the others triangulation neither
+  fetches nor releases camera 0 through it. A side-by-side simulation of the RTL and a copy
+  with the mutation made by hand, over all 12 bench runs, found the outputs equal cycle for
+  cycle while the mutation reached the group table 737 times. Sign-off's proof of
+  equivalence reached no verdict in its time limit, so the mutant counts as caught by no test,
+  and no formal proof was run.
 - The triangulation patch of 2.0 was not applied to 1.2, which keeps its 291,699-cycle frame;
   at two lanes the workload alone gave 268,085 cycles with it (run 28).
 - The trial layouts that chose the lane region (run 29) were made on the release RTL before
