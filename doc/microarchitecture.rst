@@ -107,3 +107,9 @@ clears happen only after every group has been triangulated.
 A sync event reaches frame control one cycle after the pin, and ``frame_done`` follows the
 trailer's transfer by one cycle, so BUSY falls one cycle after the trailer.
 
+
+Release 2.0 builds the same modules at four lanes with two changes of its own. Triangulation
+requests the calibration rows of the next view as the current view frees them, so it holds a
+taken and a full bit for each of the three rows of P. The register unit clocks its
+configuration and interrupt-enable registers through an ``mre_clock_gate`` opened by
+``start``, the first cycle of an APB access in the core domain.

@@ -890,7 +890,8 @@ register map, ports, pin positions, outline, keep-out, macro places, power grid,
 port budgets, so that a chip takes it in place of 1.2. Its sources are a copy of the frozen
 ones with the ECO's patches and two of its own (``l4/lanes.patch``, which sets the default
 of ``LANES`` to 4 in the top and the model's lane constant to 4, and
-``l4/triangulation.patch``, specification section Throughput). Its make targets are in
+``l4/triangulation.patch``, specification section Throughput), and a third,
+``l4/power.patch``, for power (section Power below). Its make targets are in
 ``l4/l4.mk`` and all that it writes goes to ``build/l4/``. Synthesis runs with the switches
 of 1.2, and the layout as the variant ``lp`` with the derivative's own settings behind
 ``FLOW_DERIVATIVE=l4``, which the stages of 1.0, 1.1 and 1.2 never set.
@@ -898,9 +899,9 @@ of 1.2, and the layout as the variant ``lp`` with the derivative's own settings 
 Size and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesis gives 49,149 logic cells (51,887 with buffers and ties, 8,819 flip-flops) and
-865,657 um2 of cell area, against 42,229 and 770,372 um2 for 1.2. In the same outline the
-floorplan utilization is 54.67%, against 51.96%.
+Synthesis gives 49,011 logic cells (51,801 with buffers and ties, 8,819 flip-flops) and
+865,209 um2 of cell area, against 42,229 and 770,372 um2 for 1.2. In the same outline the
+floorplan utilization is 54.65%, against 51.96%, and 60.55% once routed (run 30).
 
 Lane region
 ~~~~~~~~~~~

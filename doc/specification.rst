@@ -353,8 +353,10 @@ a review or a failing test, written in its commit.
 The constraints were narrowed after the freeze (run 9), and synthesis of the same RTL now
 gives 42,444 logic cells (44,768 with buffers and ties) and 772,406 um2.
 
-Release 2.0 sets ``LANES`` to 4 and changes triangulation as above, by patches to a copy of
-the released sources. Its synthesis gives 49,149 logic cells (51,887 with buffers and ties,
-8,819 flip-flops) and 865,657 um2, so the planned size of the four-lane part is corrected
-from the 50,824 logic cells of the first synthesis (run 1, before the rework of run 3) to
-about 49,000. The ceiling of 62,000 cells stands.
+Release 2.0 sets ``LANES`` to 4, changes triangulation as above and clocks the
+configuration registers through a clock gate, by patches to a copy of the released
+sources. Its synthesis gives 49,011 logic cells (51,801 with buffers and ties, 8,819
+flip-flops) and 865,209 um2 (49,055 logic cells at four lanes on the release RTL), so the
+planned size of the four-lane part is corrected from the 50,824 logic cells of the first
+synthesis (run 1, before the rework of run 3) to about 49,000. The ceiling of 62,000 cells
+stands.

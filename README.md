@@ -142,9 +142,9 @@ its first layout of the patched RTL.
 | outline, ports, pins, pin order | those of 1.1 | unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's) | 30 |
 | scan chains | eight, within two flops; chain 5's ends as 1.1's | 1,101 to 1,103 flops; chain 5 from `u_apb.apb_rdata[19]` to `u_apb.apb_rdata[1]` | 30 |
 | clock gates | none behind another; test enable on `scan_en` | 150 (63 of the RTL, 87 inferred), none behind another, all on `scan_en` | 30 |
-| standard cells | ceiling 62,000 at synthesis | 49,011 logic cells, 51,801 with buffers and ties (42,229; 44,599) | 30 |
+| standard cells | ceiling 62,000 at synthesis | 49,002 logic cells, 51,792 at synthesis by sign-off's count (42,220; 44,590) | 30 |
 | cells and area, routed | - | 62,359 cells, 1,072,218 um2 (54,873; 969,363) | 30 |
-| utilization | - | 54.66% at the floorplan, 60.55% routed (51.96%, 57.62%) | 29, 30 |
+| utilization | - | 54.65% at the floorplan, 60.55% routed (51.96%, 57.62%) | 30 |
 | RTL coverage | 90% lines and branches | 99.83% lines, 99.02% branches | 30 |
 | mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor found equivalent by reasoning and simulation, an open item), 20 of 20 of control | 30 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes, the kit's extra DRC rules included) | 30 |
