@@ -56,7 +56,37 @@ that the window cut open, led by ``NW.e`` (1,237 and 1,235), ``Cnt.c``, ``pSD.c1
 ``NW.c`` and ``CntB.h1``. Their count follows the cells that the cut crosses, which differ
 between the releases.
 
-WHOLE_RESULTS
+The 3 um band along each cut is left out of the windowed run, so the deck ran on each whole
+merged GDS as well, with no cut, once both windowed runs had ended (``make kit-drc-whole``,
+4 threads per release, side by side)::
+
+    make kit-drc-whole FLOW_BUILD=build/eco/flow LAYOUT_CHECK_THREADS=4
+    kit drc: 39 parts of the deck finished on the layout and on 3 macros alone, 4720 markers in build/eco/flow/kit_drc_whole/mre_mre_full.lyrdb
+    kit drc: passed, no marker at a macro edge outside the macros' own content
+
+    make kit-drc-whole FLOW_BUILD=build/lp/flow LAYOUT_CHECK_THREADS=4
+    kit drc: 39 parts of the deck finished on the layout and on 3 macros alone, 4720 markers in build/lp/flow/kit_drc_whole/mre_mre_full.lyrdb
+    kit drc: passed, no marker at a macro edge outside the macros' own content
+
+===============================  ==========  ==========  ==========
+place                            1.0 (r12)   1.1         1.2
+===============================  ==========  ==========  ==========
+macro to macro edge              0           0           0
+macro to logic edge              0           0           0
+over a macro                     0           0           0
+inside a standard cell           0           0           0
+elsewhere in the logic           0           0           0
+inside a macro                   4,612       4,612       4,612
+area (density) rules             108         108         108
+total                            4,720       4,720       4,720
+===============================  ==========  ==========  ==========
+
+The whole runs of both releases give the counts of release 1.0, 4,612 markers of the
+macros' own content and 108 of the fill and density rules (24 each of ``M2Fil.h`` and
+``M5Fil.h``, 20 each of ``M3Fil.h`` and ``M4Fil.h``, 8 of ``M1Fil.h``, 4 of ``AFil.g2``,
+one each of ``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c`` and ``TM2.c``). No marker lies at a
+macro edge, over a macro, inside a standard cell or anywhere else in the block's logic, so
+neither release has a defect that the kit's deck finds.
 
 IR drop on the five chip grids
 ------------------------------
@@ -115,22 +145,24 @@ run                                threads  1.1                         1.2
 deck on the three macros alone     4        10.5 min                    10.5 min
 deck on the windows                4        57.5 min                    53.6 min
 ``make kit-drc`` in all            4        68 min                      64 min
-deck on the whole layout           4        WHOLE_ECO_TIME              WHOLE_LP_TIME
+deck on the whole layout           4        105 min                     106 min
 power and ir, each grid            1        6 to 8 min                  6 to 8 min
 =================================  =======  ==========================  ==========================
 
 Nearly all of the windowed deck's time is its one part that runs on a single thread, the
 extra rules (``sg13g2_maximal``), which took 57 and 53 minutes against 6 minutes for all
-the other parts, so more threads would gain little. In run 12 the windowed deck took 45
+the other parts, so more threads would gain little. On the whole layout that part took 104
+and 106 minutes, while the others had ended after 38. In run 12 the windowed deck took 45
 minutes on 6 threads. During this run the machine also carried other jobs, with a load of
 about 11 on its 15 cores.
 
 What this run did not check
 ---------------------------
 
-``make layout-checks-bad-input`` was not run again on these layouts; the check was seen to
-fail on abutted banks and on a cut GDS in run 12, and the summary script and the deck are
-unchanged since. The deck was not run with fill, so the density and fill markers say
-nothing of the final chip. The IR analysis is static, at the mean power of the workload, as
-for release 1.0; the current density of the ``south`` run was not read for 1.1 or 1.2. The
-hold paths, the clock insertion table and the route density were not part of this run.
+``make layout-checks-bad-input`` was not run again on these layouts. The check was seen to
+fail on abutted banks and on a cut GDS in run 12, and the summary script and its make
+targets have not changed since. The deck ran on the GDS without fill, so its density and
+fill markers say nothing of the finished chip. The IR analysis is static, at the mean power
+of the workload, as for release 1.0, and the segment currents of the ``south`` runs were not
+read against the current density limits. The hold paths, the clock insertion table and the
+route density were not part of this run.

@@ -321,13 +321,16 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   3 um of the windows' cuts, which the windowed run leaves out. On the whole GDS (`make
   kit-drc-whole`) it found only the macros' own 4,612 and 108 density markers, and none
   elsewhere (record of run 12). Inside the macros, LVS and DRC rest on the kit's
-  own layouts, and the block has no metal fill. The kit's deck was not run on the GDS of
-  release 1.1, whose changes lie in the logic rows and leave the macros and their
-  surroundings as in 1.0; sign-off's DRC and LVS passed on it (run 17).
+  own layouts, and the block has no metal fill. On the GDS of releases 1.1 and 1.2 the deck,
+  windowed and whole, found the same: the macros' own 4,612 markers, 129 and 108 of density,
+  and none at a macro edge, over a macro or in the logic (run 27). It was not run on the GDS
+  of 2.0, which keeps the macros, halos and grid of 1.0; sign-off's DRC with the kit's extra
+  rules passed on it (run 30).
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
-  0.44%. A grid that leaves regular straps unfed was not analysed, and the drop is static.
-  Release 1.1 was analysed on the 200 um grid only (0.050%, run 17).
+  0.44% in 1.0, 0.45% in 1.1 and 0.40% in 1.2 (run 27). A grid that leaves regular straps
+  unfed was not analysed, and the drop is static. Release 2.0 was analysed on the 200 um
+  grid only (0.119%, run 30).
 - Sign-off's own notes say what its checks leave out (report of run 12). The crossing check
   did not search the shift mode, takes two sources as static by their listed reason
   (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
