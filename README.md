@@ -258,7 +258,11 @@ out: power recovery by sizing, which tripled the hold buffers, and an offset of 
 tree, which broke hold between the domains (run 21). The whole sign-off of
 `signoff/mre_lp.toml` passed on that layout (run 23, `SIGNOFF PASS mre-lp`): 40.391 mW, setup
 +1.211 ns, hold +0.065 ns in all three modes, frame time 291,699 cycles, cell area 969,363
-um2 against 992,328 um2 in 1.1.
+um2 against 992,328 um2 in 1.1. The views of 1.2 are built by `make lp-handoff` from commit 36d3530 on, while its
+layout stays that of commit 3b4b55f (DEF digest of run 24): at hand-off level 2 the reset
+arcs take the real clock slew at the synchronizers and read back within 1 ps at all three
+corners, and views of shift and capture come with their own tables; `make
+handoff-digests` shows the views of 1.0 and 1.1 unchanged (run 26).
 
 ## Release 2.0
 
