@@ -4,6 +4,9 @@ source [file join [file dirname [file normalize [info script]]] .. flow settings
 set target_aspect 1.5
 set aspect_tolerance 0.005
 set target_utilization 0.52
+# release 2.0 takes the four-lane netlist into the outline of 1.1 (physical plan, section
+# Release 2.0 four-lane derivative)
+set target_floorplan_utilization [expr {$flow_derivative eq "l4" ? 0.5465 : $target_utilization}]
 set utilization_tolerance 0.01
 set target_keepout_width 0.25
 set target_keepout_height [expr {1.0 / 3.0}]
@@ -124,7 +127,7 @@ set inner_x0 [expr {max($keep_x0, $core_x0)}]
 set inner_y0 [expr {max($keep_y0, $core_y0)}]
 set usable [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - max(0.0, $core_x1 - $inner_x0) * max(0.0, $core_y1 - $inner_y0)}]
 set floorplan_utilization [expr {($cell_area + $macro_area) / $usable}]
-expect {abs($floorplan_utilization - $target_utilization) <= $utilization_tolerance} [format "utilization at the floorplan %.4f" $floorplan_utilization]
+expect {abs($floorplan_utilization - $target_floorplan_utilization) <= $utilization_tolerance} [format "utilization at the floorplan %.4f" $floorplan_utilization]
 
 # placed design
 odb::dbChip_destroy [[ord::get_db] getChip]
