@@ -99,8 +99,10 @@ mutants                                29 of 30, 20 of 20  30 of 30, 20 of 20
 DRC, LVS, antenna, routing             no marker           no marker
 =====================================  ==================  ==================
 
-The power splits into 26.49 mW of registers, 9.93 mW of clock network, 7.45 mW of macros
-and 6.35 mW of logic (sign-off's classes). The worst setup path lies in the track unit, the
+The power split (``make l4-power-split``, ``r30_power_split.txt``) gives the clock network
+9.941 mW, registers on free leaves 15.549 mW, registers behind a gate 10.941 mW, logic
+6.341 mW and the macros 7.452 mW (1.2: 9.558, 16.570, 7.489, 3.754 and 3.020). The register
+unit's registers fell from about 1.9 mW to 0.631 mW behind their new gate. The worst setup path lies in the track unit, the
 worst hold (0.058 ns, fast corner) at the point list's SRAM inputs, as in 1.2. The chains
 hold 1,101 to 1,103 flops, chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``.
 
