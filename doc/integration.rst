@@ -142,7 +142,9 @@ files match the straps of both layouts. Run 27 analysed every grid on each layou
 command above and the release's own configuration (``signoff/mre_eco.toml`` or
 ``signoff/mre_lp.toml``), at the workload power of 45.04 mW for 1.1 and 40.39 mW for 1.2.
 The drop follows the power, so 1.1 is within 0.005 points of 1.0 and 1.2 is lower by up to
-0.05 points.
+0.05 points. Release 2.0 keeps the same pins and straps; its grid ``200`` was analysed in
+its whole sign-off (run 30) and the other four in run 32, at its workload power of
+50.22 mW, which takes the drop on ``south`` to 0.50%.
 
 ===========  =======  =======  ==================  ==================
 grid         release  runs     ``VDD`` drop        ``VSS`` drop
@@ -150,24 +152,29 @@ grid         release  runs     ``VDD`` drop        ``VSS`` drop
 ``200``      1.0      10, 12   0.050% (0.61 mV)    0.047% (0.56 mV)
 ``200``      1.1      27       0.050% (0.61 mV)    0.047% (0.56 mV)
 ``200``      1.2      27       0.042% (0.50 mV)    0.040% (0.48 mV)
+``200``      2.0      30       0.119% (1.43 mV)    0.094% (1.13 mV)
 ``400``      1.0      10, 12   0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.1      27       0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.2      27       0.048% (0.58 mV)    0.057% (0.68 mV)
+``400``      2.0      32       0.136% (1.63 mV)    0.103% (1.24 mV)
 ``800``      1.0      10, 12   0.102% (1.22 mV)    0.081% (0.98 mV)
 ``800``      1.1      27       0.102% (1.22 mV)    0.084% (1.01 mV)
 ``800``      1.2      27       0.095% (1.14 mV)    0.071% (0.86 mV)
+``800``      2.0      32       0.162% (1.95 mV)    0.145% (1.74 mV)
 ``edges``    1.0      10, 12   0.208% (2.50 mV)    0.200% (2.40 mV)
 ``edges``    1.1      27       0.211% (2.53 mV)    0.205% (2.46 mV)
 ``edges``    1.2      27       0.189% (2.27 mV)    0.173% (2.07 mV)
+``edges``    2.0      32       0.249% (2.99 mV)    0.264% (3.17 mV)
 ``south``    1.0      10, 12   0.442% (5.30 mV)    0.423% (5.08 mV)
 ``south``    1.1      27       0.445% (5.34 mV)    0.426% (5.11 mV)
 ``south``    1.2      27       0.396% (4.75 mV)    0.376% (4.51 mV)
+``south``    2.0      32       0.503% (6.04 mV)    0.499% (5.99 mV)
 ===========  =======  =======  ==================  ==================
 
 Every grid keeps the block far under 3%. The block therefore needs only that a TopMetal2
 strap of each net cross every regular strap of that net at least once. The coarsest grid
-that does so, one pair of straps inside the south edge (``south``), gives at most 0.45%
-(release 1.1), and any finer grid gives less. A chip grid that leaves regular straps unfed
+that does so, one pair of straps inside the south edge (``south``), gives at most 0.50%
+(release 2.0), and any finer grid gives less. A chip grid that leaves regular straps unfed
 was not analysed, for example straps along the north edge alone, which miss the column below
 the keep-out.
 

@@ -333,8 +333,8 @@ What follows is what the checks do not cover, or a figure that misses an estimat
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44% in 1.0, 0.45% in 1.1 and 0.40% in 1.2 (run 27). A grid that leaves regular straps
-  unfed was not analysed, and the drop is static. Release 2.0 was analysed on the 200 um
-  grid only (0.119%, run 30).
+  unfed was not analysed, and the drop is static. Release 2.0, at 50.22 mW, drops 0.50% on
+  that grid and 0.119% on the 200 um one (runs 30 and 32).
 - Sign-off's own notes say what its checks leave out (report of run 12). The crossing check
   did not search the shift mode, takes two sources as static by their listed reason
   (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
