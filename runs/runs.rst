@@ -339,3 +339,13 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 1,072,218
      - ``r31_l4_release.rst``
+   * - 32
+     - e07a4a2
+     - kit's deck at the macro edges (windowed) and IR on five chip grids, 2.0
+     - 0.547
+     - 0
+     - 0.058
+     - 0
+     - no marker at a macro edge
+     - 1,072,218
+     - ``r32_l4_deck_ir.rst``
