@@ -349,3 +349,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - no marker at a macro edge
      - 1,072,218
      - ``r32_l4_deck_ir.rst``
+   * - 33
+     - 7ab53c0
+     - clean clone, empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0, 1.1, 1.2
+       and 2.0, DEFs equal to runs 13, 18, 24 and 31, 140 minutes
+     - 1.036 / 0.613 / 1.211 / 0.547
+     - 0
+     - 0.056 / 0.101 / 0.065 / 0.058
+     - 0
+     - 0
+     - 980,727 / 992,328 / 969,360 / 1,072,218
+     - ``r33_clean_rebuild.rst``

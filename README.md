@@ -44,7 +44,7 @@ Four releases stand in this repository, each named by the commit at which it was
   configuration registers. Its worst workload frame takes 182,941 cycles (1.55 ms) against
   the goal of 200,000 and 1.2's 291,699. The lanes stand in a region of their own east of
   channel A's mouth. Its sign-off configuration is `signoff/mre_l4.toml` (`mre-l4`), its
-  targets are in `l4/l4.mk`, and it is commit 7ab53c0 (runs 28 to 32).
+  targets are in `l4/l4.mk`, and it is commit 7ab53c0 (runs 28 to 33).
 
 ## Targets of release 1.0
 
@@ -285,7 +285,10 @@ one RTL gate opened at the start of an APB access, and the layout then reads 50.
 The scan cuts of 2.0 are chosen all at once to keep the chains within two flops, a buffer
 that placement puts alone on a port's net is held as its port buffer, and repair after
 global routing keeps a 20% margin on slew (run 30). `make l4-handoff` writes and reads
-back the views of all three modes; its pin and functional arc tables equal 1.1's.
+back the views of all three modes; its pin and functional arc tables equal 1.1's. From an
+empty `build/`, `make signoff` at commit 7ab53c0 rebuilt all four releases, with DEFs equal
+to those of runs 13, 18, 24 and 31, and gave `SIGNOFF PASS` for 1.0, 1.1, 1.2 and 2.0 (run
+33, 140 minutes).
 
 ## Documents
 
