@@ -65,9 +65,11 @@ denser logic that the cuts cross beside the lanes' region.
 What this run did not check
 ---------------------------
 
-The deck on the whole 2.0 GDS (``make kit-drc-whole``) was started after the windowed run
-and had not ended when this record was written; it takes about 105 minutes at this size,
-most of it in the single-threaded extra rules, and the 3 um bands along the cuts that the
-windowed run leaves out are covered only by sign-off's DRC of run 30, which ran the kit's
-extra rules and passed. ``make layout-checks-bad-input`` was not run again. The IR analysis
+The deck then ran on the whole 2.0 GDS, with no cut (``make kit-drc-whole``, 92 minutes on 4
+threads), and found 4,720 markers, as on 1.0, 1.1 and 1.2: the macros' own 4,612 and 108 of
+density, none elsewhere::
+
+    kit drc: passed, no marker at a macro edge outside the macros' own content
+
+``make layout-checks-bad-input`` was not run again. The IR analysis
 is static, at the workload's mean power.

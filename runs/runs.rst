@@ -341,7 +341,7 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - ``r31_l4_release.rst``
    * - 32
      - e07a4a2
-     - kit's deck at the macro edges (windowed) and IR on five chip grids, 2.0
+     - kit's deck at the macro edges (windowed and whole) and IR on five chip grids, 2.0
      - 0.547
      - 0
      - 0.058

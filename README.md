@@ -331,8 +331,7 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   own layouts, and the block has no metal fill. On the GDS of releases 1.1 and 1.2 the deck,
   windowed and whole, found the same: the macros' own 4,612 markers, 129 and 108 of density,
   and none at a macro edge, over a macro or in the logic (run 27). On the GDS of 2.0 the
-  windowed deck found the same (run 32); the deck on the whole 2.0 GDS was not completed in
-  this session, and sign-off's DRC with the kit's extra rules passed on it (run 30).
+  windowed and the whole deck found the same, 4,720 markers on the whole GDS (run 32).
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44% in 1.0, 0.45% in 1.1 and 0.40% in 1.2 (run 27). A grid that leaves regular straps
