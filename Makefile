@@ -123,6 +123,38 @@ clock-bad-input-check: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rp
 	@tail -n 1 $(FLOW_BUILD)/bad/clock_virtual.log
 	@echo "the clock script failed on both bad inputs, as it must"
 
+# macro power counted at the workload's clock edges, beside sign-off's figure; it reads
+# sign-off's power folder, so it runs after sign-off
+.PHONY: macro-power macro-power-bad-input-check
+$(POWER_BUILD)/base/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/*) $(MACRO_TRACE),base)
+
+$(POWER_BUILD)/base/workload.vcd: $(POWER_BUILD)/base/inputs.sha
+	$(call macro_waveform,$(RTL_FILES),.,$(POWER_BUILD)/base)
+
+macro-power: $(POWER_BUILD)/base/workload.vcd
+	$(call macro_power,$<,$(MACRO_POWER_SIGNOFF)/mre,$(POWER_BUILD)/base)
+
+# the count must give the known power of a small pattern, and refuse each of its bad copies
+MACRO_FIXTURE_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+macro-power-bad-input-check: scripts/macro_power.py tests/power/fixture.py
+	@fixture=$(POWER_BUILD)/fixture; mkdir -p $$fixture; \
+	python3 tests/power/fixture.py $$fixture $(MACRO_FIXTURE_LIB) || exit 1; \
+	python3 scripts/macro_power.py --vcd $$fixture/good.vcd --signoff $$fixture/good --period-ns 8.474 \
+	  --json $$fixture/good.json > $$fixture/good.log 2>&1 || { cat $$fixture/good.log; exit 1; }; \
+	python3 -c "import json, sys; counted = json.load(open('$$fixture/good.json'))['instances']['u_table.u_macro']['own_clock_mw']; \
+	  expected = json.load(open('$$fixture/expected.json'))['own_clock_mw']; \
+	  print(f'good pattern: {counted:.6f} mW counted, {expected:.6f} mW expected'); sys.exit(abs(counted - expected) > 1e-9)" \
+	  || { echo "the count misses the known pattern"; exit 1; }; \
+	for case in "good.vcd bad_condition unparsed" "missing_pin.vcd good not.in.the.waveform" "short.vcd good before.the.workload"; do \
+	  set -- $$case; \
+	  if python3 scripts/macro_power.py --vcd $$fixture/$$1 --signoff $$fixture/$$2 --period-ns 8.474 > $$fixture/bad.log 2>&1; then \
+	    echo "the count passed a bad input ($$1, $$2)"; exit 1; fi; \
+	  grep -q "FAILED: .*$$3" $$fixture/bad.log || { echo "the count failed on $$1 for another reason:"; cat $$fixture/bad.log; exit 1; }; \
+	  tail -n 1 $$fixture/bad.log; \
+	done; \
+	echo "the macro power count failed on all three bad inputs, as it must"
+
 # the project's own checks of the final layout
 SIGNOFF_OWN := power-sources banned-check hold-share utilization scan-sim xcheck xcheck-netlist sim-latency
 
@@ -143,6 +175,7 @@ release-defs:
 signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-own
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory macro-power
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-lp
 	$(MAKE) --no-print-directory release-defs
@@ -152,7 +185,8 @@ signoff: $(FLOW_FINAL)
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
   eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
   lp-gds lp-handoff-bad-input-check \
-  l4-signoff-rtl l4-case-compare l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check
+  l4-signoff-rtl l4-case-compare l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check \
+  macro-power-bad-input-check
 
 ci:
 	@mkdir -p $(BUILD)/ci

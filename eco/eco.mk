@@ -169,6 +169,18 @@ eco-signoff-rtl: $(ECO_DESIGN)
 signoff-eco: $(ECO_FLOW)/mre.gds
 	$(MAKE) --no-print-directory eco-own
 	signoff run signoff/mre_eco.toml
+	$(MAKE) --no-print-directory eco-macro-power
+
+# macro power at the workload's clock edges; 1.2 runs the same rtl, so it takes this waveform too
+.PHONY: eco-macro-power
+$(POWER_BUILD)/eco/inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_BUILD)/src.sha $(MACRO_TRACE),eco)
+
+$(POWER_BUILD)/eco/workload.vcd: $(POWER_BUILD)/eco/inputs.sha $(ECO_DESIGN)
+	$(call macro_waveform,$(ECO_RTL_FILES),$(ECO_SRC),$(POWER_BUILD)/eco)
+
+eco-macro-power: $(POWER_BUILD)/eco/workload.vcd
+	$(call macro_power,$<,$(MACRO_POWER_SIGNOFF)/mre-eco,$(POWER_BUILD)/eco)
 
 include eco/handoff.mk
 

@@ -223,6 +223,17 @@ l4-power-split:
 signoff-l4: l4-gds
 	$(MAKE) --no-print-directory l4-own
 	signoff run $(L4_CONFIG)
+	$(MAKE) --no-print-directory l4-macro-power
+
+.PHONY: l4-macro-power
+$(POWER_BUILD)/l4/inputs.sha: FORCE
+	$(call stamp,$@,$(L4_BUILD)/src.sha $(MACRO_TRACE),l4)
+
+$(POWER_BUILD)/l4/workload.vcd: $(POWER_BUILD)/l4/inputs.sha $(L4_DESIGN)
+	$(call macro_waveform,$(L4_RTL_FILES),$(L4_SRC),$(POWER_BUILD)/l4)
+
+l4-macro-power: $(POWER_BUILD)/l4/workload.vcd
+	$(call macro_power,$<,$(MACRO_POWER_SIGNOFF)/mre-l4,$(POWER_BUILD)/l4)
 
 # insertion delay and skew at the port registers of 2.0, one corner a session
 .PHONY: l4-clock-insertion l4-handoff

@@ -109,6 +109,11 @@ lp-power-split:
 signoff-lp: lp-gds
 	$(MAKE) --no-print-directory lp-own
 	signoff run $(LP_CONFIG)
+	$(MAKE) --no-print-directory lp-macro-power
+
+.PHONY: lp-macro-power
+lp-macro-power: $(POWER_BUILD)/eco/workload.vcd
+	$(call macro_power,$<,$(MACRO_POWER_SIGNOFF)/mre-lp,$(POWER_BUILD)/lp)
 
 lp-picture: lp-gds
 	@$(lp_make) final
