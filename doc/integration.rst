@@ -99,6 +99,32 @@ west of the bank column, runs in three pieces (y from 7.34 to 231.21, 570.15 to 
 1371.51 to 1599.57). A ``VSS`` strap at x = 1789.16 runs from y = 1466.01 to the core top,
 22 um west of the keep-out.
 
+Power for the chip's budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip budgets the block's power at the project's own count, in the last column below.
+Sign-off's power check counts each power condition of a macro's Liberty model with the
+product of its pins' duties, and the macros' memory and read enables move together, so it
+counts every read of a bank, the calibration RAM and the track tables in d x d of the cycles
+instead of d. The own count takes sign-off's figure and replaces the nine macros' clock
+power with the energy of the clock edges at which each condition holds in the workload's
+waveform (``scripts/macro_power.py``, run 35). Both are at the typical corner (1.2 V, 25 C)
+on the sustained workload, eight cameras at 128 centroids with frames back to back.
+
+=======  =========  ===========  ==========  ===================  ===================
+release  frame      sign-off     own count   energy a frame,      energy a frame,
+         (cycles)   (mW)         (mW)        sign-off (uJ)        own count (uJ)
+=======  =========  ===========  ==========  ===================  ===================
+1.0      291,699    44.695       50.402      110.5                124.6
+1.1      291,699    45.037       50.743      111.3                125.4
+1.2      291,699    40.391       46.098      99.8                 114.0
+2.0      182,941    50.223       56.613      77.9                 87.8
+=======  =========  ===========  ==========  ===================  ===================
+
+The power goals of releases 1.2 (42.50 mW) and 2.0 (51.0 mW) were set on sign-off's figure,
+from sign-off figures of earlier layouts that carry the same under-count, so they are judged
+on that figure and met there. They are not budgets.
+
 Chip grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,11 +197,27 @@ grid         release  runs     ``VDD`` drop        ``VSS`` drop
 ``south``    2.0      32       0.503% (6.04 mV)    0.499% (5.99 mV)
 ===========  =======  =======  ==================  ==================
 
+At the own count's power the drop was analysed again on every grid (run 36), with each
+macro's difference passed to sign-off's power and drop checks through ``[power] macro_mw``.
+It rises by at most 0.06 points, on the coarse grids, where the macros' current runs down the
+straps to the southern pair. The grids ``200`` and ``400`` move by at most 0.001 points.
+
+===========  ==================  ==================  ==================  ==================
+grid         1.0                 1.1                 1.2                 2.0
+             (``VDD``, ``VSS``)  (``VDD``, ``VSS``)  (``VDD``, ``VSS``)  (``VDD``, ``VSS``)
+===========  ==================  ==================  ==================  ==================
+``200``      0.051%, 0.047%      0.051%, 0.047%      0.042%, 0.040%      0.119%, 0.094%
+``400``      0.059%, 0.064%      0.059%, 0.064%      0.048%, 0.057%      0.137%, 0.103%
+``800``      0.106%, 0.087%      0.106%, 0.086%      0.097%, 0.073%      0.165%, 0.147%
+``edges``    0.221%, 0.206%      0.222%, 0.212%      0.199%, 0.183%      0.261%, 0.275%
+``south``    0.501%, 0.477%      0.503%, 0.479%      0.454%, 0.426%      0.561%, 0.541%
+===========  ==================  ==================  ==================  ==================
+
 Every grid keeps the block far under 3%. The block therefore needs only that a TopMetal2
 strap of each net cross every regular strap of that net at least once. The coarsest grid
 that does so, one pair of straps inside the south edge (``south``), gives at most 0.50%
-(release 2.0), and any finer grid gives less. A chip grid that leaves regular straps unfed
-was not analysed, for example straps along the north edge alone, which miss the column below
+(release 2.0; 0.56% at the own count's power), and any finer grid gives less. A chip grid
+that leaves regular straps unfed was not analysed, for example straps along the north edge alone, which miss the column below
 the keep-out.
 
 The figures follow from the pins. A TopMetal1 strap 3.2 um wide and 1595 um long has 500
@@ -693,8 +735,8 @@ What changes for the chip:
      - release 1.1
      - release 1.2
    * - power, sustained workload, typical corner
-     - 45.037 mW (run 17)
-     - 40.391 mW (run 23)
+     - 45.037 mW (run 17), 50.743 mW on the own count (run 35)
+     - 40.391 mW (run 23), 46.098 mW on the own count (run 35)
    * - clock gates
      - 60 (RTL)
      - 147 (60 RTL, 87 inferred)
@@ -789,11 +831,11 @@ What changes for the chip, beside release 1.2:
      - 291,699 cycles, 2.472 ms
      - 182,941 cycles, 1.550 ms
    * - power, sustained workload, typical corner
-     - 40.391 mW (run 23)
-     - 50.223 mW (run 30)
+     - 40.391 mW (run 23), 46.098 mW on the own count (run 35)
+     - 50.223 mW (run 30), 56.613 mW on the own count (run 35)
    * - energy a frame at that power
-     - 99.8 uJ
-     - 77.9 uJ
+     - 99.8 uJ, 114.0 uJ on the own count
+     - 77.9 uJ, 87.8 uJ on the own count
    * - clock gates
      - 147 (60 RTL, 87 inferred)
      - 150 (63 RTL, 87 inferred)

@@ -360,3 +360,26 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360 / 1,072,218
      - ``r33_clean_rebuild.rst``
+   * - 35
+     - 7cf1396
+     - sign-off's macro power traced by condition (product of duties confirmed); own count of
+       the nine macros for 1.0 to 2.0: 50.402 / 50.743 / 46.098 / 56.613 mW against
+       sign-off's 44.695 / 45.037 / 40.391 / 50.223
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r35_macro_power.rst``
+   * - 36
+     - 7cf1396
+     - IR on five chip grids for 1.0 to 2.0 at the own count's power: at most 0.561% (2.0,
+       ``south``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r36_ir_own_power.rst``

@@ -105,7 +105,7 @@ release 1.2's own, set in run 20 before its first layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power on the sustained workload | goal 42.50 mW (ceiling 42.8, aim 40.5) | 40.391 mW (1.1: 45.037) | 23 |
+| power on the sustained workload | goal 42.50 mW (ceiling 42.8, aim 40.5), on sign-off's figure | 40.391 mW (1.1: 45.037); own count of the macros 46.098 mW (50.743) | 23, 35 |
 | core clock, three modes and corners | 118 MHz (8.474 ns) | setup slack +1.211 ns (1.1: +0.613) | 23 |
 | hold, three modes and corners | 0 ns | +0.065 ns (1.1: +0.101) | 23 |
 | banned cells in every netlist | 0 | 0 (synthesis, every flow netlist and DEF) | 22 |
@@ -132,7 +132,7 @@ its first layout of the patched RTL.
 | target | limit | measured (1.2) | run |
 |---|---|---|---|
 | frame time, eight cameras at 128 centroids | 200,000 cycles | 182,941 (291,699) | 28, 30 |
-| power on the sustained workload | goal 51.0 mW | 50.223 mW (40.391); 77.9 uJ a frame (99.8) | 30 |
+| power on the sustained workload | goal 51.0 mW, on sign-off's figure | 50.223 mW (40.391); 77.9 uJ a frame (99.8); own count of the macros 56.613 mW (46.098), 87.8 uJ (114.0) | 30, 35 |
 | core clock, three modes and corners | 118 MHz (8.474 ns) | setup slack +0.547 ns (+1.211) | 30 |
 | hold, three modes and corners | 0 ns | +0.058 ns (+0.065) | 30 |
 | candidate bank read to match flag | 7 cycles | 7 | 30 (latency bench) |
@@ -148,6 +148,35 @@ its first layout of the patched RTL.
 | RTL coverage | 90% lines and branches | 99.83% lines, 99.02% branches | 30 |
 | mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor found equivalent by reasoning and simulation, an open item), 20 of 20 of control | 30 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes, the kit's extra DRC rules included) | 30 |
+
+## Power on two counts
+
+Sign-off's power check takes the probability of each power condition of a macro's Liberty
+model as the product of its pins' duties. A macro's memory enable and read enable are
+nearly the same signal, and on the banks' port B they are one net, so sign-off counts a read
+in d x d of the cycles instead of d, and an idle condition that never holds in d (1 - d).
+Run 35 traced this term by term for the banks of 1.2 and 2.0, the calibration RAM and the
+position table of 2.0: the product of duties gives each instance's figure in sign-off's
+table to the fifth decimal of a milliwatt. The project's own count (`scripts/macro_power.py`,
+run after each release's sign-off) counts the clock edges of the workload's waveform at
+which each condition holds and replaces sign-off's share for the nine macros, keeping the
+rest of sign-off's figure.
+
+| release | sign-off (mW) | own count (mW) | energy a frame, sign-off / own (uJ) | goal | run |
+|---|---|---|---|---|---|
+| 1.0 | 44.695 | 50.402 | 110.5 / 124.6 | - | 35 |
+| 1.1 | 45.037 | 50.743 | 111.3 / 125.4 | - | 35 |
+| 1.2 | 40.391 | 46.098 | 99.8 / 114.0 | 42.50 mW on sign-off's figure | 35 |
+| 2.0 | 50.223 | 56.613 | 77.9 / 87.8 | 51.0 mW on sign-off's figure | 35 |
+
+The own count is the power that chip integration budgets (integration notes, section Power
+for the chip's budget). The goals of 1.2 and 2.0 were set on sign-off's figure, from sign-off
+figures of earlier layouts that carry the same under-count, so each goal stays judged on
+sign-off's figure, where both passed, and neither moves. Measured one way throughout, 1.2
+saves 4.65 mW on 1.1 on either count: 10.3% of sign-off's figure and 9.2% of the own. At the
+own count's power (the differences passed to sign-off's power and drop checks through
+`[power] macro_mw` in scratch configurations) the static IR drop stays at most 0.561% on the
+coarsest chip grid, for 2.0 (run 36).
 
 ## Building and testing
 
@@ -398,12 +427,13 @@ What follows is what the checks do not cover, or a figure that misses an estimat
 - The scan chains of 1.2 are new but for chain 5's ends; no test patterns come with the block.
 - `make signoff` checks the DEFs of 1.0, 1.1 and 1.2 by digest; their GDS files differ
   between builds only in their time stamps.
-- Sign-off's power takes the probability of a macro's access condition as the product of
-  the duties of its memory enable and read enable, which are one signal on the banks' port
-  B. A count linear in the read rate would give each bank about 1.6 times sign-off's figure
-  at four lanes and 2.6 times at two, so the macro power of every release leans low, and
-  more so at two lanes. The goals are judged on sign-off's figure; the estimate of 2.0's
-  goal scaled the macros linearly and came out 2.63 mW under sign-off's (run 30).
+- Sign-off's power check counts a macro's power conditions with the product of its pins'
+  duties, which undercounts every macro whose enables move together: 5.7 to 6.4 mW (12.7 to
+  14.1%) in releases 1.0 to 2.0 (run 35). The figures on both counts are in section Power on
+  two counts; the goals stay judged on sign-off's figure, and releases 1.0 to 2.0 keep their
+  configurations, so their sign-off figures still carry the under-count. It is a fault of
+  the check, not of the design; no check of any release fails on it, so no pending row names
+  it.
 - Release 2.0's core tree reaches its centroid input registers over 0.251 ns at the slow
   corner (1.2: 0.051 ns), and its port budgets count from the mean arrival as before
   (integration notes, section Release 2.0).
