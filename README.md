@@ -192,7 +192,8 @@ the chain-end check, the bad inputs of its two own checks, its layout to GDS wit
 hand-off and the bad inputs of its read-backs, and for release 2.0 the RTL checks of its
 configuration on the four-lane copy, the case compare, the gating check, its flow through
 global placement with the early sign-off and the floorplan check, and the bad inputs of the
-case compare, the chain-end and the gating checks. `.ci/run` installs what a fresh machine
+case compare, the chain-end and the gating checks, and the bad inputs of the macro power
+count. `.ci/run` installs what a fresh machine
 lacks and calls it.
 
 `make signoff` builds every stage of release 1.0 to GDS, runs the project's own checks and
@@ -201,7 +202,10 @@ ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`, checks that t
 1.0 and 1.1 equal those of runs 13 and 18, builds release 1.2 and runs its own checks and
 the whole sign-off of `signoff/mre_lp.toml`, checks the DEF of 1.2 against run 24 with those
 of 1.0 and 1.1 (`make release-defs`), and last builds release 2.0 and runs its own checks and
-the whole sign-off of `signoff/mre_l4.toml`. Other targets of release
+the whole sign-off of `signoff/mre_l4.toml`. After each release's sign-off the own count of
+macro power runs on its workload waveform and sign-off's power folder (`make macro-power`,
+`eco-macro-power`, `lp-macro-power`, `l4-macro-power`, with the report in
+`build/power/RELEASE/`). Other targets of release
 1.0: `make synth`, `make place`, `make sim-bench` (every bench run in both simulators),
 `make sim-latency`, `make clock-insertion` (insertion delay and skew at the port registers),
 `make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole
