@@ -383,3 +383,15 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r36_ir_own_power.rst``
+   * - 37
+     - 7cf1396
+     - power split of the 2.0 layout with the macros at their simulated rate (56.613 mW);
+       75.3% of bank reads are of claimed candidates; 2.1's goal of 48.0 mW set before any
+       2.1 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r37_split_2_0_corrected.rst``
