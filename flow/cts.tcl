@@ -15,7 +15,7 @@ if {$flow_variant eq "lp"} {
     }
     # Release 2.0 also holds a buffer that placement put alone on a port's net, which the
     # port then keeps in place of a port buffer.
-    set alone [expr {$flow_derivative eq "l4" && [llength [$net getITerms]] == 1}]
+    set alone [expr {$flow_derivative in {l4 lp4} && [llength [$net getITerms]] == 1}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ([regexp {^(input|output)[0-9]+$} [$inst getName]] || $alone)} {

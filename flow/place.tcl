@@ -15,7 +15,7 @@ if {$flow_variant eq "lp"} {
 }
 # Release 2.0: the lanes, their registers and the logic that feeds only them, stay in a
 # region of their own, so that the placer does not spread them into the bank channels.
-if {$flow_derivative eq "l4"} {
+if {$flow_derivative in {l4 lp4}} {
   source $flow_dir/lanes.tcl
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

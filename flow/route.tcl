@@ -14,7 +14,7 @@ write_summary $build_dir/7_route_global.rpt
 # repair on the global routes
 # Release 2.0 repairs drive limits with a margin, since the detailed route of a net that
 # crosses a macro comes out longer than its global route (run 30).
-if {$flow_derivative eq "l4"} {
+if {$flow_derivative in {l4 lp4}} {
   repair_design -slew_margin $l4_route_slew_margin -cap_margin $l4_route_slew_margin
 } else {
   repair_design

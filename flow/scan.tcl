@@ -235,7 +235,21 @@ if {[placed_flops_exist] && ![already_stitched]} {
 
   # Release 2.0 picks every cut at once, among the unit boundaries near each bound, so that
   # all chains, fixed ends included, fall within two flops of each other where the units allow.
-  if {$flow_derivative eq "l4"} {
+  if {$flow_derivative in {l4 lp4}} {
+    # Release 2.1 may cut inside a run of followers where no cut between units gives chains
+    # within two flops; the follower at such a cut then takes its scan input from the chain.
+    set passes [list $units]
+    if {$flow_derivative eq "lp4"} {
+      set single {}
+      foreach entry $units {
+        foreach inst [lindex $entry 2] {
+          lappend single [lreplace $entry 2 2 [list $inst]]
+        }
+      }
+      lappend passes $single
+    }
+    foreach pass $passes {
+    set units $pass
     set prefix {0}
     foreach entry $units {
       lappend prefix [expr {[lindex $prefix end] + [llength [lindex $entry 2]]}]
@@ -268,8 +282,12 @@ if {[placed_flops_exist] && ![already_stitched]} {
       }
       if {[dict exists $reached $last]} {
         set found [dict get $reached $last]
-        puts "scan: strips cut with chains of $floor to [expr {$floor + 2}] flops"
+        puts "scan: strips cut with chains of $floor to [expr {$floor + 2}] flops, units of [llength $units]"
       }
+    }
+    if {[llength $found]} {
+      break
+    }
     }
     if {![llength $found]} {
       error "scan: no cut of the strips gives chains within two flops of each other"
@@ -282,7 +300,7 @@ if {[placed_flops_exist] && ![already_stitched]} {
     }
   }
 
-  if {$flow_derivative ne "l4"} {
+  if {$flow_derivative ni {l4 lp4}} {
     set strips {}
     set strip {}
     set count 0

@@ -125,13 +125,14 @@ set lp_tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # release 2.0 (four lanes): settings that only the derivative l4 reads, on top of those of lp
 set flow_derivative [expr {[info exists ::env(FLOW_DERIVATIVE)] ? $::env(FLOW_DERIVATIVE) : ""}]
-if {$flow_derivative ni {"" l4}} {
-  error "flow derivative is l4 or none, not $flow_derivative"
+if {$flow_derivative ni {"" l4 lp4}} {
+  error "flow derivative is l4, lp4 or none, not $flow_derivative"
 }
-if {$flow_derivative eq "l4" && $flow_variant ne "lp"} {
-  error "the derivative l4 runs as the variant lp, not $flow_variant"
+if {$flow_derivative in {l4 lp4} && $flow_variant ne "lp"} {
+  error "the derivative $flow_derivative runs as the variant lp, not $flow_variant"
 }
-if {$flow_derivative eq "l4"} {
+# release 2.1 (lp4) takes every setting of 2.0 and adds its own below them
+if {$flow_derivative in {l4 lp4}} {
   # region of the lanes in um, east of channel A's mouth (physical plan, section Release 2.0)
   set l4_lane_region {775.0 230.0 1250.0 880.0}
   # margin in percent on slew and capacitance limits in the repair after global routing
