@@ -30,6 +30,7 @@ include $(wildcard tools/*.mk)
 -include eco/eco.mk
 -include lp/lp.mk
 -include l4/l4.mk
+-include lp4/lp4.mk
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_FINAL ?= gds
 PLACED_DB := $(FLOW_BUILD)/4_place_global.odb
@@ -167,7 +168,7 @@ signoff-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The DEFs of releases 1.0, 1.1 and 1.2 must equal those of runs 13, 18 and 24, since the
+# The DEFs of releases 1.0, 1.1, 1.2 and 2.0 must equal those of runs 13, 18, 24 and 31, since the
 # switches of 1.2 and 2.0 sit in scripts that the earlier releases read too.
 release-defs:
 	sha256sum -c runs/release_defs.sha256

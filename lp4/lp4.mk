@@ -1,0 +1,115 @@
+# release 2.1: power recovery of the four-lane part, a new layout of 2.0's function
+# Its copy of the sources takes the patches of the ECO and of 2.0 and then its own, and the
+# cases are made again by the copied model. Synthesis and layout start from 2.0's settings.
+
+LP4_BUILD := $(BUILD)/lp4
+LP4_SRC := $(LP4_BUILD)/src
+LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch
+LP4_RTL_FILES := $(patsubst rtl/%,$(LP4_SRC)/rtl/%,$(RTL_FILES))
+LP4_DESIGN := $(LP4_BUILD)/design.json
+LP4_CONFIG := signoff/mre_lp4.toml
+LP4_SYNTH_DIR := $(LP4_BUILD)/synth
+LP4_SYNTH_NETLIST := $(LP4_SYNTH_DIR)/mre.v
+LP4_FLOW := $(LP4_BUILD)/flow
+.PHONY: lp4-src lp4-case-compare lp4-signoff-rtl lp4-synth lp4-place-global lp4-place lp4-gds lp4-check-floorplan \
+  lp4-signoff-early lp4-gating-check lp4-frame-split lp4-side-by-side lp4-side-by-side-bad-input
+
+lp4_lanes = $(shell sed -n 's/^  parameter int LANES = \([0-9]*\)$$/\1/p' $(LP4_SRC)/rtl/mre.sv)
+
+# patched copy of the frozen sources, with its cases made again by the patched model
+$(LP4_BUILD)/src.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES) $(ECO_COPIED_FILES) scripts/eco_design.py,$(ECO_COPIED))
+
+$(LP4_DESIGN): $(LP4_BUILD)/src.sha
+	rm -rf $(LP4_SRC)
+	mkdir -p $(LP4_SRC)/tests
+	cp -r rtl tb model design.json $(LP4_SRC)/
+	cp -r tests/cases $(LP4_SRC)/tests/
+	for patch in $(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES); do patch -p1 -s -d $(LP4_SRC) < $$patch || exit 1; done
+	python3 $(LP4_SRC)/model/gen_cases.py > $(LP4_BUILD)/gen_cases.log 2>&1 || { tail -n 20 $(LP4_BUILD)/gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py $(LP4_SRC)/design.json $(LP4_SRC) $@
+
+lp4-src: $(LP4_DESIGN)
+
+# the cases of 2.1 are 2.0's, byte for byte
+lp4-case-compare: $(LP4_DESIGN) $(L4_DESIGN)
+	@diff -r $(L4_SRC)/tests/cases $(LP4_SRC)/tests/cases && echo "the cases of 2.1 equal 2.0's"
+
+lp4-signoff-rtl: $(LP4_DESIGN)
+	signoff run $(LP4_CONFIG) --only lock,design,bench --out $(LP4_BUILD)/signoff_rtl
+
+lp4-synth: $(LP4_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP4_SYNTH_DIR) RTL_FILES="$(LP4_RTL_FILES)" LANES=$(lp4_lanes) \
+	  SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
+	@grep -h "SEQ-011" $(LP4_SYNTH_DIR)/synth.log
+
+lp4_make = $(MAKE) --no-print-directory FLOW_BUILD=$(LP4_FLOW) FLOW_NETLIST=$(LP4_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_DERIVATIVE=lp4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+
+lp4-gating-check: lp4-synth
+	@python3 scripts/gating_check.py $(LP4_SYNTH_NETLIST) --synthesis
+
+lp4-place-global: lp4-synth
+	@$(lp4_make) place-global
+
+lp4-place: lp4-synth
+	@$(lp4_make) place
+
+lp4-gds: lp4-synth
+	@$(lp4_make) gds
+	@python3 scripts/gating_check.py $(LP4_FLOW)/8_final.v
+
+lp4-check-floorplan: lp4-synth
+	@$(lp4_make) check-floorplan
+
+lp4-signoff-early: lp4-place-global
+	signoff run $(LP4_CONFIG) --early $(LP4_FLOW)/4_place_global.def --out $(LP4_BUILD)/signoff_early
+
+lp4-frame-split: $(LP4_DESIGN)
+	$(call frame_split,$(LP4_SRC),$(LP4_BUILD)/split)
+
+# every bench run on 2.0's copy and on 2.1's, outputs compared at every edge of clk and pclk;
+# the skipped reads change macro enables that no register-by-register proof relates to 2.0
+lp4-side-by-side: $(LP4_DESIGN) $(L4_DESIGN)
+	@tools/side_by_side.sh $(L4_SRC) $(LP4_SRC) $(LP4_BUILD)/side "$(SIM_MODELS)"
+
+# the compare must fail on a copy whose outputs differ: 2.0 against 1.1's two lanes
+lp4-side-by-side-bad-input: $(ECO_DESIGN) $(L4_DESIGN)
+	@if tools/side_by_side.sh $(L4_SRC) $(ECO_SRC) $(LP4_BUILD)/side_bad "$(SIM_MODELS)" "+test=workload"; then \
+	  echo "side by side passed two copies with different outputs"; exit 1; fi
+	@echo "the side-by-side compare failed on copies with different outputs, as it must"
+
+# macro power at the workload's clock edges, and the macro correction that sign-off takes
+LP4_MACRO_MW := signoff/mre_lp4_macro.toml
+LP4_SIGNOFF ?= $(BUILD)/signoff/mre-lp4
+.PHONY: lp4-macro-power lp4-macro-mw lp4-macro-mw-check lp4-macro-mw-bad-input
+$(POWER_BUILD)/lp4/inputs.sha: FORCE
+	$(call stamp,$@,$(LP4_BUILD)/src.sha $(MACRO_TRACE),lp4)
+
+$(POWER_BUILD)/lp4/workload.vcd: $(POWER_BUILD)/lp4/inputs.sha $(LP4_DESIGN)
+	$(call macro_waveform,$(LP4_RTL_FILES),$(LP4_SRC),$(POWER_BUILD)/lp4)
+
+lp4-macro-power: $(POWER_BUILD)/lp4/workload.vcd
+	$(call macro_power,$<,$(LP4_SIGNOFF),$(POWER_BUILD)/lp4)
+
+# writes the committed correction from the count (make lp4-macro-mw, then commit it)
+lp4-macro-mw: lp4-macro-power
+	cp $(POWER_BUILD)/lp4/macro_mw.toml $(LP4_MACRO_MW)
+
+# the committed correction must equal what the count gives now
+lp4-macro-mw-check: lp4-macro-power
+	@cmp $(POWER_BUILD)/lp4/macro_mw.toml $(LP4_MACRO_MW) \
+	  || { echo "$(LP4_MACRO_MW) no longer matches the workload's count; make lp4-macro-mw"; exit 1; }
+	@echo "$(LP4_MACRO_MW) matches the workload's count"
+
+# one changed entry must fail the check
+lp4-macro-mw-bad-input: lp4-macro-power
+	@sed 's/= \([0-9]\)\./= 9\1./' $(LP4_MACRO_MW) > $(POWER_BUILD)/lp4/macro_mw_bad.toml
+	@if cmp -s $(POWER_BUILD)/lp4/macro_mw.toml $(POWER_BUILD)/lp4/macro_mw_bad.toml; then \
+	  echo "the macro correction check passed a changed entry"; exit 1; fi
+	@echo "the macro correction check failed on a changed entry, as it must"
+
+# insertion delay and spread at the port registers, one corner a session
+.PHONY: lp4-clock-insertion
+lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
+	@$(lp4_make) clock-insertion
