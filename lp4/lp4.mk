@@ -4,7 +4,7 @@
 
 LP4_BUILD := $(BUILD)/lp4
 LP4_SRC := $(LP4_BUILD)/src
-LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch
+LP4_PATCHES ?= lp4/claimed.patch
 LP4_RTL_FILES := $(patsubst rtl/%,$(LP4_SRC)/rtl/%,$(RTL_FILES))
 LP4_DESIGN := $(LP4_BUILD)/design.json
 LP4_CONFIG := signoff/mre_lp4.toml
