@@ -4,7 +4,7 @@
 
 LP4_BUILD := $(BUILD)/lp4
 LP4_SRC := $(LP4_BUILD)/src
-LP4_PATCHES ?= lp4/claimed.patch
+LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch
 LP4_RTL_FILES := $(patsubst rtl/%,$(LP4_SRC)/rtl/%,$(RTL_FILES))
 LP4_DESIGN := $(LP4_BUILD)/design.json
 LP4_CONFIG := signoff/mre_lp4.toml
@@ -12,7 +12,7 @@ LP4_SYNTH_DIR := $(LP4_BUILD)/synth
 LP4_SYNTH_NETLIST := $(LP4_SYNTH_DIR)/mre.v
 LP4_FLOW := $(LP4_BUILD)/flow
 .PHONY: lp4-src lp4-case-compare lp4-signoff-rtl lp4-synth lp4-place-global lp4-place lp4-gds lp4-check-floorplan \
-  lp4-signoff-early lp4-gating-check lp4-frame-split lp4-side-by-side lp4-side-by-side-bad-input
+  lp4-signoff-early lp4-gating-check lp4-frame-split lp4-side-by-side lp4-side-by-side-bad-input lp4-gating-equiv
 
 lp4_lanes = $(shell sed -n 's/^  parameter int LANES = \([0-9]*\)$$/\1/p' $(LP4_SRC)/rtl/mre.sv)
 
@@ -113,3 +113,70 @@ lp4-macro-mw-bad-input: lp4-macro-power
 .PHONY: lp4-clock-insertion
 lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
 	@$(lp4_make) clock-insertion
+
+# the project's own checks of the 2.1 layout, as for release 2.0
+LP4_OWN_BUILD := $(LP4_BUILD)/own
+LP4_OWN := lp-pins lp4-power-sources lp4-banned-check lp4-hold-share lp4-utilization lp4-scan-sim lp4-xcheck \
+  lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare
+.PHONY: lp4-own signoff-lp4 $(LP4_OWN)
+
+lp4-power-sources: $(LP4_FLOW)/8_final.odb
+	@for grid in $(POWER_GRIDS); do \
+	  python3 scripts/power_sources.py --grid $$grid $(LP4_FLOW)/8_final.def $(LP4_BUILD)/power_sources_$$grid.toml || exit 1; \
+	  cmp -s $(LP4_BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the 2.1 layout's straps"; exit 1; }; \
+	done
+
+lp4-banned-check: $(BANNED_LIST) $(LP4_FLOW)/8_final.odb
+	tclsh scripts/banned_report.tcl $(BANNED_LIST) $(LP4_SYNTH_NETLIST) $(wildcard $(LP4_FLOW)/*.v $(LP4_FLOW)/*.def)
+
+lp4-hold-share: $(LP4_FLOW)/8_final.odb
+	@$(lp4_make) hold-share
+
+lp4-utilization: $(LP4_FLOW)/8_final.odb
+	@$(lp4_make) utilization
+
+lp4-scan-sim: $(LP4_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LP4_FLOW)/8_final.v OWN_BUILD=$(LP4_OWN_BUILD)
+
+lp4-xcheck: $(LP4_DESIGN)
+	@$(MAKE) --no-print-directory xcheck RTL_FILES="$(LP4_RTL_FILES)" OWN_BUILD=$(LP4_OWN_BUILD)
+
+lp4-xcheck-netlist: $(LP4_FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(LP4_FLOW)/8_final.v OWN_BUILD=$(LP4_OWN_BUILD)
+
+lp4-sim-latency: $(LP4_DESIGN)
+	@$(MAKE) --no-print-directory sim-latency RTL_FILES="$(LP4_RTL_FILES)" SIM_BUILD=$(LP4_BUILD)/tb
+
+lp4-gating-final: $(LP4_FLOW)/8_final.odb
+	@python3 scripts/gating_check.py $(LP4_FLOW)/8_final.v
+
+lp4-chain-ends: lp4-scan-sim
+	@python3 scripts/chain_ends.py $(LP4_OWN_BUILD)/scan/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
+	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
+
+lp4-own:
+	@mkdir -p $(LP4_BUILD)
+	@passed=0; failed=0; \
+	for step in $(LP4_OWN); do \
+	  if $(MAKE) --no-print-directory $$step > $(LP4_BUILD)/own_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$step passed"; \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; tail -n 20 $(LP4_BUILD)/own_$$step.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the sign-off of release 2.1, after those of 1.0 to 2.0, then its macro count and correction check
+signoff-lp4: lp4-gds
+	$(MAKE) --no-print-directory lp4-own
+	signoff run $(LP4_CONFIG)
+	$(MAKE) --no-print-directory lp4-macro-mw-check
+
+# the gating patch on 2.0's copy, proved equal to it register by register with the gates
+# taken as enables; the claimed-read patch is beyond such a proof (lp4-side-by-side)
+.PHONY: lp4-gating-equiv
+lp4-gating-equiv: $(L4_DESIGN)
+	@rm -rf $(LP4_BUILD)/gating_only
+	@mkdir -p $(LP4_BUILD)/gating_only
+	@cp -r $(L4_SRC)/rtl $(LP4_BUILD)/gating_only/
+	@patch -p1 -s -d $(LP4_BUILD)/gating_only < lp4/gating.patch
+	@THREADS=4 tools/lp4_gating_equiv.sh $(L4_SRC) $(LP4_BUILD)/gating_only $(LP4_BUILD)/gating_equiv
