@@ -360,6 +360,19 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360 / 1,072,218
      - ``r33_clean_rebuild.rst``
+   * - 34
+     - a3c27f6
+     - proof on 2.0's surviving mutant ``u_group.member[59]``: k-induction at depth 2 passes
+       at the outputs of the group, table, triangulation, fetch and bank core (835 s), with
+       two guarantees proved apart; a mutant that changes outputs fails it; the pins of
+       ``mre`` are not reached
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r34_member59_proof.rst``
    * - 35
      - 7cf1396
      - sign-off's macro power traced by condition (product of duties confirmed); own count of

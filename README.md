@@ -448,8 +448,13 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   fetches nor releases camera 0 through it. A side-by-side simulation of the RTL and a copy
   with the mutation made by hand, over all 12 bench runs, found the outputs equal cycle for
   cycle while the mutation reached the group table 737 times. Sign-off's proof of
-  equivalence reached no verdict in its time limit, so the mutant counts as caught by no test,
-  and no formal proof was run.
+  equivalence reached no verdict in its time limit. A proof by k-induction at depth 2
+  (`tests/proof/run.sh`, run 34) shows the mutant's outputs equal to the design's at the
+  outputs of a core of the group builder, group table, triangulation, view fetch and the four
+  banks, with two guarantees of the line unit and triangulation proved apart and a mutant
+  that changes outputs failing the same proof. It does not reach the pins of `mre`, joins its
+  three proofs by hand, and takes the macros' read data as equal in both copies, so the
+  mutant still counts as caught by no test.
 - The triangulation patch of 2.0 was not applied to 1.2, which keeps its 291,699-cycle frame;
   at two lanes the workload alone gave 268,085 cycles with it (run 28).
 - The trial layouts that chose the lane region (run 29) were made on the release RTL before
