@@ -181,13 +181,16 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-lp
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-l4
+	$(MAKE) --no-print-directory signoff-lp4
 
 # every ci step runs, and the run fails if any of them failed
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
   eco-signoff-rtl lp-signoff-rtl lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
   lp-gds lp-handoff-bad-input-check \
   l4-signoff-rtl l4-case-compare l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check \
-  macro-power-bad-input-check
+  macro-power-bad-input-check \
+  lp4-signoff-rtl lp4-case-compare lp4-gating-check lp4-gating-equiv lp4-place-global lp4-signoff-early lp4-check-floorplan \
+  lp4-side-by-side-bad-input lp4-random-starts-bad-input
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -402,3 +402,109 @@ the line coefficients fanning out to four lanes if the lanes split toward both c
 calibration RAM's share between the line unit and triangulation (4,158 refused requests of
 triangulation in the worst frame, run 28); and the time of ``make signoff`` with four
 releases.
+
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery of the four-lane part, a new layout of 2.0's function in
+1.1's outline and pins, with every macro counted at its simulated rate. Its plan, with the
+count of the macros' power in releases 1.0 to 2.0, was reviewed by working cases through
+it before the work; a first plan for a compact outline was dropped by that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The goals of 1.2 (42.50 mW) and 2.0 (51.0 mW) were set from sign-off figures that
+       count the macros low; judged on a corrected count both would miss, from mixing two
+       measures, while their DEFs are held by digest.
+     - serious
+     - Each goal is judged on the figure it was set on; the own count stands beside
+       sign-off's for every release as the power to budget. 2.1's goal is set on the
+       corrected count, from a split on it, before its first layout.
+     - run 35 (trace of a bank of 1.2 and 2.0, the calibration RAM and a track table by
+       condition; the own count of 1.0 to 2.0); ``make macro-power-bad-input-check`` in
+       CI; run 37 (2.1's goal)
+   * - C2
+     - A compact outline starts at 65.6% instead of the requirements' 52%, and a
+       proportional keep-out lets the tables overlap the PLL.
+     - serious
+     - The compact outline was dropped; 2.1 keeps 1.1's outline and pins.
+     - none needed; sign-off's frozen check of 2.1 holds 1.1's outline and pins
+   * - C3
+     - A spare flip-flop with its clock tied is an unclocked register.
+     - moderate
+     - 2.1 takes no spare cells (C8).
+     - sign-off's constraint check on 2.1 (run 38)
+   * - C4
+     - The compact plan's usable core and density were miscounted.
+     - minor
+     - Moot; 2.1's figures are those of its own netlist in 1.1's outline.
+     - the floorplan check of 2.1 (``make lp4-check-floorplan``, in CI)
+   * - C5
+     - A clock gate with its enable tied low is a constant clock to the timer in every
+       mode, so spare flops behind it are unclocked.
+     - serious
+     - No spare flops or cells; every RTL gate of 2.1 has a functional enable and its test
+       enable on ``scan_en``.
+     - sign-off's constraint check (no unclocked register in any mode); the gating check
+       of the final netlist (``make lp4-gating-final``)
+   * - C6
+     - The track tables and the calibration RAM are counted low as the banks are.
+     - moderate
+     - The own count covers all nine macros; from 2.1 on each macro's difference is passed
+       to sign-off through ``[power] macro_mw`` from a file generated from 2.1's workload
+       (``signoff/mre_lp4_macro.toml``), checked against the simulation.
+     - run 35 (the table by instance); ``make lp4-macro-mw-check`` after 2.1's sign-off,
+       seen to fail on a changed entry (``make lp4-macro-mw-bad-input``)
+   * - C7
+     - Two candidates could not deliver as stated: every lane slot reads a real
+       candidate, and holding calibration words costs far more than it saves.
+     - moderate
+     - Calibration refetch removal dropped; the bank candidate recast as skipping reads of
+       claimed candidates, counted on the bench first (75.3% of the reads); the track
+       tables' reads added to the split.
+     - run 37 (the split on the corrected count and the claimed share)
+   * - C8
+     - Spare gates with tied inputs have constant outputs, and the requirements have every
+       cell serve the function.
+     - moderate
+     - 2.1 takes no spare cells.
+     - none needed
+   * - C9
+     - Sign-off compares 2.1 only with its own RTL, so "bit for bit with 2.0" would rest on
+       the bench alone, and skipped reads change macro enables that no register-by-register
+       proof relates to 2.0.
+     - minor
+     - The gating patch is proved against 2.0's copy register by register with the gates
+       taken as enables; the claimed-read and reset patches run beside 2.0's copy over every
+       bench run with outputs compared at every edge.
+     - ``make lp4-gating-equiv`` (in CI) and ``make lp4-side-by-side`` (among 2.1's own
+       checks; its bad input in CI), run 38
+
+One fault outside the review came to light at 2.1's first whole sign-off (run 38). The
+mutation check's run without a mutant, on the RTL as Yosys reads it and from a random start,
+refused the first calibration write. Each register behind an RTL clock gate with an
+asynchronous reset kept its start value wherever the simulated core reset was low from the
+first instant, since the reset then has no falling edge and the gated clock no edge either.
+Release 2.0 carries the fault in its configuration registers and claimed words (50 of 192
+runs from random starts fail on its copy), and 2.1's gating patch had added it to the frame
+cycle count. It is a fault of simulation only, because in silicon the reset acts at its
+level, but a chip's own simulations start the same way. 2.1's reset patch enables each such
+gate during reset, and ``make lp4-random-starts`` runs every bench run from 16 random starts
+(192 runs, all pass on 2.1; its bad input, 2.0's copy, fails in CI). The equivalence checker
+cannot cover that patch, since it compares each register's next state without the reset's
+precedence, and the enables differ only while the reset holds the registers (1,813
+differing points); the side-by-side compare with 2.0's copy covers it with the claimed-read
+patch.
+
+Two doubtful points were answered by the layout: the gated groups of the track unit cost no
+slack (setup +1.44 ns at global route), and the core tree held every port group within
+0.10 ns at the slow corner without per-group skew control (run 38). The time of ``make
+signoff`` over five releases was not measured in this work (see the README's open items).

@@ -113,3 +113,23 @@ requests the calibration rows of the next view as the current view frees them, s
 taken and a full bit for each of the three rows of P. The register unit clocks its
 configuration and interrupt-enable registers through an ``mre_clock_gate`` opened by
 ``start``, the first cycle of an APB access in the core domain.
+
+Release 2.1 keeps 2.0's function and cycle timing and changes how often the banks are read.
+The group builder gives the line unit the claimed bits of the camera whose reads issue
+(``issue_row``, a seven-to-one select of the 128-bit rows), and the line unit raises a bank's
+read enable, and its lane's operand valid, only for a candidate that is not yet claimed. A
+claimed candidate's result is thrown away by the lookup at the end of the search pipeline in
+any case, and a claim is cleared only at a frame's start or in the boundary's apply state,
+after the camera's last result has left the pipeline, so no result that the lookup keeps
+changes. On the workload 75% of the bank reads were of claimed candidates (run 37). A lane
+whose read is skipped sees the bank's last read data with its operand valid low, so it never
+matches. The widest rarely loaded register groups on free clock leaves are clocked through
+``mre_clock_gate`` with their load condition as the enable. The two skid-buffer entries of
+the ingest unit are packed vectors, since each entry now loads on a clock of its own.
+
+Every gated group with an asynchronous reset (the configuration registers, the frame cycle
+count and the claimed and released words of the group builder) also has its clock enabled
+while the core reset is asserted. In silicon the reset clears these registers at any level,
+but a simulation whose core reset is low from its first instant has no falling edge to act
+on, and then only a clock edge applies it. Release 2.0 left ENABLE at a random start value
+in such a simulation and refused every calibration access.

@@ -4,7 +4,7 @@
 
 LP4_BUILD := $(BUILD)/lp4
 LP4_SRC := $(LP4_BUILD)/src
-LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch
+LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch lp4/reset.patch
 LP4_RTL_FILES := $(patsubst rtl/%,$(LP4_SRC)/rtl/%,$(RTL_FILES))
 LP4_DESIGN := $(LP4_BUILD)/design.json
 LP4_CONFIG := signoff/mre_lp4.toml
@@ -79,6 +79,18 @@ lp4-side-by-side-bad-input: $(ECO_DESIGN) $(L4_DESIGN)
 	  echo "side by side passed two copies with different outputs"; exit 1; fi
 	@echo "the side-by-side compare failed on copies with different outputs, as it must"
 
+# every bench run from sixteen random starts; 2.0's copy fails them, since its gated
+# configuration registers keep a random ENABLE where the reset is low from the start
+LP4_SEEDS ?= 16
+.PHONY: lp4-random-starts lp4-random-starts-bad-input
+lp4-random-starts: $(LP4_DESIGN)
+	@tools/random_starts.sh $(LP4_SRC) $(LP4_BUILD)/random_starts "$(SIM_MODELS)" $(LP4_SEEDS)
+
+lp4-random-starts-bad-input: $(L4_DESIGN)
+	@if tools/random_starts.sh $(L4_SRC) $(LP4_BUILD)/random_starts_bad "$(SIM_MODELS)" $(LP4_SEEDS); then \
+	  echo "random starts passed 2.0's copy"; exit 1; fi
+	@echo "random starts failed on 2.0's copy, as it must"
+
 # macro power at the workload's clock edges, and the macro correction that sign-off takes
 LP4_MACRO_MW := signoff/mre_lp4_macro.toml
 LP4_SIGNOFF ?= $(BUILD)/signoff/mre-lp4
@@ -117,7 +129,7 @@ lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
 # the project's own checks of the 2.1 layout, as for release 2.0
 LP4_OWN_BUILD := $(LP4_BUILD)/own
 LP4_OWN := lp-pins lp4-power-sources lp4-banned-check lp4-hold-share lp4-utilization lp4-scan-sim lp4-xcheck \
-  lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare
+  lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare lp4-side-by-side lp4-gating-equiv lp4-random-starts
 .PHONY: lp4-own signoff-lp4 $(LP4_OWN)
 
 lp4-power-sources: $(LP4_FLOW)/8_final.odb
@@ -172,7 +184,9 @@ signoff-lp4: lp4-gds
 	$(MAKE) --no-print-directory lp4-macro-mw-check
 
 # the gating patch on 2.0's copy, proved equal to it register by register with the gates
-# taken as enables; the claimed-read patch is beyond such a proof (lp4-side-by-side)
+# taken as enables. The claimed-read patch is beyond such a proof, and so is the reset patch,
+# whose enables differ only while the asynchronous reset holds their registers, which the
+# checker does not weigh (lp4-side-by-side covers both).
 .PHONY: lp4-gating-equiv
 lp4-gating-equiv: $(L4_DESIGN)
 	@rm -rf $(LP4_BUILD)/gating_only
@@ -180,3 +194,30 @@ lp4-gating-equiv: $(L4_DESIGN)
 	@cp -r $(L4_SRC)/rtl $(LP4_BUILD)/gating_only/
 	@patch -p1 -s -d $(LP4_BUILD)/gating_only < lp4/gating.patch
 	@THREADS=4 tools/lp4_gating_equiv.sh $(L4_SRC) $(LP4_BUILD)/gating_only $(LP4_BUILD)/gating_equiv
+
+# hand-off views of release 2.1 at level 2, from its layout as it stands (run make lp4-gds
+# first); its pins and functional arcs must equal 1.1's, as those of 1.2 and 2.0 do
+.PHONY: lp4-handoff
+LP4_HANDOFF := $(LP4_BUILD)/handoff
+LP4_HANDOFF_TABLES := integration_pins_2_1.inc integration_arcs_2_1.inc integration_arcs_shift_2_1.inc \
+  integration_arcs_capture_2_1.inc
+lp4_handoff_options = --no-print-directory FLOW_BUILD=$(LP4_FLOW) FLOW_NETLIST=$(LP4_SYNTH_NETLIST) FLOW_VARIANT=lp \
+  FLOW_DERIVATIVE=lp4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP4_HANDOFF) \
+  HANDOFF_MODES="func shift capture" HANDOFF_TABLES="$(LP4_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=2_1 \
+  HANDOFF_TARGET=lp4-handoff HANDOFF_LEVEL=2 SIGNOFF_CONFIG=$(LP4_CONFIG) \
+  $(addprefix -o $(LP4_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
+
+lp4-handoff:
+	@test -f $(LP4_FLOW)/mre.gds || { echo "lp4 hand-off: no $(LP4_FLOW)/mre.gds, run make lp4-gds first"; exit 1; }
+	@$(MAKE) $(lp4_handoff_options) handoff
+	@for table in pins arcs; do \
+	  sed 1d doc/integration_$${table}_1_1.inc > $(LP4_HANDOFF)/work/integration_$${table}_1_1.rows; \
+	  if sed 1d $(LP4_HANDOFF)/work/integration_$$table.inc | cmp -s - $(LP4_HANDOFF)/work/integration_$${table}_1_1.rows; then \
+	    echo "integration_$${table}_2_1.inc: rows equal to release 1.1"; \
+	  else echo "integration_$${table}_2_1.inc: rows differ from release 1.1"; exit 1; fi; \
+	done
+
+# power split of the 2.1 layout, from its sign-off's power run
+.PHONY: lp4-power-split
+lp4-power-split:
+	@python3 scripts/power_split.py $(LP4_SIGNOFF) $(LP4_FLOW)/8_final.v $(LP4_BUILD)/power_split.txt

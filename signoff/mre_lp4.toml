@@ -1,4 +1,4 @@
-include = ["signoff/mre.limits.toml", "signoff/mre_l4.limits.toml", "signoff/mre_power_$grid.toml"]
+include = ["signoff/mre.limits.toml", "signoff/mre_l4.limits.toml", "signoff/mre_power_$grid.toml", "signoff/mre_lp4_macro.toml"]
 name = "mre-lp4"
 design = "$design"
 
