@@ -136,6 +136,12 @@ puts [format "macro clocks: %d root buffers, lead %.3f ns" $delays [expr {[mean_
 detailed_placement
 estimate_parasitics -placement
 
+# Release 2.1: port groups of the core tree
+if {$flow_derivative eq "lp4"} {
+  set port_parasitics -placement
+  source $flow_dir/port_groups.tcl
+}
+
 # tree before repair
 report_clock_skew
 report_clock_latency

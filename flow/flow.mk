@@ -63,7 +63,7 @@ $(FLOW_BUILD)/5_place.sum: $(flow_common) flow/legalize.tcl FORCE
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_place.sum $(FLOW_BUILD)/4_place_global.odb
 	$(call flow_stage,4_place_global,legalize.tcl,5_place)
 
-flow_timing = flow/scenes.tcl flow/summary.tcl
+flow_timing = flow/scenes.tcl flow/summary.tcl flow/port_groups.tcl
 
 $(FLOW_BUILD)/6_cts.sum: $(flow_common) $(flow_timing) flow/cts.tcl FORCE
 	$(flow_digest)

@@ -23,6 +23,13 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# Release 2.1: port groups of the core tree again, on the global routes
+if {$flow_derivative eq "lp4"} {
+  set port_parasitics -global_routing
+  source $flow_dir/port_groups.tcl
+  check_placement
+}
 global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -congestion_report_file $build_dir/7_route_congestion.rpt
 
 # antennas

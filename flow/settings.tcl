@@ -138,3 +138,8 @@ if {$flow_derivative in {l4 lp4}} {
   # margin in percent on slew and capacitance limits in the repair after global routing
   set l4_route_slew_margin 20
 }
+if {$flow_derivative eq "lp4"} {
+  # spread of a port group's clock arrivals at the slow corner that the tree and route stages
+  # aim at, in ns, well inside the bound of 0.10 ns, since the routed tree moves them
+  set lp4_port_spread 0.03
+}
