@@ -504,7 +504,8 @@ precedence, and the enables differ only while the reset holds the registers (1,8
 differing points); the side-by-side compare with 2.0's copy covers it with the claimed-read
 patch.
 
-Two doubtful points were answered by the layout: the gated groups of the track unit cost no
-slack (setup +1.44 ns at global route), and the core tree held every port group within
-0.10 ns at the slow corner without per-group skew control (run 38). The time of ``make
-signoff`` over five releases was not measured in this work (see the README's open items).
+Two doubtful points were answered by the layouts. The gated groups of the track unit cost
+no slack (setup +1.300 ns routed, against +0.547 ns in 2.0). The core tree did not hold every
+port group within 0.10 ns by itself: the skid buffer's gated branches spread the centroid
+inputs over 0.152 ns, and the flow now balances each port group (0.099 ns at most, run 38).
+The time of ``make signoff`` over five releases is given by run 41.

@@ -119,11 +119,14 @@ release  frame      sign-off     own count   energy a frame,      energy a frame
 1.1      291,699    45.037       50.743      111.3                125.4
 1.2      291,699    40.391       46.098      99.8                 114.0
 2.0      182,941    50.223       56.613      77.9                 87.8
+2.1      182,941    40.502       40.502      62.8                 62.8
 =======  =========  ===========  ==========  ===================  ===================
 
 The power goals of releases 1.2 (42.50 mW) and 2.0 (51.0 mW) were set on sign-off's figure,
 from sign-off figures of earlier layouts that carry the same under-count, so they are judged
-on that figure and met there. They are not budgets.
+on that figure and met there. They are not budgets. Release 2.1 passes each macro's
+difference to sign-off (``signoff/mre_lp4_macro.toml``, generated from its own workload),
+so both of its figures are the same, and its goal of 48.0 mW was set on that count.
 
 Chip grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +173,9 @@ command above and the release's own configuration (``signoff/mre_eco.toml`` or
 The drop follows the power, so 1.1 is within 0.005 points of 1.0 and 1.2 is lower by up to
 0.05 points. Release 2.0 keeps the same pins and straps; its grid ``200`` was analysed in
 its whole sign-off (run 30) and the other four in run 32, at its workload power of
-50.22 mW, which takes the drop on ``south`` to 0.50%.
+50.22 mW, which takes the drop on ``south`` to 0.50%. Release 2.1 keeps them too; its grid
+``200`` was analysed in its whole sign-off and release run (runs 38 and 39) and the other
+four in run 40, all with its macro correction in, at 40.50 mW.
 
 ===========  =======  =======  ==================  ==================
 grid         release  runs     ``VDD`` drop        ``VSS`` drop
@@ -179,22 +184,27 @@ grid         release  runs     ``VDD`` drop        ``VSS`` drop
 ``200``      1.1      27       0.050% (0.61 mV)    0.047% (0.56 mV)
 ``200``      1.2      27       0.042% (0.50 mV)    0.040% (0.48 mV)
 ``200``      2.0      30       0.119% (1.43 mV)    0.094% (1.13 mV)
+``200``      2.1      38, 39   0.056% (0.67 mV)    0.063% (0.76 mV)
 ``400``      1.0      10, 12   0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.1      27       0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.2      27       0.048% (0.58 mV)    0.057% (0.68 mV)
 ``400``      2.0      32       0.136% (1.63 mV)    0.103% (1.24 mV)
+``400``      2.1      40       0.063% (0.75 mV)    0.072% (0.87 mV)
 ``800``      1.0      10, 12   0.102% (1.22 mV)    0.081% (0.98 mV)
 ``800``      1.1      27       0.102% (1.22 mV)    0.084% (1.01 mV)
 ``800``      1.2      27       0.095% (1.14 mV)    0.071% (0.86 mV)
 ``800``      2.0      32       0.162% (1.95 mV)    0.145% (1.74 mV)
+``800``      2.1      40       0.090% (1.07 mV)    0.104% (1.25 mV)
 ``edges``    1.0      10, 12   0.208% (2.50 mV)    0.200% (2.40 mV)
 ``edges``    1.1      27       0.211% (2.53 mV)    0.205% (2.46 mV)
 ``edges``    1.2      27       0.189% (2.27 mV)    0.173% (2.07 mV)
 ``edges``    2.0      32       0.249% (2.99 mV)    0.264% (3.17 mV)
+``edges``    2.1      40       0.200% (2.40 mV)    0.198% (2.37 mV)
 ``south``    1.0      10, 12   0.442% (5.30 mV)    0.423% (5.08 mV)
 ``south``    1.1      27       0.445% (5.34 mV)    0.426% (5.11 mV)
 ``south``    1.2      27       0.396% (4.75 mV)    0.376% (4.51 mV)
 ``south``    2.0      32       0.503% (6.04 mV)    0.499% (5.99 mV)
+``south``    2.1      40       0.410% (4.92 mV)    0.407% (4.89 mV)
 ===========  =======  =======  ==================  ==================
 
 At the own count's power the drop was analysed again on every grid (run 36), with each
@@ -901,3 +911,98 @@ Shift:
 Capture:
 
 .. include:: integration_arcs_capture_2_0.inc
+
+Release 2.1
+-----------
+
+Release 2.1 has 2.0's function, register map, ID word (0x4D520204), results, latency and
+frame time, in 1.1's outline, pins, keep-out, macro places, supply pins and grid, modes and
+port budgets, so the chip takes it in place of 2.0 or 1.2 without a change to its floorplan
+or budgets. Sign-off's frozen check holds the ports, pin shapes, pin order and outline to
+1.1's DEF. ``make lp4-handoff`` writes the views into ``build/lp4/handoff/`` at hand-off
+level 2 and reads each one back at all three corners; its pin table and functional arc
+table equal 1.1's row for row, and the tables of shift and capture equal 2.0's (run 38).
+
+The power to budget is 40.502 mW at the typical corner on the sustained workload, which
+is sign-off's figure and the own count alike. What changes for the chip, beside 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - power, sustained workload, typical corner, to budget
+     - 56.613 mW (own count; sign-off 50.223 mW)
+     - 40.502 mW (both counts)
+   * - energy a frame at that power
+     - 87.8 uJ (sign-off 77.9 uJ)
+     - 62.8 uJ
+   * - clock gates
+     - 150 (63 RTL, 87 inferred)
+     - 162 (75 RTL, 87 inferred)
+   * - scan chains
+     - 8, of 1,101 to 1,103 flops
+     - 8, of 1,101 to 1,103 flops
+   * - chain 5's first and last flop
+     - ``u_apb.apb_rdata[19]``, ``u_apb.apb_rdata[1]``
+     - the same
+   * - standard cells
+     - 62,359, 1,072,218 um2
+     - 64,036, 1,079,887 um2
+   * - utilization, routed
+     - 60.55%
+     - 60.77%
+   * - hold buffers
+     - 1,293 (0.92%)
+     - 1,598 (1.12%)
+   * - static IR drop, grid ``200`` and ``south``
+     - 0.119% and 0.503% (at 50.22 mW)
+     - 0.063% and 0.410% (at 40.50 mW)
+
+The chain order is new except for chain 5's ends, so a pattern generator takes it from
+``build/lp4/own/scan/chains.txt`` or traces the final netlist. In a simulation of the chip
+from a random start, 2.1's configuration registers clear with the core reset even when
+``rst_n`` is low from the first instant; 2.0's do not (README, open items).
+
+Insertion delay at the port registers of release 2.1 beside release 2.0, in ns, by ``make
+lp4-clock-insertion`` on the layout of run 38:
+
+============  ===============  ======  ==========================  ==========================
+clock         registers        count   slow, 2.0 / 2.1             fast, 2.0 / 2.1
+============  ===============  ======  ==========================  ==========================
+``clk``       centroid input       75  2.199-2.450 / 2.265-2.364   0.870-0.946 / 0.886-0.928
+``clk``       marker output        69  2.252-2.355 / 2.285-2.357   0.903-0.938 / 0.898-0.932
+``clk``       frame sync, irq       2  2.319-2.375 / 2.331-2.371   0.918-0.925 / 0.907-0.955
+``clk``       scan                 13  2.212-2.324 / 2.236-2.331   0.891-0.925 / 0.896-0.912
+``clk``       every register    8,726  2.138-2.765 / 2.148-2.858   0.840-1.079 / 0.848-1.091
+``pclk``      APB                  83  0.838-0.864 / 0.940-0.957   0.330-0.345 / 0.369-0.376
+``pclk``      scan                  3  0.853-0.855 / 0.940-0.957   0.339-0.340 / 0.370-0.376
+``pclk``      every register       93  0.838-0.865 / 0.940-0.957   0.330-0.345 / 0.369-0.376
+``test_clk``  centroid input       75  1.946-2.198 / 1.997-2.096   0.767-0.843 / 0.779-0.821
+``test_clk``  marker output        69  2.000-2.103 / 2.017-2.089   0.800-0.835 / 0.791-0.825
+``test_clk``  APB                  83  1.784-1.811 / 1.861-1.878   0.725-0.740 / 0.756-0.763
+``test_clk``  frame sync, irq       2  2.067-2.123 / 2.063-2.103   0.815-0.822 / 0.800-0.847
+``test_clk``  scan                 16  1.800-2.072 / 1.861-2.064   0.734-0.822 / 0.757-0.804
+``test_clk``  every register    8,819  1.784-2.513 / 1.861-2.590   0.725-0.976 / 0.741-0.984
+============  ===============  ======  ==========================  ==========================
+
+The count is 2.1's; 2.0's scan row of ``pclk`` had 2 registers. The core tree of 2.1 holds
+each port group's registers within 0.10 ns at the slow corner, where 2.0 spread the centroid
+inputs over 0.251 ns, since the flow balances the groups (physical plan, section Release
+2.1 power recovery of the four-lane part). The scan row of ``test_clk`` spans registers of
+both functional domains, so its spread stays 0.20 ns. ``pclk`` arrives 0.09 ns later than in
+2.0. The port budgets count from the mean arrival of each clock, and sign-off's port timing
+passes in all three modes (run 38).
+
+.. include:: integration_pins_2_1.inc
+
+.. include:: integration_arcs_2_1.inc
+
+Shift:
+
+.. include:: integration_arcs_shift_2_1.inc
+
+Capture:
+
+.. include:: integration_arcs_capture_2_1.inc

@@ -953,3 +953,63 @@ through one gate of the RTL's wrapper whose enable is ``start``, a function of c
 registers only, so the crossing's bounds at their data pins stay as they are; the gate keeps
 4.7 ns of gating setup. The layout of the patched RTL reads 50.239 mW, and the signed-off
 layout 50.223 mW (run 30).
+
+Release 2.1 power recovery of the four-lane part
+------------------------------------------------
+
+Release 2.1 lays out 2.0's function again for power, in 1.1's outline, pins, keep-out, macro
+places, power grid, modes and port budgets, so that a chip takes it in place of 2.0 or 1.2.
+Its sources are 2.0's copy with three more patches (``lp4/gating.patch``,
+``lp4/claimed.patch`` and ``lp4/reset.patch``, microarchitecture notes, section Release 2.1),
+its make targets are in ``lp4/lp4.mk`` and all that it writes goes to ``build/lp4/``.
+Synthesis runs with 2.0's switches, and the layout as the derivative ``lp4``, which takes
+every setting of ``l4`` and adds its own behind ``FLOW_DERIVATIVE=lp4``.
+
+Power
+~~~~~
+
+The goal of 48.0 mW was set from the split of the 2.0 layout with every macro counted at
+its simulated rate (56.613 mW, run 37) before the first 2.1 layout, with the macro correction
+in. The reads of the banks' port B were 10.58 mW of it, and 75.3% of the bank reads on the
+workload were of candidates that the group builder had already claimed, whose results the
+lookup throws away. The claimed-read patch skips them. The widest rarely loaded groups on
+free clock leaves (frame counts, group table write address and data, line coefficients,
+track point, best distances, skid-buffer entries and the scan camera, 580 registers) take
+twelve RTL gates. Sign-off takes each macro's difference between the own count and its own
+figure from ``signoff/mre_lp4_macro.toml``, which ``make lp4-macro-mw`` writes from 2.1's
+workload waveform and ``make lp4-macro-mw-check`` compares with the count after each
+sign-off.
+
+Scan chains
+~~~~~~~~~~
+
+The cuts are chosen as for 2.0. Where no cut between units keeps the chains within two
+flops, which the gates' new leaves caused, the derivative may cut inside a run of followers.
+
+Port groups of the core tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree balances the branches behind the RTL's gates against the rest of the tree only
+roughly. Without further work the two gated branches of the skid buffer reached the
+centroid input registers at 2.205 and 2.265 ns at the slow corner and the ungated ones at
+2.350 ns, a spread of 0.152 ns, and the frame sync and scan groups spread 0.110 and 0.104 ns.
+The derivative therefore balances each port group's registers (those on a path from or to
+the centroid input, marker output, frame sync and irq, and scan ports) in the tree stage on
+placement parasitics and again in the route stage on the global routes
+(``flow/port_groups.tcl``). A register that arrives more than 0.03 ns before its group's
+latest gets a delay buffer on the highest clock net that feeds only such registers, or on
+its own clock pin, or its leaf one size smaller where the leaf drives four pins or fewer,
+and the leaves of each group's latest registers become one size larger. Each change is
+tried and taken back unless the arrivals taken again show less shortfall without any
+group's spread growing. The placement estimate alone left the routed groups at 0.112 ns
+(centroid input) and 0.109 ns (scan), so the second pass on the global routes was added.
+
+Size and results
+~~~~~~~~~~~~~~~~
+
+Synthesis gives 49,999 logic cells (52,646 with buffers and ties, 8,819 flip-flops), against
+49,002 for 2.0, since the gates' enables and the claim row select outweigh the multiplexers
+that the gates remove. In the same outline the floorplan utilization is 55.75% and 60.77%
+once routed (64,036 cells, 1,079,887 um2). The whole sign-off reads 40.502 mW with the macro
+correction, setup +1.300 ns and hold +0.025 ns in all three modes, and IR at most 0.410% on
+the coarsest chip grid (runs 38 to 40).

@@ -408,3 +408,38 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r37_split_2_0_corrected.rst``
+   * - 38
+     - 842f2df to 9e25d83
+     - release 2.1: first layout FAIL (mutation check's run without a mutant, RTL reading,
+       no record row); reset and packed-array fixes, second layout PASS with port groups
+       over 0.10 ns; port-group balancing; final whole sign-off PASS ``mre-lp4``, 40.502
+       mW against the goal of 48.0, port groups at most 0.099 ns
+     - 1.300
+     - 0
+     - 0.025
+     - 0
+     - 0
+     - 1,079,887
+     - ``r38_lp4_layout.rst``
+   * - 39
+     - 9e25d83
+     - release run of ``signoff/mre_lp4.toml``: SIGNOFF PASS with nothing open
+     - 1.300
+     - 0
+     - 0.025
+     - 0
+     - 0
+     - 1,079,887
+     - ``r39_lp4_release.rst``
+   * - 40
+     - 9e25d83
+     - the kit's deck at the macro edges on the 2.1 GDS, windowed and whole; IR on the four
+       other chip grids with the macro correction in, at most 0.410% (``south``)
+     - -
+     - -
+     - -
+     - -
+     - 0 at a macro edge
+     - -
+     - ``r40_lp4_deck_ir.rst``
+

@@ -5,11 +5,11 @@
 same marker along epipolar lines, triangulates each match in 3-D by least squares, and tracks
 every marker from frame to frame, at 360 frames/s. It is one flat block on IHP SG13G2 with a
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros and two lanes
-(`LANES` = 2), or four in release 2.0.
+(`LANES` = 2), or four in releases 2.0 and 2.1.
 
-![routed layout of release 2.0, run 30](runs/r30_l4_final.png)
+![routed layout of release 2.1, run 38](runs/r38_lp4_final.png)
 
-Four releases stand in this repository, each named by the commit at which it was signed off.
+Five releases stand in this repository, each named by the commit at which it was signed off.
 
 - **Release 1.0** (commit 7c1d3e9) is the block as first signed off: `make signoff` from an
   empty `build/` gave `SIGNOFF PASS` (runs 10 and 12), and the release run of the sign-off
@@ -45,6 +45,15 @@ Four releases stand in this repository, each named by the commit at which it was
   the goal of 200,000 and 1.2's 291,699. The lanes stand in a region of their own east of
   channel A's mouth. Its sign-off configuration is `signoff/mre_l4.toml` (`mre-l4`), its
   targets are in `l4/l4.mk`, and it is commit 7ab53c0 (runs 28 to 33).
+- **Release 2.1** is the power recovery of the four-lane part: 2.0's function, results,
+  register map, ID word, latency and frame time in 1.1's outline, pins, macro places and
+  grid, so that a chip takes it in place of 2.0 or 1.2. Its copy adds three patches in
+  `lp4/`: twelve RTL clock gates on the widest rarely loaded register groups, no bank read
+  for a candidate that is already claimed, and the gated registers with a reset clocked
+  during reset. It draws 40.502 mW on the workload with every macro counted at its
+  simulated rate, against 56.613 mW for 2.0 on the same count (28% less), under its goal of
+  48.0 mW. Its sign-off configuration is `signoff/mre_lp4.toml` (`mre-lp4`), its targets are
+  in `lp4/lp4.mk`, and it is commit 9e25d83 (runs 37 to 40).
 
 ## Targets of release 1.0
 
@@ -149,6 +158,37 @@ its first layout of the patched RTL.
 | mutants caught | 85% of all, 70% of control | 29 of 30 (the survivor found equivalent by reasoning and simulation, an open item), 20 of 20 of control | 30 |
 | DRC, LVS, antenna, routing | no marker | none (sign-off, macros as black boxes, the kit's extra DRC rules included) | 30 |
 
+## Targets of release 2.1
+
+Figures are from run 38 (the whole sign-off of `signoff/mre_lp4.toml` on the 2.1 layout)
+and run 39 (its release run) unless the row names another run, over the functional, shift
+and capture modes at the three corners, with release 2.0's figure beside. Sign-off's power
+of 2.1 holds the macro correction, so its figure is the own count, and 2.0's is given on
+both counts.
+
+| target | limit | measured (2.0) | run |
+|---|---|---|---|
+| power on the sustained workload, every macro at its simulated rate | goal 48.0 mW | 40.502 mW (own count 56.613, sign-off 50.223) | 37, 38 |
+| energy a frame | - | 62.8 uJ (own count 87.8, sign-off 77.9) | 38 |
+| frame time, eight cameras at 128 centroids | 182,941 cycles | 182,941 (182,941) | 38 |
+| core clock, three modes and corners | 118 MHz (8.474 ns) | setup slack +1.300 ns (+0.547) | 38, 39 |
+| hold, three modes and corners | 0 ns | +0.025 ns (+0.058) | 38, 39 |
+| candidate bank read to match flag | 7 cycles | 7 | 38 (latency bench) |
+| results, register map, ID word | 2.0's, bit for bit | every bench run equal to 2.0's copy at every clock edge; ID 0x4D520204 | 38 (side by side) |
+| banned cells in every netlist | 0 | 0 (synthesis, every flow netlist and DEF) | 38 |
+| hold buffers | under 8% of cell area | 1.12% (1,598 buffers; 0.92%, 1,293) | 38 |
+| static IR drop, five chip grids, macro correction in | under 3% a rail | 0.063% on the 200 um grid, at most 0.410% (`south`) (0.119%, 0.503%) | 39, 40 |
+| outline, ports, pins, pin order | those of 1.1 | unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's) | 38 |
+| scan chains | eight, within two flops; chain 5's ends as 1.1's | 1,101 to 1,103 flops; chain 5 from `u_apb.apb_rdata[19]` to `u_apb.apb_rdata[1]` | 38 |
+| core tree spread over each port group, slow corner | 0.10 ns | at most 0.099 ns (centroid inputs; 0.251) | 38 |
+| clock gates | none behind another; test enable on `scan_en` | 162 (75 of the RTL, 87 inferred), none behind another, all on `scan_en` | 38 |
+| standard cells | ceiling 62,000 at synthesis | 49,999 logic cells, 52,646 at synthesis (49,002; 51,792) | 38 |
+| cells and area, routed | - | 64,036 cells, 1,079,887 um2 (62,359; 1,072,218) | 38 |
+| utilization | - | 55.75% at the floorplan, 60.77% routed (54.65%, 60.55%) | 38 |
+| RTL coverage | 90% lines and branches | 99.83% lines, 99.00% branches | 38 |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 20 of 20 | 38 |
+| DRC, LVS, antenna, routing | no marker | none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges finds none | 38, 40 |
+
 ## Power on two counts
 
 Sign-off's power check takes the probability of each power condition of a macro's Liberty
@@ -160,7 +200,9 @@ position table of 2.0: the product of duties gives each instance's figure in sig
 table to the fifth decimal of a milliwatt. The project's own count (`scripts/macro_power.py`,
 run after each release's sign-off) counts the clock edges of the workload's waveform at
 which each condition holds and replaces sign-off's share for the nine macros, keeping the
-rest of sign-off's figure.
+rest of sign-off's figure. From release 2.1 on, sign-off takes each macro's difference
+from a file generated from the release's own workload (`signoff/mre_lp4_macro.toml`), so
+its figure and the own count agree.
 
 | release | sign-off (mW) | own count (mW) | energy a frame, sign-off / own (uJ) | goal | run |
 |---|---|---|---|---|---|
@@ -168,6 +210,7 @@ rest of sign-off's figure.
 | 1.1 | 45.037 | 50.743 | 111.3 / 125.4 | - | 35 |
 | 1.2 | 40.391 | 46.098 | 99.8 / 114.0 | 42.50 mW on sign-off's figure | 35 |
 | 2.0 | 50.223 | 56.613 | 77.9 / 87.8 | 51.0 mW on sign-off's figure | 35 |
+| 2.1 | 40.502 | 40.502 | 62.8 / 62.8 | 48.0 mW with the macro correction | 38 |
 
 The own count is the power that chip integration budgets (integration notes, section Power
 for the chip's budget). The goals of 1.2 and 2.0 were set on sign-off's figure, from sign-off
@@ -193,7 +236,10 @@ hand-off and the bad inputs of its read-backs, and for release 2.0 the RTL check
 configuration on the four-lane copy, the case compare, the gating check, its flow through
 global placement with the early sign-off and the floorplan check, and the bad inputs of the
 case compare, the chain-end and the gating checks, and the bad inputs of the macro power
-count. `.ci/run` installs what a fresh machine
+count, and for release 2.1 the RTL checks of its configuration, the case compare, the
+gating check, the proof of its gating patch against 2.0's copy, its flow through global
+placement with the early sign-off and the floorplan check, and the bad inputs of the
+side-by-side compare and of the random starts. `.ci/run` installs what a fresh machine
 lacks and calls it.
 
 `make signoff` builds every stage of release 1.0 to GDS, runs the project's own checks and
@@ -201,11 +247,13 @@ the whole sign-off of `signoff/mre.toml`, then builds the ECO on that database a
 ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`, checks that the DEFs of
 1.0 and 1.1 equal those of runs 13 and 18, builds release 1.2 and runs its own checks and
 the whole sign-off of `signoff/mre_lp.toml`, checks the DEF of 1.2 against run 24 with those
-of 1.0 and 1.1 (`make release-defs`), and last builds release 2.0 and runs its own checks and
-the whole sign-off of `signoff/mre_l4.toml`. After each release's sign-off the own count of
-macro power runs on its workload waveform and sign-off's power folder (`make macro-power`,
-`eco-macro-power`, `lp-macro-power`, `l4-macro-power`, with the report in
-`build/power/RELEASE/`). Other targets of release
+of 1.0 and 1.1 (`make release-defs`), then builds release 2.0 and runs its own checks and
+the whole sign-off of `signoff/mre_l4.toml`, and last builds release 2.1 and runs its own
+checks and the whole sign-off of `signoff/mre_lp4.toml`. After each release's sign-off the
+own count of macro power runs on its workload waveform and sign-off's power folder (`make
+macro-power`, `eco-macro-power`, `lp-macro-power`, `l4-macro-power`, `lp4-macro-power`, with
+the report in `build/power/RELEASE/`), and for 2.1 the committed macro correction is
+compared with that count (`make lp4-macro-mw-check`). Other targets of release
 1.0: `make synth`, `make place`, `make sim-bench` (every bench run in both simulators),
 `make sim-latency`, `make clock-insertion` (insertion delay and skew at the port registers),
 `make kit-drc` (the kit's own deck around the macros; `make kit-drc-whole` on the whole
@@ -229,7 +277,13 @@ its cases), `make l4-case-compare`, `make l4-frame-split` (and `make eco-frame-s
 lanes), `make l4-synth`, `make l4-gds`, `make l4-lane-report` (lanes by place, slack at
 their registers and the trial route's guide cover over the bank column and the channels),
 `make l4-own`, `make l4-clock-insertion`, `make l4-handoff`, `make l4-bad-input-check` and
-`make signoff-l4`. The layout checks beyond sign-off run on any release's layout with
+`make signoff-l4`. Targets of release 2.1 (`lp4/lp4.mk`, all output in `build/lp4/`): `make
+lp4-src`, `make lp4-synth`, `make lp4-gds`, `make lp4-own` (its own checks, among them `make
+lp4-side-by-side`, every bench run on 2.0's copy and 2.1's with the outputs compared at every
+clock edge, `make lp4-gating-equiv`, the proof of the gating patch, and `make
+lp4-random-starts`, every bench run from 16 random starts), `make lp4-clock-insertion`, `make
+lp4-handoff`, `make lp4-power-split`, `make lp4-macro-mw` (writes the macro correction from
+the workload's count) and `make signoff-lp4`. The layout checks beyond sign-off run on any release's layout with
 `FLOW_BUILD` set to its folder, such as `make kit-drc FLOW_BUILD=build/lp/flow`.
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -322,6 +376,33 @@ back the views of all three modes; its pin and functional arc tables equal 1.1's
 empty `build/`, `make signoff` at commit 7ab53c0 rebuilt all four releases, with DEFs equal
 to those of runs 13, 18, 24 and 31, and gave `SIGNOFF PASS` for 1.0, 1.1, 1.2 and 2.0 (run
 33, 140 minutes).
+
+## Release 2.1
+
+Release 2.1 is commit 9e25d83, at which its release run (run 39, `signoff run
+signoff/mre_lp4.toml --release`) passed with nothing open on the layout of run 38. Its
+split started from 2.0 with every macro counted at its simulated rate (run 37): the reads of
+the banks' port B took 10.58 mW of 56.613, and 75.3% of the bank reads on the workload were
+of candidates already claimed, whose results the lookup throws away. The goal of 48.0 mW
+was committed from that split before the first 2.1 layout. `lp4/claimed.patch` skips those
+reads and their lanes' operands, and `lp4/gating.patch` clocks the twelve widest rarely
+loaded groups (580 registers) through the clock gate wrapper; the gating patch is proved
+equal to 2.0's copy register by register with the gates as enables (`make
+lp4-gating-equiv`), and the other patches run beside 2.0's copy over every bench run with
+the outputs compared at every clock edge (`make lp4-side-by-side`). The first layout's
+sign-off failed on the mutation check's run without a mutant: from a random start the RTL
+kept random configuration values, because a gated register with an asynchronous reset
+sees neither a falling reset nor a clock edge where the core reset is low from the start.
+2.0's copy fails 50 of 192 bench runs from random starts in the same way, and
+`lp4/reset.patch` clocks such groups during reset, after which all 192 pass (`make
+lp4-random-starts`). The derivative `lp4` of the flow then balances each port group's clock
+arrivals, which brought the centroid inputs from 0.152 to 0.099 ns at the slow corner
+(physical plan, section Release 2.1 power recovery of the four-lane part). The whole
+sign-off passed (run 38, `SIGNOFF PASS mre-lp4`): 40.502 mW, 28% under 2.0's own count of
+56.613 mW and 7.5 mW under the goal, setup +1.300 ns and hold +0.025 ns. `make lp4-handoff`
+writes and reads back the views of all three modes, whose pin and functional arc tables
+equal 1.1's. Run 40 adds the kit's deck at the macro edges and IR on all five chip grids
+with the macro correction in.
 
 ## Documents
 
@@ -460,3 +541,20 @@ What follows is what the checks do not cover, or a figure that misses an estimat
 - The trial layouts that chose the lane region (run 29) were made on the release RTL before
   the power goal was set, and no power was read from them.
 - The scan chains of 2.0 are new but for chain 5's ends; no test patterns come with it.
+  Those of 2.1 are new again, with the same ends and lengths, and no patterns either.
+- Release 2.0's RTL, simulated from a random start whose core reset is low from the first
+  instant, keeps random values in its gated configuration registers and claimed words, and
+  50 of 192 bench runs from random starts fail on its copy (run 38). Silicon is not affected,
+  since the reset acts at its level, and the gate-level simulations of sign-off passed, but
+  a chip's own RTL simulation of 2.0 can start that way. 2.0 stays as released; 2.1 carries
+  the fix.
+- The reset patch of 2.1 is not covered by the equivalence proof of its gating patch, since
+  the checker compares next states without the asynchronous reset's precedence (1,813
+  points differ only while the reset holds the registers). It rests on the side-by-side
+  compare with 2.0's copy over every bench run and on the random starts.
+- The port groups of 2.1 are balanced on the flow's parasitics and measured by `make
+  lp4-clock-insertion`, not by sign-off; the centroid inputs keep 1 ps of margin to the
+  0.10 ns bound (0.099 ns). The balancing adds seven delay buffers and resizes leaves, all
+  held by `dont_touch`.
+- Release 2.1 keeps +0.025 ns of hold at the fast corner, at the point list's SRAM write
+  data, below 2.0's +0.058 ns (run 38).
