@@ -55,4 +55,12 @@ within 3 um of a window's cut    7,112       7,050
 total                            11,853      11,791
 ===============================  ==========  ==========
 
-WHOLE_DECK
+The deck then ran on the whole 2.1 GDS, with no cut (``make kit-drc-whole``, about 108
+minutes on 4 threads beside the clean rebuild of run 41 and CI), and found 4,720 markers, as
+on 1.0 to 2.0: the macros' own 4,612 and 108 of density, none elsewhere::
+
+    kit drc: 39 parts of the deck finished on the layout and on 3 macros alone, 4720 markers in build/lp4/flow/kit_drc_whole/mre_mre_full.lyrdb
+    kit drc: passed, no marker at a macro edge outside the macros' own content
+
+``make layout-checks-bad-input`` was not run again. The IR analysis is static, at the
+workload's mean power.

@@ -445,12 +445,14 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   own layouts, and the block has no metal fill. On the GDS of releases 1.1 and 1.2 the deck,
   windowed and whole, found the same: the macros' own 4,612 markers, 129 and 108 of density,
   and none at a macro edge, over a macro or in the logic (run 27). On the GDS of 2.0 the
-  windowed and the whole deck found the same, 4,720 markers on the whole GDS (run 32).
+  windowed and the whole deck found the same, 4,720 markers on the whole GDS (run 32), and
+  on the GDS of 2.1 too (run 40).
 - The IR figure rests on a chip TopMetal2 grid. Five grids were analysed (integration notes,
   section Chip grid and IR drop); the coarsest, one strap pair along the south edge, gives
   0.44% in 1.0, 0.45% in 1.1 and 0.40% in 1.2 (run 27). A grid that leaves regular straps
   unfed was not analysed, and the drop is static. Release 2.0, at 50.22 mW, drops 0.50% on
-  that grid and 0.119% on the 200 um one (runs 30 and 32).
+  that grid and 0.119% on the 200 um one (runs 30 and 32), and 2.1, at 40.50 mW with its
+  macro correction, 0.41% and 0.063% (runs 39 and 40).
 - Sign-off's own notes say what its checks leave out (report of run 12). The crossing check
   did not search the shift mode, takes two sources as static by their listed reason
   (`u_apb.*` to `scan_out`, defined only in test mode, and `test_mode`, held by the tester),
