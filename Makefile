@@ -169,7 +169,8 @@ signoff-own:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # The DEFs of releases 1.0, 1.1, 1.2 and 2.0 must equal those of runs 13, 18, 24 and 31, since the
-# switches of 1.2 and 2.0 sit in scripts that the earlier releases read too.
+# switches of 1.2, 2.0 and 2.1 sit in scripts that the earlier releases read too. The check
+# needs all four layouts, so make signoff runs it after 2.0's sign-off.
 release-defs:
 	sha256sum -c runs/release_defs.sha256
 
@@ -179,8 +180,8 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory macro-power
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-lp
-	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-l4
+	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-lp4
 
 # every ci step runs, and the run fails if any of them failed

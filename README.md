@@ -244,12 +244,11 @@ lacks and calls it.
 
 `make signoff` builds every stage of release 1.0 to GDS, runs the project's own checks and
 the whole sign-off of `signoff/mre.toml`, then builds the ECO on that database and runs the
-ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`, checks that the DEFs of
-1.0 and 1.1 equal those of runs 13 and 18, builds release 1.2 and runs its own checks and
-the whole sign-off of `signoff/mre_lp.toml`, checks the DEF of 1.2 against run 24 with those
-of 1.0 and 1.1 (`make release-defs`), then builds release 2.0 and runs its own checks and
-the whole sign-off of `signoff/mre_l4.toml`, and last builds release 2.1 and runs its own
-checks and the whole sign-off of `signoff/mre_lp4.toml`. After each release's sign-off the
+ECO's own checks and the whole sign-off of `signoff/mre_eco.toml`, builds release 1.2 and
+runs its own checks and the whole sign-off of `signoff/mre_lp.toml`, then builds release 2.0
+and runs its own checks and the whole sign-off of `signoff/mre_l4.toml`, checks the DEFs of
+1.0, 1.1, 1.2 and 2.0 against runs 13, 18, 24 and 31 (`make release-defs`), and last builds
+release 2.1 and runs its own checks and the whole sign-off of `signoff/mre_lp4.toml`. After each release's sign-off the
 own count of macro power runs on its workload waveform and sign-off's power folder (`make
 macro-power`, `eco-macro-power`, `lp-macro-power`, `l4-macro-power`, `lp4-macro-power`, with
 the report in `build/power/RELEASE/`), and for 2.1 the committed macro correction is
