@@ -401,7 +401,10 @@ sign-off passed (run 38, `SIGNOFF PASS mre-lp4`): 40.502 mW, 28% under 2.0's own
 56.613 mW and 7.5 mW under the goal, setup +1.300 ns and hold +0.025 ns. `make lp4-handoff`
 writes and reads back the views of all three modes, whose pin and functional arc tables
 equal 1.1's. Run 40 adds the kit's deck at the macro edges and IR on all five chip grids
-with the macro correction in.
+with the macro correction in. `make signoff` from an empty `build/` at commit 9e25d83
+signed off 1.0, 1.1 and 1.2 again and then stopped at the release DEF check, which listed
+2.0's DEF before 2.0 was built (run 41); commit 94abaa0 moves the check after 2.0's
+sign-off, and a clean rebuild of all five releases is still to be made.
 
 ## Documents
 
@@ -557,5 +560,9 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   lp4-clock-insertion`, not by sign-off; the centroid inputs keep 1 ps of margin to the
   0.10 ns bound (0.099 ns). The balancing adds seven delay buffers and resizes leaves, all
   held by `dont_touch`.
+- `make signoff` from an empty `build/` has not yet run through all five releases: run 41
+  stopped after 1.2 on the release DEF check, now moved after 2.0's sign-off (commit
+  94abaa0). Release 2.1 is signed off and released (runs 38 and 39), but the rebuild that
+  its issue asks for is open.
 - Release 2.1 keeps +0.025 ns of hold at the fast corner, at the point list's SRAM write
   data, below 2.0's +0.058 ns (run 38).
