@@ -38,4 +38,11 @@ layout was built from an empty flow folder twice in run 38 with the same DEF. Th
 ``make signoff`` (``signoff-l4``, ``release-defs``, ``signoff-lp4``) was then started in
 the same folder; what it reached is given below.
 
-It was still running when this record was written, so it is not counted here.
+2.0's sign-off there passed with its recorded figures (50.223 mW, setup 0.547 ns, hold
+0.058 ns), and the release DEF check passed with all four DEFs::
+
+    SIGNOFF PASS mre-l4: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+2.1's layout, own checks and sign-off were still running when this record was written, so
+they are not counted here, and these steps run one by one do not stand for one ``make
+signoff`` from an empty folder.

@@ -446,8 +446,8 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 9e25d83
      - clean worktree, empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0, 1.1
        and 1.2, then stops at the release DEF check, which named 2.0's DEF before 2.0 was
-       built (fixed in 94abaa0); 2.0 then built alone with all four DEFs equal to runs 13,
-       18, 24 and 31
+       built (fixed in 94abaa0); 2.0 then built and signed off alone (SIGNOFF PASS
+       ``mre-l4``) with all four DEFs equal to runs 13, 18, 24 and 31
      - 1.036 / 0.613 / 1.211
      - 0
      - 0.056 / 0.101 / 0.065
