@@ -508,4 +508,5 @@ Two doubtful points were answered by the layouts. The gated groups of the track 
 no slack (setup +1.300 ns routed, against +0.547 ns in 2.0). The core tree did not hold every
 port group within 0.10 ns by itself: the skid buffer's gated branches spread the centroid
 inputs over 0.152 ns, and the flow now balances each port group (0.099 ns at most, run 38).
-The time of ``make signoff`` over five releases is given by run 41.
+``make signoff`` from an empty build folder rebuilt and signed off all five releases in
+3 hours 35 minutes (run 42).

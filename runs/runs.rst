@@ -455,4 +455,15 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360
      - ``r41_clean_rebuild.rst``
-
+   * - 42
+     - 70840d6
+     - clean worktree, empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0, 1.1,
+       1.2, 2.0 and 2.1 in one run of 3 h 35 min, the DEFs of 1.0 to 2.0 equal to runs 13,
+       18, 24 and 31, and 2.1's DEF equal to run 39's
+     - 1.036 / 0.613 / 1.211 / 0.547 / 1.300
+     - 0
+     - 0.056 / 0.101 / 0.065 / 0.058 / 0.025
+     - 0
+     - 0
+     - 980,727 / 992,328 / 969,360 / 1,072,218 / 1,079,887
+     - ``r42_clean_rebuild.rst``

@@ -53,7 +53,8 @@ Five releases stand in this repository, each named by the commit at which it was
   during reset. It draws 40.502 mW on the workload with every macro counted at its
   simulated rate, against 56.613 mW for 2.0 on the same count (28% less), under its goal of
   48.0 mW. Its sign-off configuration is `signoff/mre_lp4.toml` (`mre-lp4`), its targets are
-  in `lp4/lp4.mk`, and it is commit 9e25d83 (runs 37 to 40).
+  in `lp4/lp4.mk`, and it is commit 9e25d83 (runs 37 to 40; all five releases rebuilt from
+  an empty `build/` and signed off in one `make signoff`, run 42).
 
 ## Targets of release 1.0
 
@@ -404,7 +405,10 @@ equal 1.1's. Run 40 adds the kit's deck at the macro edges and IR on all five ch
 with the macro correction in. `make signoff` from an empty `build/` at commit 9e25d83
 signed off 1.0, 1.1 and 1.2 again and then stopped at the release DEF check, which listed
 2.0's DEF before 2.0 was built (run 41); commit 94abaa0 moves the check after 2.0's
-sign-off, and a clean rebuild of all five releases is still to be made.
+sign-off. From an empty `build/`, `make signoff` at commit 70840d6 then rebuilt all five
+releases and gave `SIGNOFF PASS` for 1.0, 1.1, 1.2, 2.0 and 2.1 in one run of 3 hours 35
+minutes, with the DEFs of 1.0 to 2.0 equal to those of runs 13, 18, 24 and 31 and 2.1's
+equal to run 39's (run 42). The commits after 9e25d83 change no input of a layout stage.
 
 ## Documents
 
@@ -560,9 +564,5 @@ What follows is what the checks do not cover, or a figure that misses an estimat
   lp4-clock-insertion`, not by sign-off; the centroid inputs keep 1 ps of margin to the
   0.10 ns bound (0.099 ns). The balancing adds seven delay buffers and resizes leaves, all
   held by `dont_touch`.
-- `make signoff` from an empty `build/` has not yet run through all five releases: run 41
-  stopped after 1.2 on the release DEF check, now moved after 2.0's sign-off (commit
-  94abaa0). Release 2.1 is signed off and released (runs 38 and 39), but the rebuild that
-  its issue asks for is open.
 - Release 2.1 keeps +0.025 ns of hold at the fast corner, at the point list's SRAM write
   data, below 2.0's +0.058 ns (run 38).
