@@ -96,17 +96,22 @@ power-sources: $(FLOW_BUILD)/8_final.odb
 	    || { echo "signoff/mre_power_$$grid.toml differs from the final layout's straps: copy $(BUILD)/power_sources_$$grid.toml"; exit 1; }; \
 	done
 
-# clock insertion delay and skew at the port registers of the final layout, one corner a session
+# clock insertion delay and skew at the port registers of the final layout, one corner a session,
+# on the flow's parasitics or, with CLOCK_PARASITICS set to sign-off's folder, on sign-off's
 CLOCK_CORNERS := slow fast
+CLOCK_OUT ?= $(FLOW_BUILD)/clock_insertion
+CLOCK_PARASITICS ?=
 
 clock-insertion: $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/7_route_timing.rpt
 	@for corner in $(CLOCK_CORNERS); do \
-	  $(flow_env) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clock_insertion_$$corner.rpt \
-	    $(PNR) scripts/clock_insertion.tcl > $(FLOW_BUILD)/clock_insertion_$$corner.log 2>&1; \
+	  spef=$(FLOW_BUILD)/7_route_$$corner.spef; \
+	  if [ -n "$(CLOCK_PARASITICS)" ]; then spef=$$(ls $(CLOCK_PARASITICS)/$${corner}_*.spef) || exit 1; fi; \
+	  $(flow_env) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_REPORT=$(CLOCK_OUT)_$$corner.rpt \
+	    CLOCK_ARRIVALS=$(CLOCK_OUT)_$$corner.tsv $(PNR) scripts/clock_insertion.tcl > $(CLOCK_OUT)_$$corner.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && tail -n 1 $(FLOW_BUILD)/clock_insertion_$$corner.log | grep -q '^clock insertion: passed'; then \
-	    cat $(FLOW_BUILD)/clock_insertion_$$corner.rpt; \
-	  else tail -n 5 $(FLOW_BUILD)/clock_insertion_$$corner.log; exit 1; fi; \
+	  if [ $$status -eq 0 ] && tail -n 1 $(CLOCK_OUT)_$$corner.log | grep -q '^clock insertion: passed'; then \
+	    cat $(CLOCK_OUT)_$$corner.rpt; \
+	  else tail -n 5 $(CLOCK_OUT)_$$corner.log; exit 1; fi; \
 	done
 
 # the clock script must fail on a truncated database and on clocks that reach no register

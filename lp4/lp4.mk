@@ -126,6 +126,33 @@ lp4-macro-mw-bad-input: lp4-macro-power
 lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
 	@$(lp4_make) clock-insertion
 
+# The same arrivals on the parasitics that sign-off extracted in its whole run, compared
+# register by register with the flow's. The hand-off SPEF is the flow's extraction, so a chip
+# that times 2.1 with it sits this far from the block's sign-off.
+LP4_PORT_GROUPS := $(LP4_BUILD)/port_groups
+.PHONY: lp4-port-groups-signoff lp4-port-groups-bad-input
+lp4-port-groups-signoff: $(LP4_FLOW)/8_final.odb
+	@mkdir -p $(LP4_PORT_GROUPS)
+	@$(lp4_make) clock-insertion CLOCK_OUT=$(LP4_PORT_GROUPS)/flow > /dev/null
+	@$(lp4_make) clock-insertion CLOCK_OUT=$(LP4_PORT_GROUPS)/signoff CLOCK_PARASITICS=$(LP4_SIGNOFF)/parasitics > /dev/null
+	@for corner in $(CLOCK_CORNERS); do \
+	  echo "$$corner corner: flow's extraction (reference) and sign-off's (other), ns"; \
+	  python3 scripts/compare_arrivals.py $(LP4_PORT_GROUPS)/flow_$$corner.tsv $(LP4_PORT_GROUPS)/signoff_$$corner.tsv \
+	    > $(LP4_PORT_GROUPS)/compare_$$corner.txt; \
+	  status=$$?; cat $(LP4_PORT_GROUPS)/compare_$$corner.txt; test $$status -eq 0 || exit 1; \
+	done
+
+# the comparison must fail on a register missing from one file and on an unparsed line
+lp4-port-groups-bad-input: lp4-port-groups-signoff
+	@head -n -1 $(LP4_PORT_GROUPS)/signoff_slow.tsv > $(LP4_PORT_GROUPS)/bad_missing.tsv
+	@sed '3s/\t[^\t]*$$//' $(LP4_PORT_GROUPS)/signoff_slow.tsv > $(LP4_PORT_GROUPS)/bad_unparsed.tsv
+	@for bad in missing unparsed; do \
+	  if python3 scripts/compare_arrivals.py $(LP4_PORT_GROUPS)/flow_slow.tsv $(LP4_PORT_GROUPS)/bad_$$bad.tsv \
+	    > $(LP4_PORT_GROUPS)/bad_$$bad.log; then echo "the comparison passed a bad input ($$bad)"; exit 1; fi; \
+	  tail -n 1 $(LP4_PORT_GROUPS)/bad_$$bad.log; \
+	done
+	@echo "the comparison failed on both bad inputs, as it must"
+
 # the project's own checks of the 2.1 layout, as for release 2.0
 LP4_OWN_BUILD := $(LP4_BUILD)/own
 LP4_OWN := lp-pins lp4-power-sources lp4-banned-check lp4-hold-share lp4-utilization lp4-scan-sim lp4-xcheck \
@@ -182,6 +209,7 @@ signoff-lp4: lp4-gds
 	$(MAKE) --no-print-directory lp4-own
 	signoff run $(LP4_CONFIG)
 	$(MAKE) --no-print-directory lp4-macro-mw-check
+	$(MAKE) --no-print-directory lp4-port-groups-bad-input
 
 # the gating patch on 2.0's copy, proved equal to it register by register with the gates
 # taken as enables. The claimed-read patch is beyond such a proof, and so is the reset patch,

@@ -12,6 +12,9 @@ if {$corner ni {slow fast}} {
 }
 set database $build_dir/8_final.odb
 set spef $build_dir/7_route_$corner.spef
+if {[info exists ::env(CLOCK_SPEF)]} {
+  set spef $::env(CLOCK_SPEF)
+}
 foreach file [list $database $spef $sdc_func $sdc_shift] {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -74,6 +77,7 @@ proc spread {values} {
 }
 
 set lines {}
+set port_registers {}
 lappend lines "clock insertion delay at the $corner corner ([file tail [lindex $libs 0]]), $database with $spef"
 lappend lines [format "%-9s %-6s %-16s %9s %9s %9s %9s" clock mode registers count "min ns" "max ns" "skew ns"]
 foreach {clock mode} {clk func pclk func test_clk shift} {
@@ -123,6 +127,9 @@ foreach {clock mode} {clk func pclk func test_clk shift} {
       continue
     }
     set values [lmap name [dict keys $registers] { dict get $delay $name }]
+    foreach name [dict keys $registers] {
+      lappend port_registers [format "%s\t%s\t%s\t%s\t%.6f" $clock $mode $interface $name [dict get $delay $name]]
+    }
     lappend lines [format "%-9s %-6s %-16s %9d %s" $clock $mode $interface [dict size $registers] [spread $values]]
     incr found [dict size $registers]
   }
@@ -130,6 +137,13 @@ foreach {clock mode} {clk func pclk func test_clk shift} {
     fail "no register of $clock launches to or captures from a port in mode $mode"
   }
   lappend lines [format "%-9s %-6s %-16s %9d %s" $clock $mode "all" [dict size $delay] [spread [dict values $delay]]]
+}
+
+# insertion delay of every port register, to compare two extractions
+if {[info exists ::env(CLOCK_ARRIVALS)]} {
+  set arrivals [open $::env(CLOCK_ARRIVALS) w]
+  puts $arrivals [join $port_registers "\n"]
+  close $arrivals
 }
 
 set report [open $::env(CLOCK_REPORT) w]
