@@ -467,3 +467,15 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360 / 1,072,218 / 1,079,887
      - ``r42_clean_rebuild.rst``
+   * - 43
+     - cd809fc
+     - 2.1's port groups on sign-off's parasitics of run 42: centroid input 0.101 ns at the
+       slow corner (bound 0.10, flow's 0.099), a miss of 2.1; sign-off's arrivals at the port
+       registers lie -0.020 to +0.014 ns (slow) and +0.002 to +0.076 ns (fast) from the flow's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r43_port_groups_signoff.rst``
