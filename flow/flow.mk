@@ -113,6 +113,16 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/picture.sum $(FLOW_BUILD)/8_final.odb
 	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/final_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/final_picture.log; exit 1; }
 
+$(FLOW_BUILD)/small.png: $(FLOW_BUILD)/picture.sum flow/palette.py $(FLOW_BUILD)/8_final.odb
+	@$(flow_env) PICTURE_DEF=$(FLOW_BUILD)/8_final.def PICTURE=$(FLOW_BUILD)/small_full.png PICTURE_SMALL=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/small_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/small_picture.log; exit 1; }
+	@klayout -zz -r flow/palette.py -rd source=$(FLOW_BUILD)/small_full.png -rd target=$@ >> $(FLOW_BUILD)/small_picture.log 2>&1 \
+	  || { tail -n 5 $(FLOW_BUILD)/small_picture.log; exit 1; }
+	@ls -l $@
+
+small-picture: $(FLOW_BUILD)/small.png
+
 # hold buffer share and utilization of the final layout
 hold-share: $(FLOW_BUILD)/8_final.odb
 	@$(flow_env) HOLD_SHARE_DB=$(FLOW_BUILD)/8_final.odb $(PNR) scripts/hold_share.tcl > $(FLOW_BUILD)/hold_share.log 2>&1; \
@@ -163,7 +173,7 @@ gds: $(FLOW_BUILD)/mre.gds $(FLOW_BUILD)/final.png $(FLOW_BUILD)/7_route_timing.
 
 FORCE:
 
-.PHONY: floorplan scan pdn place-global place check-floorplan place-picture cts route final gds hold-share utilization flow-bad-input-check FORCE
+.PHONY: floorplan scan pdn place-global place check-floorplan place-picture small-picture cts route final gds hold-share utilization flow-bad-input-check FORCE
 
 # hand-off views, each read back by the tool that will use it
 HANDOFF_DIR ?= $(BUILD)/handoff

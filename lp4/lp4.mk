@@ -121,6 +121,11 @@ lp4-macro-mw-bad-input: lp4-macro-power
 	  echo "the macro correction check passed a changed entry"; exit 1; fi
 	@echo "the macro correction check failed on a changed entry, as it must"
 
+# the README's picture of the final layout
+.PHONY: lp4-small-picture
+lp4-small-picture: $(LP4_FLOW)/8_final.odb
+	@$(lp4_make) small-picture
+
 # insertion delay and spread at the port registers, one corner a session
 .PHONY: lp4-clock-insertion
 lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
