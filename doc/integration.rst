@@ -380,13 +380,42 @@ chain  flops   flops   first flop
 
 The chains are stitched by location after placement, so their order changes with the
 layout. The figures of release 1.0 are from runs 10 and 12 (``make scan-sim``, which shifts
-0011 and a random tail through every chain of the final netlist). The order of every chain,
-flop by flop from ``scan_in`` to ``scan_out``, is written to ``build/own/scan/chains.txt``.
-Release 1.1 inserts six new flops into every chain and keeps each chain's first and last
-flop. Its figures are from the ECO layout of run 16 (``make eco-scan-sim``), and its order
-is written to ``build/eco/own/scan/chains.txt``. The order is not one of the hand-off views,
-so a pattern generator takes it from that file or traces the final netlist. No test
-patterns and no fault coverage figure come with the block.
+0011 and a random tail through every chain of the final netlist). Release 1.1 inserts six
+new flops into every chain and keeps each chain's first and last flop. Its figures are from
+the ECO layout of run 16 (``make eco-scan-sim``). The chain definition is a hand-off view:
+each hand-off target writes ``mre_scan_chains.txt`` into its views folder
+(``build/handoff/`` for 1.0 and ``build/eco/handoff/`` for 1.1) from the final netlist
+``mre.v`` beside it, and a pattern generator takes the chains from that file. The order
+that the project's own shift simulation writes to ``build/own/scan/chains.txt`` is not a
+view. No test patterns and no fault coverage figure come with the block.
+
+``mre_scan_chains.txt`` is plain text. Its comment lines start with ``#`` and name the
+generator, ``scripts/scan_chains.py``, and the digest of the ``mre.v`` that it traced. Each
+of the eight chains is a header line, then one line a flop in shift order, from the first
+flop after the scan-in port to the last before the scan-out port. The file ends with a count
+of chains and flops:
+
+.. code-block:: text
+
+   chain 5 scan_in scan_in[5] scan_out scan_out[5] length 1038 inverted 0
+   1 u_apb.apb_rdata[19]$_DFF_PP0_ pclk 0
+   ...
+   1038 u_apb.apb_rdata[1]$_DFF_PP0_ pclk 0
+   ...
+   end chains 8 flops 8302
+
+A flop line gives the position, the instance name in ``mre.v`` without the escape
+backslash, the flop's clock in the functional mode (``clk`` or ``pclk``) and a 1 where the
+flop holds the inverse of the bit shifted in at ``scan_in``. The header's ``inverted`` is
+that of ``scan_out``. No chain of the five releases inverts. The clock is traced from the
+flop's clock pin through the clock tree, the clock gates and the clock muxes with
+``test_mode`` low, and with ``test_mode`` high the same trace must reach ``test_clk``. Every
+flop is one of the kit's scan flip-flops, which shift from ``SCD`` to ``Q`` while
+``scan_en`` is high. The hand-off target reads the file back by tracing its ``mre.v`` again
+from each ``scan_in`` port through buffers and inverters to the scan data pin of each flop,
+and from its output to the next, up to ``scan_out``. It fails on any difference in ports,
+order, length, inversion or clock, and on a file that it cannot parse or cannot find.
+``make lp-handoff-bad-input-check`` shows it failing on a copy with two flops swapped.
 
 For shift the tester holds ``test_mode`` high, which gives both domains ``test_clk`` at the
 clock muxes and bypasses the reset synchronizers, holds ``rst_n`` and ``presetn`` high, and
@@ -431,6 +460,10 @@ tables of these notes that are generated from the views are the only generated f
      - constraints of each mode as the block was signed off
    * - ``mre_cells.txt``
      - cells of the final netlist with their count and area, and the hold buffers
+   * - ``mre_scan_chains.txt``
+     - scan chain definition traced from ``mre.v``: ports, flops in shift order with their
+       functional clock, and length (section Scan). It came after the digests of 1.0 and
+       1.1 in ``runs/handoff_views_1_0_1_1.sha256``, which hold the netlist it is traced from
    * - ``mre_banned.txt``
      - banned-cell report of the final netlist
    * - ``runs/``
@@ -473,6 +506,9 @@ LEF, Liberty    the router     a top netlist that holds the block links with the
                                and each corner's view, and times a path through an input
                                and an output arc, and the edited exception arcs of the
                                reset ports match the block's own slack
+scan chains     own script     every chain traced again from its ``scan_in`` port in the
+                               final netlist, with ports, order, length, inversion and
+                               each flop's functional clock equal to the file's
 ==============  =============  =============================================================
 
 In runs 10 and 12 every read-back passed. The final netlist read 0.899 ns of setup and
@@ -769,7 +805,7 @@ What changes for the chip:
 The inferred gates are the kit's ``sg13g2_slgcp_1`` with their test enable on ``scan_en``,
 as the RTL's: in shift every flop is clocked, and in capture the gates follow their
 enables. The chain order is new except for chain 5's ends, so a pattern generator takes it
-from ``build/lp/own/scan/chains.txt`` or traces the final netlist.
+from ``build/lp/handoff/mre_scan_chains.txt`` (section Scan).
 
 Insertion delay at the port registers of release 1.2 beside release 1.1, in ns, each the
 mean of early and late arrival, by ``make lp-clock-insertion`` on the layouts of run 22
@@ -870,7 +906,7 @@ second; the energy a frame is the power times the worst frame's time. The RTL ga
 are those of 1.2, one more in each of the two added lanes, and one on the register unit's
 configuration registers, which run only at the start of an APB access. The chain order is
 new except for chain 5's ends, so a pattern generator takes it from
-``build/l4/own/scan/chains.txt`` or traces the final netlist.
+``build/l4/handoff/mre_scan_chains.txt`` (section Scan).
 
 Insertion delay at the port registers of release 2.0 beside release 1.2, in ns, by ``make
 l4-clock-insertion`` on the layout of run 30:

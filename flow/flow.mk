@@ -182,6 +182,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVEL ?= 1
+HANDOFF_TARGET ?= handoff
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_LAYERS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(HANDOFF_LEVEL)
@@ -249,6 +250,13 @@ $(HANDOFF_DIR)/mre_cells.txt: $(HANDOFF_WORK)/cells.sum
 	  || { tail -n 3 $(HANDOFF_DIR)/mre_banned.txt; rm -f $@; exit 1; }
 	@tail -n 2 $(HANDOFF_DIR)/mre_banned.txt
 
+# scan chain definition for a pattern generator, traced from the final netlist
+$(HANDOFF_DIR)/mre_scan_chains.txt: scripts/scan_chains.py $(HANDOFF_DIR)/mre.v
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/scan_chains.py $(HANDOFF_DIR)/mre.v --view $@ --target $(HANDOFF_TARGET) > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
+	  || { rm -f $@; grep -h "FAIL\|^error" $(HANDOFF_WORK)/scan_chains.log | head -n 20; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/scan_chains.log
+
 $(HANDOFF_DIR)/runs: $(wildcard runs/*)
 	@rm -rf $@
 	cp -r runs $@
@@ -274,6 +282,10 @@ $(HANDOFF_WORK)/check_gds.log: scripts/check_gds.py $(HANDOFF_DIR)/mre.gds $(HAN
 $(HANDOFF_WORK)/readback_final_%.log: scripts/readback_final.tcl $(handoff_common) $(HANDOFF_DIR)/mre.v $(HANDOFF_DIR)/mre_%.spef \
   $(HANDOFF_MODES:%=$(HANDOFF_DIR)/mre_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/mre_%_source.sdc)
 	$(call handoff_check,$(handoff_env) HANDOFF_CORNER=$* $(PNR) scripts/readback_final.tcl)
+
+# the chain definition, traced again from each scan-in port of the final netlist
+$(HANDOFF_WORK)/check_scan_chains.log: scripts/scan_chains.py $(HANDOFF_DIR)/mre_scan_chains.txt $(HANDOFF_DIR)/mre.v
+	$(call handoff_check,python3 scripts/scan_chains.py $(HANDOFF_DIR)/mre.v --check-view $(HANDOFF_DIR)/mre_scan_chains.txt)
 
 $(HANDOFF_WORK)/mre_top.v: scripts/top_netlist.py $(HANDOFF_DIR)/mre.lef
 	@python3 scripts/top_netlist.py $(HANDOFF_DIR)/mre.lef $@
@@ -312,10 +324,10 @@ $$(HANDOFF_WORK)/integration_arcs_$(1).inc: scripts/arc_table.py $$(HANDOFF_CORN
 endef
 $(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_mode_view,$(mode))))
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mre.gds mre.def mre.v mre.lef mre_cells.txt \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,mre.gds mre.def mre.v mre.lef mre_cells.txt mre_scan_chains.txt \
   $(HANDOFF_CORNERS:%=mre_%.spef) $(HANDOFF_CORNERS:%=mre_%.lib) $(HANDOFF_MODES:%=mre_%.sdc) \
   $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=mre_$(mode)_%.lib)))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.log check_gds.log $(HANDOFF_MODES:%=check_sdc_%.log) \
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.log check_gds.log check_scan_chains.log $(HANDOFF_MODES:%=check_sdc_%.log) \
   $(HANDOFF_CORNERS:%=readback_final_%.log) $(HANDOFF_CORNERS:%=readback_top_%.log) \
   $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=readback_top_$(mode)_%.log)))
 HANDOFF_TABLES := integration_pins.inc integration_arcs.inc

@@ -173,7 +173,8 @@ lp-handoff:
 	done
 
 # the read-backs of 1.2 must fail on a functional view whose ideal-clock arcs lack the clock
-# slew at the reset synchronizers, and on a shift view written without the scan ports' budget
+# slew at the reset synchronizers, on a shift view written without the scan ports' budget, and
+# on a scan chain definition with two flops of chain 5 swapped
 lp_handoff_bad = $(LP_HANDOFF)/work/bad
 lp_handoff_bad_env = $(lp_env) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=slow
 .PHONY: lp-handoff-bad-input-check
@@ -202,4 +203,13 @@ lp-handoff-bad-input-check: lp-handoff
 	  scripts/readback_top.tcl > $(lp_handoff_bad)/shift/readback.log 2>&1; then \
 	  echo "shift read-back passed a view without scan_in arcs"; exit 1; fi
 	@grep -m 1 "^read-back: FAIL: no constrained path through the input arc of scan_in" $(lp_handoff_bad)/shift/readback.log
-	@echo "both hand-off read-backs of 1.2 failed on their bad inputs, as they must"
+	@mkdir -p $(lp_handoff_bad)/chains
+	@awk '/^chain / {chain = $$2} chain == 5 && $$1 == 10 {held = $$0; next} \
+	  chain == 5 && $$1 == 11 {$$1 = 10; print; $$0 = held; $$1 = 11; print; next} {print}' \
+	  $(LP_HANDOFF)/mre_scan_chains.txt > $(lp_handoff_bad)/chains/mre_scan_chains.txt
+	@if cmp -s $(LP_HANDOFF)/mre_scan_chains.txt $(lp_handoff_bad)/chains/mre_scan_chains.txt; then \
+	  echo "no flops 10 and 11 of chain 5 to swap in $(LP_HANDOFF)/mre_scan_chains.txt"; exit 1; fi
+	@if python3 scripts/scan_chains.py $(LP_HANDOFF)/mre.v --check-view $(lp_handoff_bad)/chains/mre_scan_chains.txt \
+	  > $(lp_handoff_bad)/chains/readback.log 2>&1; then echo "chain read-back passed two flops swapped"; exit 1; fi
+	@grep -m 1 "^scan chains: FAIL: chain 5 position 10: .* in the view, .* in the netlist" $(lp_handoff_bad)/chains/readback.log
+	@echo "the three hand-off read-backs of 1.2 failed on their bad inputs, as they must"
