@@ -479,3 +479,15 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r43_port_groups_signoff.rst``
+   * - 44
+     - 08f7c2c
+     - scan chain definition written and read back by every hand-off target (1.0 to 2.1),
+       chain lengths 1,031 to 1,038 and 1,101 to 1,103; fails on two swapped flops; digests
+       of 1.0 and 1.1 unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r44_scan_chain_view.rst``
