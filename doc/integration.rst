@@ -997,9 +997,10 @@ is sign-off's figure and the own count alike. What changes for the chip, beside 
      - 0.063% and 0.410% (at 40.50 mW)
 
 The chain order is new except for chain 5's ends, so a pattern generator takes it from
-``build/lp4/own/scan/chains.txt`` or traces the final netlist. In a simulation of the chip
+``build/lp4/handoff/mre_scan_chains.txt`` (section Scan). In a simulation of the chip
 from a random start, 2.1's configuration registers clear with the core reset even when
-``rst_n`` is low from the first instant; 2.0's do not (README, open items).
+``rst_n`` is low from the first instant; 2.0's do not (release notes, section Random starts
+of 2.0's RTL).
 
 Insertion delay at the port registers of release 2.1 beside release 2.0, in ns, by ``make
 lp4-clock-insertion`` on the layout of run 38:
@@ -1030,6 +1031,27 @@ inputs over 0.251 ns, since the flow balances the groups (physical plan, section
 both functional domains, so its spread stays 0.20 ns. ``pclk`` arrives 0.09 ns later than in
 2.0. The port budgets count from the mean arrival of each clock, and sign-off's port timing
 passes in all three modes (run 38).
+
+The figures above are on the flow's extraction, which is also the hand-off SPEF. With the
+parasitics that sign-off extracted from the same layout in its whole run (``make
+lp4-port-groups-signoff``, run 43), the spreads of the ``clk`` groups are, in ns:
+
+====================  ======================  ======================
+group                 slow, flow / sign-off   fast, flow / sign-off
+====================  ======================  ======================
+centroid input        0.099 / 0.101           0.042 / 0.044
+marker output         0.072 / 0.063           0.034 / 0.029
+frame sync, irq       0.040 / 0.049           0.047 / 0.056
+scan                  0.095 / 0.087           0.016 / 0.029
+====================  ======================  ======================
+
+The centroid input group thus exceeds the 0.10 ns bound of 2.1 by 1 ps on sign-off's
+parasitics, a miss of 2.1 (release notes, section Open items). Over the 490 port registers
+of ``clk``, ``pclk`` and ``test_clk``, sign-off's extraction gives arrivals from 0.020 ns
+earlier to 0.014 ns later than the flow's at the slow corner, and from 0.002 to 0.076 ns
+later at the fast corner. A chip that times 2.1 with the hand-off SPEF therefore sees the
+port registers up to 0.020 ns (slow) and 0.076 ns (fast) from where the block's sign-off
+places them.
 
 .. include:: integration_pins_2_1.inc
 
