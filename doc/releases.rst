@@ -728,7 +728,10 @@ Build output goes to ``build/``, which may be a link to a cache folder.
 Open items
 ----------
 
-Every check of sign-off passes, so ``signoff/pending`` does not exist and nothing is waived.
+Every check of sign-off passes and nothing is waived. ``signoff/pending`` holds one row of
+the project's own, for the centroid port group of 2.1 on sign-off's parasitics (section Port
+groups of 2.1 on sign-off's parasitics), since that group misses a target of release 2.1
+that the project's own script measures.
 What follows is what the checks do not cover, or a figure that misses an estimate or a
 release's own target.
 
@@ -1007,7 +1010,8 @@ held by ``dont_touch``.
 Run 43 measured the groups again with the parasitics that sign-off extracted in its whole
 run (``make lp4-port-groups-signoff``, which ``make signoff`` now runs after 2.1's
 sign-off). There the centroid inputs spread 0.101 ns at the slow corner, 1 ps over the
-bound, which is a miss of release 2.1. Sign-off's extraction puts the earliest data
+bound, which is a miss of release 2.1 and stands in ``signoff/pending`` under the key
+``lp4_port_groups``. Sign-off's extraction puts the earliest data
 registers of the skid buffer 10 ps earlier than the flow's and its latest control
 registers 7 ps earlier. The other groups stay within the bound at both corners (marker
 output 0.063 ns, frame sync and irq 0.049 ns, scan 0.087 ns at the slow corner). 2.1's

@@ -104,14 +104,19 @@ that names the four tools is in `tools/`.
 
 ## Closed and open
 
-Closed: all five releases are signed off with nothing pending (`signoff/pending` does not
-exist), their release runs passed with nothing open, and one `make signoff` rebuilds them all
-from an empty `build/` (run 42). The capture cycle that 1.0 did not time is a mode from 1.1
-on (runs 14 and 17). Every hand-off target writes its scan chain definition as a view and
-reads it back from the final netlist (run 44). 2.1's port groups are measured on sign-off's
-parasitics beside the flow's (run 43), with the miss listed below.
+Closed: every release gave `SIGNOFF PASS` and passed its release run with nothing open, and
+one `make signoff` rebuilds all five from an empty `build/` (run 42). The capture cycle that
+1.0 did not time is a mode from 1.1 on (runs 14 and 17). Every hand-off target writes its
+scan chain definition as a view and reads it back from the final netlist (run 44). 2.1's
+port groups are measured on sign-off's parasitics beside the flow's (run 43).
 
-Open, each with its section of the release notes (section Open items):
+Releases 1.0 to 2.0 are signed off. Release 2.1 misses one target of its own by 1 ps on
+sign-off's parasitics (the first item below), found after its release run, so it is signed
+off by the command but not by the project's own scripts. Its layout is not changed for it.
+
+Open, each with its section of the release notes (section Open items). The first is a miss
+of a target that the project's own script measures, and stands in `signoff/pending`, which
+holds no row of a sign-off check:
 
 - 2.1's centroid port group spreads 0.101 ns on sign-off's parasitics, 1 ps over its bound (Port groups of 2.1 on sign-off's parasitics)
 - 2.1's fast-corner hold is +0.025 ns (Fast-corner hold of 2.1)
