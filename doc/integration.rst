@@ -1046,7 +1046,8 @@ scan                  0.095 / 0.087           0.016 / 0.029
 ====================  ======================  ======================
 
 The centroid input group thus exceeds the 0.10 ns bound of 2.1 by 1 ps on sign-off's
-parasitics, a miss of 2.1 (release notes, section Open items). Over the 490 port registers
+parasitics, a miss of 2.1 (release notes, section Port groups of 2.1 on sign-off's
+parasitics). Over the 490 port registers
 of ``clk``, ``pclk`` and ``test_clk``, sign-off's extraction gives arrivals from 0.020 ns
 earlier to 0.014 ns later than the flow's at the slow corner, and from 0.002 to 0.076 ns
 later at the fast corner. A chip that times 2.1 with the hand-off SPEF therefore sees the

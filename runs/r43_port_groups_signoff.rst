@@ -40,8 +40,8 @@ the bound on the flow's extraction (``u_ingest.slot_data[21]`` at 2.265 ns to
 the skid buffer 10 ps earlier than the flow's and its latest control registers
 (``fresh_valid``, ``slot_valid``, ``tail``) 7 ps earlier, so the spread grows by 2 ps, from
 0.0994 to 0.1015 ns. This is a miss of
-release 2.1, listed in its open items with this figure. 2.1's layout is not changed by this
-run. Every other group holds the bound at both corners on both extractions.
+release 2.1, listed in its open items with this figure and in ``signoff/pending`` under the
+key ``lp4_port_groups``. 2.1's layout is not changed by this run. Every other group holds the bound at both corners on both extractions.
 
 Difference between the extractions
 ----------------------------------
