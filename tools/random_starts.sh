@@ -10,9 +10,8 @@ seeds=$4
 mkdir -p "$folder"
 
 # bench
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique -j 6 \
-  -I"$copy/tb" --top-module mre_tb --Mdir "$folder/obj" -o bench $models "$copy"/rtl/*.sv "$copy/tb/mre_tb.sv" \
-  > "$folder/build.log" 2>&1
+tools/build_bench.sh "$folder/obj" 6 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+  -I"$copy/tb" --top-module mre_tb $models "$copy"/rtl/*.sv "$copy/tb/mre_tb.sv" > "$folder/build.log" 2>&1
 test -x "$folder/obj/bench" || { tail -n 20 "$folder/build.log"; echo "random starts: no bench"; exit 1; }
 
 # runs, eight at a time

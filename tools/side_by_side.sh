@@ -12,9 +12,9 @@ mkdir -p "$folder"
 # benches
 for side in reference copy; do
   source=${!side}
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique -j 6 \
-    -I"$source/tb" --top-module mre_tb --Mdir "$folder/$side" -o bench $models "$source"/rtl/*.sv "$source/tb/mre_tb.sv" \
-    tests/lp4/output_trace.sv > "$folder/$side.build.log" 2>&1 &
+  tools/build_bench.sh "$folder/$side" 6 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+    -I"$source/tb" --top-module mre_tb $models "$source"/rtl/*.sv "$source/tb/mre_tb.sv" tests/lp4/output_trace.sv \
+    > "$folder/$side.build.log" 2>&1 &
 done
 wait
 for side in reference copy; do
