@@ -19,10 +19,11 @@ FORCE:
 
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input files and settings
 # changes, so a stage that depends on FILE is redone for a change of content and never for a date.
+# Each make writes a new file of its own, because the lanes of make ci check shared stamps at once.
 define stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2 | cut -d' ' -f1; echo '$3'; } | sha256sum > $1.new
-@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+@new=$1.new.$$$$; { sha256sum $2 | cut -d' ' -f1; echo '$3'; } | sha256sum > $$new; \
+  if cmp -s $$new $1; then rm $$new; else mv $$new $1; fi
 endef
 
 include $(wildcard tools/*.mk)
@@ -198,18 +199,63 @@ CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place
   lp4-signoff-rtl lp4-case-compare lp4-gating-check lp4-gating-equiv lp4-place-global lp4-signoff-early lp4-check-floorplan \
   lp4-side-by-side-bad-input lp4-random-starts-bad-input
 
+# The cell list and the three patched source copies are read by several lanes, so they are built
+# before the lanes start. The lanes then run side by side, each one its steps in order. Every call
+# of a release's synthesis, layout stages or early sign-off checks its stamps and digests again,
+# so these stay in the release's own lane, and signoff-rtl stays with signoff-early because both
+# write sign-off's folder build/signoff/mre. Where a copy failed, every lane would start to build
+# it again, so the lanes then run one after another.
+CI_FIRST := cells
+CI_LANES := lp base l4 lp4 checks sims
+CI_LANE_lp := lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
+  lp-gds lp-handoff-bad-input-check
+CI_LANE_base := synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan signoff-rtl xcheck
+CI_LANE_l4 := l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check l4-signoff-rtl \
+  l4-case-compare
+CI_LANE_lp4 := lp4-gating-check lp4-place-global lp4-signoff-early lp4-check-floorplan lp4-signoff-rtl lp4-case-compare
+CI_LANE_checks := lp4-gating-equiv eco-signoff-rtl lp-signoff-rtl macro-power-bad-input-check
+CI_LANE_sims := lp4-random-starts-bad-input lp4-side-by-side-bad-input
+
+ci_placed = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+ci_unplaced = $(filter-out $(ci_placed),$(CI_STEPS))
+ci_unknown = $(filter-out $(CI_STEPS),$(ci_placed))
+ci_repeated = $(foreach step,$(sort $(ci_placed)),$(if $(word 2,$(filter $(step),$(ci_placed))),$(step)))
+
+# step NAME and lane NAMES, in the shell of the recipe, run steps with their logs and results in build/ci
+define ci_step
+step() { \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then result=passed; else result=FAILED; fi; \
+  echo $$result > $(BUILD)/ci/$$1.result; \
+  echo "$$1 $$result in $$(( $$(date +%s) - start )) s"; \
+}; \
+lane() { for name in "$$@"; do step $$name; done; }
+endef
+
 ci:
+	@$(if $(strip $(ci_unplaced) $(ci_unknown) $(ci_repeated)),echo "ci: each of CI_STEPS must be in exactly one lane \
+	  (in none: $(or $(strip $(ci_unplaced)),-), not a step: $(or $(strip $(ci_unknown)),-), \
+	  twice: $(or $(strip $(ci_repeated)),-))"; exit 1)
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=FAILED; tail -n 40 $(BUILD)/ci/$$step.log; \
-	  fi; \
-	  echo "$$step $$result in $$(( $$(date +%s) - start )) s"; \
+	@rm -f $(BUILD)/ci/*.result
+	@$(ci_step); \
+	began=$$(date +%s); sources=passed; \
+	lane $(CI_FIRST) & \
+	$(MAKE) --no-print-directory -j 3 eco-src l4-src lp4-src > $(BUILD)/ci/sources.log 2>&1 || sources=FAILED; \
+	wait; \
+	echo "source copies $$sources in $$(( $$(date +%s) - began )) s"; \
+	[ $$sources = passed ] || { tail -n 20 $(BUILD)/ci/sources.log; echo "the lanes run one after another"; }; \
+	$(foreach lane,$(CI_LANES),echo "lane $(lane): $(strip $(CI_LANE_$(lane)))";) \
+	$(foreach lane,$(CI_LANES),lane $(CI_LANE_$(lane)) & [ $$sources = passed ] || wait;) \
+	wait; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+	  if [ "$$(cat $(BUILD)/ci/$$name.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); \
+	  if [ -f $(BUILD)/ci/$$name.result ]; then echo "== $$name FAILED, last lines of $(BUILD)/ci/$$name.log"; \
+	    tail -n 40 $(BUILD)/ci/$$name.log; \
+	  else echo "== $$name did not run"; fi; \
 	done; \
+	echo "all steps done in $$(( $$(date +%s) - began )) s"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	[ $$failed -eq 0 ] && [ $$sources = passed ]
