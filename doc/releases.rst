@@ -679,6 +679,13 @@ placement with the early sign-off and the floorplan check, and the bad inputs of
 side-by-side compare and of the random starts. ``.ci/run`` installs what a fresh machine
 lacks and calls it.
 
+``make ci`` builds the cell list and the three patched source copies first and then runs
+the steps in six lanes side by side, each lane in order (``CI_LANES`` in the Makefile). Each
+release's synthesis, layout stages and early sign-off stay in its own lane, since every step
+that calls them checks their stamps again, and a step in no lane or in two stops the run at
+once. From an empty ``build/`` it took 336 s (run 45), against 1,418 s one step after
+another.
+
 ``make signoff`` builds every stage of release 1.0 to GDS, runs the project's own checks and
 the whole sign-off of ``signoff/mre.toml``, then builds the ECO on that database and runs the
 ECO's own checks and the whole sign-off of ``signoff/mre_eco.toml``, builds release 1.2 and

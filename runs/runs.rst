@@ -491,3 +491,15 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r44_scan_chain_view.rst``
+   * - 45
+     - 778f0cf
+     - CI in six lanes after the cell list and source copies, with 2.1's bench checks built
+       faster: 37 of 37 steps pass in 336 s from an empty ``build/`` and ``HOME`` (1,418 s
+       before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r45_ci_lanes.rst``

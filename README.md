@@ -76,8 +76,10 @@ integration notes (`doc/integration.rst`) describe them.
 The test command is `make ci`. It runs the RTL checks of sign-off, the four-state reset
 check, synthesis and the layout flow of every release through global placement with the
 early sign-off, equivalence, the floorplan and scan check, 1.2's layout to GDS with its
-hand-off, and the bad inputs of the project's own checks. `.ci/run` installs what a fresh
-machine lacks and calls it.
+hand-off, and the bad inputs of the project's own checks. It builds the cell list and the
+patched source copies first and then runs its 37 steps in six lanes side by side, which
+takes 336 s on this machine's 15 cores from an empty `build/` (run 45). `.ci/run` installs
+what a fresh machine lacks and calls it.
 
 `make signoff` rebuilds every release from the checkout to GDS, runs the project's own
 checks and the whole sign-off of each configuration in `signoff/`, and after each sign-off
