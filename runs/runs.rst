@@ -503,3 +503,14 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r45_ci_lanes.rst``
+   * - 46
+     - 778f0cf
+     - clean worktree, empty ``build/``: ``make signoff`` gives SIGNOFF PASS for 1.0 to 2.1 in
+       3 h 3 min with every figure and DEF of run 42, and the port groups of run 43
+     - 1.036 / 0.613 / 1.211 / 0.547 / 1.300
+     - 0
+     - 0.056 / 0.101 / 0.065 / 0.058 / 0.025
+     - 0
+     - 0
+     - 980,727 / 992,328 / 969,360 / 1,072,218 / 1,079,887
+     - ``r46_clean_rebuild.rst``

@@ -14,9 +14,9 @@ four.
 
 Every release below gave `SIGNOFF PASS` in its whole sign-off and in its release run, and all
 five were rebuilt from an empty `build/` and signed off again in one `make signoff` (run 42,
-commit 70840d6), with each DEF equal to its release's. Slack is in ns, at the slow
-(1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, with sign-off's extracted parasitics and
-5% derates. In shift and capture the clock muxes give both domains the 25 MHz test clock.
+commit 70840d6, and run 46, commit 778f0cf), with each DEF equal to its release's. Slack is
+in ns, at the slow (1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, with sign-off's
+extracted parasitics and 5% derates. In shift and capture the clock muxes give both domains the 25 MHz test clock.
 The release notes (`doc/releases.rst`) give each release's full table and history.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
@@ -107,7 +107,7 @@ that names the four tools is in `tools/`.
 ## Closed and open
 
 Closed: every release gave `SIGNOFF PASS` and passed its release run with nothing open, and
-one `make signoff` rebuilds all five from an empty `build/` (run 42). The capture cycle that
+one `make signoff` rebuilds all five from an empty `build/` (runs 42 and 46). The capture cycle that
 1.0 did not time is a mode from 1.1 on (runs 14 and 17). Every hand-off target writes its
 scan chain definition as a view and reads it back from the final netlist (run 44). 2.1's
 port groups are measured on sign-off's parasitics beside the flow's (run 43).
