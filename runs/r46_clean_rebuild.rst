@@ -34,4 +34,4 @@ from the flow's), with both bad inputs of the comparison failing. Sign-off read
 ``signoff/pending`` with its one row of the project's own key and gave ``SIGNOFF PASS``
 for every release, since no sign-off check fails. The lock check was not applicable in this
 worktree, which lies outside the project's folder, as in runs 33, 41 and 42. The release
-runs were not repeated.
+runs were not repeated. ``r46_clean_signoff_report.txt`` holds an excerpt of the log.

@@ -16,8 +16,8 @@ Every release below gave `SIGNOFF PASS` in its whole sign-off and in its release
 five were rebuilt from an empty `build/` and signed off again in one `make signoff` (run 42,
 commit 70840d6, and run 46, commit 778f0cf), with each DEF equal to its release's. Slack is
 in ns, at the slow (1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, with sign-off's
-extracted parasitics and 5% derates. In shift and capture the clock muxes give both domains the 25 MHz test clock.
-The release notes (`doc/releases.rst`) give each release's full table and history.
+extracted parasitics and 5% derates. In shift and capture the clock muxes give both domains
+the 25 MHz test clock. The release notes (`doc/releases.rst`) give each release's full table and history.
 
 | target | limit | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
 |---|---|---|---|---|---|---|
