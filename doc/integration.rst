@@ -254,6 +254,9 @@ clock           edge   source                           period
 ``test_clk``    south  the tester, through a chip pin   40 ns (25 MHz), in test mode only
 ==============  =====  ===============================  ==========================================
 
+Either clock may run below its rated frequency as long as ``clk`` runs faster than twice
+``pclk``.
+
 While ``test_mode`` is high, ``test_clk`` clocks both domains. The block's own trees start at
 its clock muxes, and its clock latency is given by its timing views.
 

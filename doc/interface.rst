@@ -44,6 +44,9 @@ port               dir    width     clock    function
 ``scan_out``       out    8         test     chain outputs; defined only in test mode
 =================  =====  ========  =======  ==================================================
 
+Either clock may run below its rated frequency as long as ``clk`` runs faster than twice
+``pclk``.
+
 Centroid input
 --------------
 
@@ -168,8 +171,8 @@ first access after ``presetn`` rises        completes normally, after any abando
                                             has been acknowledged and released
 access after ``rst_n`` rises                the APB domain sees the core reset end at the
                                             second rising ``pclk`` edge after ``rst_n`` rises.
-                                            An access answered before that edge gets
-                                            PSLVERR; the first one after it completes
+                                            An access whose ``apb_ready`` rises at or before
+                                            that edge gets PSLVERR; every later one completes
                                             normally
 ==========================================  =================================================
 

@@ -261,8 +261,8 @@ point    0              17..0 X, 35..18 Y, 53..36 Z, 61..54 track number,
 trailer  1              31..0 frame number, 40..32 point count, 63..41 zero
 =======  =============  ====================================================
 
-The frame number is the value of ``FRAME_COUNT`` when the frame started. The point count is
-the number of point beats of the frame.
+The frame number is the value that ``FRAME_COUNT`` held before the frame started, so the first
+frame after a core reset is number 0. The point count is the number of point beats of the frame.
 
 Throughput
 ----------
