@@ -29,6 +29,7 @@ endef
 include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include eco/eco.mk
+-include mend/mend.mk
 -include lp/lp.mk
 -include l4/l4.mk
 -include lp4/lp4.mk

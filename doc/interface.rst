@@ -163,7 +163,13 @@ access while the core is in reset           PSLVERR, read data 0, no effect
                                             acknowledge had reached the APB domain, else
                                             PSLVERR; a write's effect is lost in either
                                             case, since the core reset clears the
-                                            registers and leaves the calibration undefined
+                                            registers and leaves the calibration undefined.
+                                            In 1.3 and 2.2 the APB domain sees the reset at
+                                            the second rising ``pclk`` edge after ``rst_n``
+                                            falls (the third if the first sample is
+                                            metastable), and a refused access ends at the
+                                            next edge. A request raised before then is
+                                            refused with it
 ``presetn`` falls during an access          the access is abandoned with no response; a
                                             write takes effect if its request had reached the
                                             core's synchronizer output, and otherwise not

@@ -344,7 +344,14 @@ item  mode    exception                                   endpoints  reason
 15    shift   ``set_case_analysis 1 scan_en``             -          every chain shifts, clock gates held open
 16    shift   ``set_case_analysis 1 rst_n``               -          the tester holds the core reset inactive
 17    shift   ``set_case_analysis 1 presetn``             -          the tester holds the apb reset inactive
+18    func    max delay 8.474 ns from ``rst_n`` to the    1          ``rst_n`` enters the apb side's copy of the core
+              ``D`` pin of the first flop of the apb                 reset as data, through a two-flop synchronizer
+              side's copy of the core reset (1.3 and                 that the apb reset clears; in these releases
+              2.2 only)                                              item 3 bounds the core reset synchronizer alone
 ====  ======  ==========================================  =========  ====================================================
+
+Item 18 is in ``constraints/mre_func_mend.sdc``, which reads ``constraints/mre_func.sdc`` and
+adds it for the functional mode of releases 1.3 and 2.2. Its endpoint is the one pin it names.
 
 Until run 9 the crossing was bounded by four exceptions between the two clocks as a whole
 (``-from [get_clocks pclk] -to [get_clocks clk]`` and back). On the layout of run 7 they
@@ -981,7 +988,7 @@ workload waveform and ``make lp4-macro-mw-check`` compares with the count after 
 sign-off.
 
 Scan chains
-~~~~~~~~~~
+~~~~~~~~~~~
 
 The cuts are chosen as for 2.0. Where no cut between units keeps the chains within two
 flops, which the gates' new leaves caused, the derivative may cut inside a run of followers.

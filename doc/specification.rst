@@ -311,9 +311,12 @@ Resets
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own domain. The APB
-domain also holds a copy of the core reset, asserted asynchronously with ``rst_n`` and
-released through two ``pclk`` flops, so that it can refuse core accesses while the core is
-in reset.
+domain also holds a copy of the core reset, so that it can refuse core accesses while the
+core is in reset. In releases 1.3 and 2.2 the copy is ``rst_n`` sampled by two ``pclk``
+flops that the APB reset clears, so both edges of ``rst_n`` reach the APB side two ``pclk``
+edges later, and no APB-side register sees the reset's assertion except through them. In
+the earlier releases the copy is asserted asynchronously with ``rst_n`` and released
+through two ``pclk`` flops.
 
 ========= ====================================== =========================================
 reset     minimum length                         reason

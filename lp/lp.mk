@@ -1,25 +1,37 @@
-# release 1.2: the 1.1 block laid out again for power, with clock gates inferred at synthesis
-# Its RTL is the ECO's patched copy (build/eco/src). Synthesis and the layout stages run with the
-# switches of release 1.2 (gating on, and the flow variant lp), which the release flow and the
-# ECO stages never set, in folders of their own.
+# release 1.3: the two-lane part, the 1.1 block laid out again for power with clock gates inferred
+# at synthesis (as release 1.2), on the ECO's copy with the mends. Synthesis and the layout stages
+# run with the switches of this part (gating on, and the flow variant lp), which the release flow
+# and the ECO stages never set, in folders of their own.
 
 LP_BUILD := $(BUILD)/lp
+LP_SRC := $(LP_BUILD)/src
+LP_DESIGN := $(LP_BUILD)/design.json
+LP_PATCHES = $(ECO_PATCHES) l4/triangulation.patch $(MEND_PATCHES)
 LP_SYNTH_DIR := $(LP_BUILD)/synth
 LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/mre.v
 LP_FLOW := $(LP_BUILD)/flow
 LP_GATING_EXCEPT := lp/gating_except.txt
 LP_CONFIG := signoff/mre_lp.toml
 lp_make = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
-  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+  FLOW_SDC=$(MEND_SDC_FUNC) FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
 lp_env = $(flow_env) FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
-  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
-.PHONY: lp-synth lp-place-global lp-place lp-gds lp-check-floorplan lp-signoff-early lp-signoff-rtl lp-own \
+  FLOW_SDC=$(MEND_SDC_FUNC) FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+.PHONY: lp-src lp-synth lp-place-global lp-place lp-gds lp-check-floorplan lp-signoff-early lp-signoff-rtl lp-own \
   signoff-lp lp-gating-check lp-power-split lp-picture lp-bad-input-check lp-chain-ends-placed lp-clock-insertion lp-handoff
 
+# patched copy of the frozen sources, with its cases made again by the patched model
+$(LP_BUILD)/src.sha: FORCE
+	$(call stamp,$@,$(LP_PATCHES) $(ECO_COPIED_FILES) scripts/eco_design.py,$(ECO_COPIED))
+
+$(LP_DESIGN): $(LP_BUILD)/src.sha
+	$(call patched_copy,$(LP_BUILD),$(LP_PATCHES))
+
+lp-src: $(LP_DESIGN)
+
 # synthesis of the patched rtl with inferred clock gates
-lp-synth: $(ECO_DESIGN)
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-	  SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
+lp-synth: $(LP_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(call mend_rtl,$(LP_BUILD))" \
+	  SDC_FUNC=$(MEND_SDC_FUNC) SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
 	@grep -h "SEQ-011" $(LP_SYNTH_DIR)/synth.log
 
 # no inferred gate behind another gate, and every gate's test enable on scan_en once stitched
@@ -44,11 +56,11 @@ lp-check-floorplan: lp-synth
 lp-signoff-early: lp-place-global
 	signoff run $(LP_CONFIG) --early $(LP_FLOW)/4_place_global.def --out $(LP_BUILD)/signoff_early
 
-# rtl checks of release 1.2's sign-off on the patched copy
-lp-signoff-rtl: $(ECO_DESIGN)
+# rtl checks of the part's sign-off on the patched copy
+lp-signoff-rtl: $(LP_DESIGN)
 	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_BUILD)/signoff_rtl
 
-# the project's own checks of the 1.2 layout, as for release 1.0
+# the project's own checks of the 1.3 layout, as for release 1.0
 LP_OWN_BUILD := $(LP_BUILD)/own
 LP_OWN := lp-pins lp-power-sources lp-banned-check lp-hold-share lp-utilization lp-scan-sim lp-xcheck-netlist \
   lp-gating-final lp-chain-ends
@@ -65,7 +77,7 @@ lp-power-sources: $(LP_FLOW)/8_final.odb
 	@for grid in $(POWER_GRIDS); do \
 	  python3 scripts/power_sources.py --grid $$grid $(LP_FLOW)/8_final.def $(LP_BUILD)/power_sources_$$grid.toml || exit 1; \
 	  cmp -s $(LP_BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
-	    || { echo "signoff/mre_power_$$grid.toml differs from the 1.2 layout's straps"; exit 1; }; \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the 1.3 layout's straps"; exit 1; }; \
 	done
 
 lp-banned-check: $(BANNED_LIST) $(LP_FLOW)/8_final.odb
@@ -101,18 +113,24 @@ lp-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# power split of the 1.2 layout, from its sign-off's power run
+# power split of the 1.3 layout, from its sign-off's power run
 lp-power-split:
 	@python3 scripts/power_split.py $(BUILD)/signoff/mre-lp $(LP_FLOW)/8_final.v $(LP_BUILD)/power_split.txt
 
-# the sign-off of release 1.2, after those of 1.0 and 1.1
+# the sign-off of release 1.3, after those of 1.0 and 1.1
 signoff-lp: lp-gds
 	$(MAKE) --no-print-directory lp-own
 	signoff run $(LP_CONFIG)
 	$(MAKE) --no-print-directory lp-macro-power
 
 .PHONY: lp-macro-power
-lp-macro-power: $(POWER_BUILD)/eco/workload.vcd
+$(POWER_BUILD)/lp/inputs.sha: FORCE
+	$(call stamp,$@,$(LP_BUILD)/src.sha $(MACRO_TRACE),lp)
+
+$(POWER_BUILD)/lp/workload.vcd: $(POWER_BUILD)/lp/inputs.sha $(LP_DESIGN)
+	$(call macro_waveform,$(call mend_rtl,$(LP_BUILD)),$(LP_SRC),$(POWER_BUILD)/lp)
+
+lp-macro-power: $(POWER_BUILD)/lp/workload.vcd
 	$(call macro_power,$<,$(MACRO_POWER_SIGNOFF)/mre-lp,$(POWER_BUILD)/lp)
 
 lp-picture: lp-gds
@@ -127,7 +145,7 @@ lp-chain-ends-placed: lp-place-global
 	@python3 scripts/chain_ends.py $(LP_BUILD)/placed/chains.txt 5 'u_apb.apb_rdata[19]$$_DFF_PP0_' \
 	  'u_apb.apb_rdata[1]$$_DFF_PP0_'
 
-# both checks of release 1.2 must fail on these inputs: a netlist whose inferred gates still
+# both checks of the part must fail on these inputs: a netlist whose inferred gates still
 # have their test enables tied, and a chain table whose chain 5 is asked to end elsewhere
 lp-bad-input-check: lp-chain-ends-placed
 	@if python3 scripts/gating_check.py $(LP_SYNTH_NETLIST) > /dev/null; then \
@@ -136,7 +154,7 @@ lp-bad-input-check: lp-chain-ends-placed
 	  'u_apb.apb_rdata[19]$$_DFF_PP0_' > /dev/null; then echo "chain ends passed swapped ends"; exit 1; fi
 	@echo "both checks failed on their bad inputs, as they must"
 
-# insertion delay at the port registers of 1.2 and, beside it, of 1.1 (the ECO's database with
+# insertion delay at the port registers of 1.3 and, beside it, of 1.1 (the ECO's database with
 # its last extraction, which the final stage does not change), one corner a session
 LP_ECO_CLOCK := $(LP_BUILD)/eco_clock
 
@@ -152,14 +170,14 @@ lp-clock-insertion: $(LP_FLOW)/8_final.odb $(ECO_FLOW)/8_final.odb
 	    cat $(LP_ECO_CLOCK)/clock_insertion_$$corner.rpt; else tail -n 5 $(LP_ECO_CLOCK)/clock_insertion_$$corner.log; exit 1; fi; \
 	done
 
-# hand-off views of release 1.2, by the release's rules and those of 1.1 for the capture mode,
-# from the 1.2 layout as it stands (run make lp-gds first); pins and arcs must equal 1.1's
+# hand-off views of release 1.3, by the release's rules and those of 1.1 for the capture mode,
+# from the 1.3 layout as it stands (run make lp-gds first); pins and arcs must equal 1.1's
 LP_HANDOFF := $(LP_BUILD)/handoff
-LP_HANDOFF_TABLES := integration_pins_1_2.inc integration_arcs_1_2.inc integration_arcs_shift_1_2.inc \
-  integration_arcs_capture_1_2.inc
+LP_HANDOFF_TABLES := integration_pins_1_3.inc integration_arcs_1_3.inc integration_arcs_shift_1_3.inc \
+  integration_arcs_capture_1_3.inc
 lp_handoff_options = --no-print-directory FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
-  FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP_HANDOFF) HANDOFF_MODES="func shift capture" \
-  HANDOFF_TABLES="$(LP_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_2 HANDOFF_TARGET=lp-handoff HANDOFF_LEVEL=2 \
+  FLOW_SDC=$(MEND_SDC_FUNC) FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP_HANDOFF) HANDOFF_MODES="func shift capture" \
+  HANDOFF_TABLES="$(LP_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=1_3 HANDOFF_TARGET=lp-handoff HANDOFF_LEVEL=2 \
   SIGNOFF_CONFIG=$(LP_CONFIG) $(addprefix -o $(LP_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
 
 lp-handoff:
@@ -168,11 +186,11 @@ lp-handoff:
 	@for table in pins arcs; do \
 	  sed 1d doc/integration_$${table}_1_1.inc > $(LP_HANDOFF)/work/integration_$${table}_1_1.rows; \
 	  if sed 1d $(LP_HANDOFF)/work/integration_$$table.inc | cmp -s - $(LP_HANDOFF)/work/integration_$${table}_1_1.rows; then \
-	    echo "integration_$${table}_1_2.inc: rows equal to release 1.1"; \
-	  else echo "integration_$${table}_1_2.inc: rows differ from release 1.1"; exit 1; fi; \
+	    echo "integration_$${table}_1_3.inc: rows equal to release 1.1"; \
+	  else echo "integration_$${table}_1_3.inc: rows differ from release 1.1"; exit 1; fi; \
 	done
 
-# the read-backs of 1.2 must fail on a functional view whose ideal-clock arcs lack the clock
+# the read-backs of 1.3 must fail on a functional view whose ideal-clock arcs lack the clock
 # slew at the reset synchronizers, on a shift view written without the scan ports' budget, and
 # on a scan chain definition with two flops of chain 5 swapped
 lp_handoff_bad = $(LP_HANDOFF)/work/bad
@@ -212,4 +230,4 @@ lp-handoff-bad-input-check: lp-handoff
 	@if python3 scripts/scan_chains.py $(LP_HANDOFF)/mre.v --check-view $(lp_handoff_bad)/chains/mre_scan_chains.txt \
 	  > $(lp_handoff_bad)/chains/readback.log 2>&1; then echo "chain read-back passed two flops swapped"; exit 1; fi
 	@grep -m 1 "^scan chains: FAIL: chain 5 position 10: .* in the view, .* in the netlist" $(lp_handoff_bad)/chains/readback.log
-	@echo "the three hand-off read-backs of 1.2 failed on their bad inputs, as they must"
+	@echo "the three hand-off read-backs of 1.3 failed on their bad inputs, as they must"

@@ -1,11 +1,11 @@
-# release 2.1: power recovery of the four-lane part, a new layout of 2.0's function
-# Its copy of the sources takes the patches of the ECO and of 2.0 and then its own, and the
+# release 2.2: the four-lane part, 2.1's power recovery of 2.0's function with the mends, laid out again
+# Its copy of the sources takes the patches of the ECO, of 2.0 and of 2.1 and then the mends, and the
 # cases are made again by the copied model. Synthesis and layout start from 2.0's settings.
 
 LP4_BUILD := $(BUILD)/lp4
 LP4_SRC := $(LP4_BUILD)/src
 LP4_PATCHES ?= lp4/gating.patch lp4/claimed.patch lp4/reset.patch
-LP4_RTL_FILES := $(patsubst rtl/%,$(LP4_SRC)/rtl/%,$(RTL_FILES))
+LP4_RTL_FILES = $(call mend_rtl,$(LP4_BUILD))
 LP4_DESIGN := $(LP4_BUILD)/design.json
 LP4_CONFIG := signoff/mre_lp4.toml
 LP4_SYNTH_DIR := $(LP4_BUILD)/synth
@@ -18,33 +18,27 @@ lp4_lanes = $(shell sed -n 's/^  parameter int LANES = \([0-9]*\)$$/\1/p' $(LP4_
 
 # patched copy of the frozen sources, with its cases made again by the patched model
 $(LP4_BUILD)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES) $(ECO_COPIED_FILES) scripts/eco_design.py,$(ECO_COPIED))
+	$(call stamp,$@,$(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES) $(MEND_PATCHES) $(ECO_COPIED_FILES) scripts/eco_design.py,$(ECO_COPIED))
 
 $(LP4_DESIGN): $(LP4_BUILD)/src.sha
-	rm -rf $(LP4_SRC)
-	mkdir -p $(LP4_SRC)/tests
-	cp -r rtl tb model design.json $(LP4_SRC)/
-	cp -r tests/cases $(LP4_SRC)/tests/
-	for patch in $(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES); do patch -p1 -s -d $(LP4_SRC) < $$patch || exit 1; done
-	python3 $(LP4_SRC)/model/gen_cases.py > $(LP4_BUILD)/gen_cases.log 2>&1 || { tail -n 20 $(LP4_BUILD)/gen_cases.log; exit 1; }
-	python3 scripts/eco_design.py $(LP4_SRC)/design.json $(LP4_SRC) $@
+	$(call patched_copy,$(LP4_BUILD),$(ECO_PATCHES) $(L4_PATCHES) $(LP4_PATCHES) $(MEND_PATCHES))
 
 lp4-src: $(LP4_DESIGN)
 
-# the cases of 2.1 are 2.0's, byte for byte
-lp4-case-compare: $(LP4_DESIGN) $(L4_DESIGN)
-	@diff -r $(L4_SRC)/tests/cases $(LP4_SRC)/tests/cases && echo "the cases of 2.1 equal 2.0's"
+# the cases of 2.2 are those of 2.0 with the mends, byte for byte
+lp4-case-compare: $(LP4_DESIGN) $(L4M_DESIGN)
+	@diff -r $(L4M_SRC)/tests/cases $(LP4_SRC)/tests/cases && echo "the cases of 2.2 equal those of 2.0 with the mends"
 
 lp4-signoff-rtl: $(LP4_DESIGN)
 	signoff run $(LP4_CONFIG) --only lock,design,bench --out $(LP4_BUILD)/signoff_rtl
 
 lp4-synth: $(LP4_DESIGN)
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP4_SYNTH_DIR) RTL_FILES="$(LP4_RTL_FILES)" LANES=$(lp4_lanes) \
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP4_SYNTH_DIR) RTL_FILES="$(LP4_RTL_FILES)" LANES=$(lp4_lanes) SDC_FUNC=$(MEND_SDC_FUNC) \
 	  SYNTH_ARGS="gating on gating_except $(LP_GATING_EXCEPT)" SYNTH_INPUTS=$(LP_GATING_EXCEPT)
 	@grep -h "SEQ-011" $(LP4_SYNTH_DIR)/synth.log
 
 lp4_make = $(MAKE) --no-print-directory FLOW_BUILD=$(LP4_FLOW) FLOW_NETLIST=$(LP4_SYNTH_NETLIST) FLOW_VARIANT=lp \
-  FLOW_DERIVATIVE=lp4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
+  FLOW_DERIVATIVE=lp4 FLOW_SDC=$(MEND_SDC_FUNC) FLOW_SDC_CAPTURE=constraints/mre_capture.sdc
 
 lp4-gating-check: lp4-synth
 	@python3 scripts/gating_check.py $(LP4_SYNTH_NETLIST) --synthesis
@@ -68,10 +62,10 @@ lp4-signoff-early: lp4-place-global
 lp4-frame-split: $(LP4_DESIGN)
 	$(call frame_split,$(LP4_SRC),$(LP4_BUILD)/split)
 
-# every bench run on 2.0's copy and on 2.1's, outputs compared at every edge of clk and pclk;
-# the skipped reads change macro enables that no register-by-register proof relates to 2.0
-lp4-side-by-side: $(LP4_DESIGN) $(L4_DESIGN)
-	@tools/side_by_side.sh $(L4_SRC) $(LP4_SRC) $(LP4_BUILD)/side "$(SIM_MODELS)"
+# every bench run on the copy of 2.0 with the mends and on 2.2's, outputs compared at every edge of
+# clk and pclk; 2.1's skipped reads change macro enables that no register-by-register proof relates to 2.0
+lp4-side-by-side: $(LP4_DESIGN) $(L4M_DESIGN)
+	@tools/side_by_side.sh $(L4M_SRC) $(LP4_SRC) $(LP4_BUILD)/side "$(SIM_MODELS)"
 
 # the compare must fail on a copy whose outputs differ: 2.0 against 1.1's two lanes
 lp4-side-by-side-bad-input: $(ECO_DESIGN) $(L4_DESIGN)
@@ -133,7 +127,7 @@ lp4-clock-insertion: $(LP4_FLOW)/8_final.odb
 
 # The same arrivals on the parasitics that sign-off extracted in its whole run, compared
 # register by register with the flow's. The hand-off SPEF is the flow's extraction, so a chip
-# that times 2.1 with it sits this far from the block's sign-off.
+# that times 2.2 with it sits this far from the block's sign-off.
 LP4_PORT_GROUPS := $(LP4_BUILD)/port_groups
 .PHONY: lp4-port-groups-signoff lp4-port-groups-bad-input
 lp4-port-groups-signoff: $(LP4_FLOW)/8_final.odb
@@ -158,7 +152,7 @@ lp4-port-groups-bad-input: lp4-port-groups-signoff
 	done
 	@echo "the comparison failed on both bad inputs, as it must"
 
-# the project's own checks of the 2.1 layout, as for release 2.0
+# the project's own checks of the 2.2 layout, as for release 2.0
 LP4_OWN_BUILD := $(LP4_BUILD)/own
 LP4_OWN := lp-pins lp4-power-sources lp4-banned-check lp4-hold-share lp4-utilization lp4-scan-sim lp4-xcheck \
   lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare lp4-side-by-side lp4-gating-equiv lp4-random-starts
@@ -168,7 +162,7 @@ lp4-power-sources: $(LP4_FLOW)/8_final.odb
 	@for grid in $(POWER_GRIDS); do \
 	  python3 scripts/power_sources.py --grid $$grid $(LP4_FLOW)/8_final.def $(LP4_BUILD)/power_sources_$$grid.toml || exit 1; \
 	  cmp -s $(LP4_BUILD)/power_sources_$$grid.toml signoff/mre_power_$$grid.toml \
-	    || { echo "signoff/mre_power_$$grid.toml differs from the 2.1 layout's straps"; exit 1; }; \
+	    || { echo "signoff/mre_power_$$grid.toml differs from the 2.2 layout's straps"; exit 1; }; \
 	done
 
 lp4-banned-check: $(BANNED_LIST) $(LP4_FLOW)/8_final.odb
@@ -209,7 +203,7 @@ lp4-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the sign-off of release 2.1, after those of 1.0 to 2.0, then its macro count and correction check
+# the sign-off of release 2.2, after those of 1.0 to 2.0, then its macro count and correction check
 signoff-lp4: lp4-gds
 	$(MAKE) --no-print-directory lp4-own
 	signoff run $(LP4_CONFIG)
@@ -228,15 +222,15 @@ lp4-gating-equiv: $(L4_DESIGN)
 	@patch -p1 -s -d $(LP4_BUILD)/gating_only < lp4/gating.patch
 	@THREADS=4 tools/lp4_gating_equiv.sh $(L4_SRC) $(LP4_BUILD)/gating_only $(LP4_BUILD)/gating_equiv
 
-# hand-off views of release 2.1 at level 2, from its layout as it stands (run make lp4-gds
-# first); its pins and functional arcs must equal 1.1's, as those of 1.2 and 2.0 do
+# hand-off views of release 2.2 at level 2, from its layout as it stands (run make lp4-gds
+# first); its pins and functional arcs must equal 1.1's, as those of 1.3 and 2.0 do
 .PHONY: lp4-handoff
 LP4_HANDOFF := $(LP4_BUILD)/handoff
-LP4_HANDOFF_TABLES := integration_pins_2_1.inc integration_arcs_2_1.inc integration_arcs_shift_2_1.inc \
-  integration_arcs_capture_2_1.inc
+LP4_HANDOFF_TABLES := integration_pins_2_2.inc integration_arcs_2_2.inc integration_arcs_shift_2_2.inc \
+  integration_arcs_capture_2_2.inc
 lp4_handoff_options = --no-print-directory FLOW_BUILD=$(LP4_FLOW) FLOW_NETLIST=$(LP4_SYNTH_NETLIST) FLOW_VARIANT=lp \
-  FLOW_DERIVATIVE=lp4 FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP4_HANDOFF) \
-  HANDOFF_MODES="func shift capture" HANDOFF_TABLES="$(LP4_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=2_1 \
+  FLOW_DERIVATIVE=lp4 FLOW_SDC=$(MEND_SDC_FUNC) FLOW_SDC_CAPTURE=constraints/mre_capture.sdc HANDOFF_DIR=$(LP4_HANDOFF) \
+  HANDOFF_MODES="func shift capture" HANDOFF_TABLES="$(LP4_HANDOFF_TABLES)" HANDOFF_CAPTURE=1 HANDOFF_RELEASE=2_2 \
   HANDOFF_TARGET=lp4-handoff HANDOFF_LEVEL=2 SIGNOFF_CONFIG=$(LP4_CONFIG) \
   $(addprefix -o $(LP4_FLOW)/,8_final.sum 7_route.odb 7_route_timing.rpt gds.sum)
 
@@ -246,11 +240,11 @@ lp4-handoff:
 	@for table in pins arcs; do \
 	  sed 1d doc/integration_$${table}_1_1.inc > $(LP4_HANDOFF)/work/integration_$${table}_1_1.rows; \
 	  if sed 1d $(LP4_HANDOFF)/work/integration_$$table.inc | cmp -s - $(LP4_HANDOFF)/work/integration_$${table}_1_1.rows; then \
-	    echo "integration_$${table}_2_1.inc: rows equal to release 1.1"; \
-	  else echo "integration_$${table}_2_1.inc: rows differ from release 1.1"; exit 1; fi; \
+	    echo "integration_$${table}_2_2.inc: rows equal to release 1.1"; \
+	  else echo "integration_$${table}_2_2.inc: rows differ from release 1.1"; exit 1; fi; \
 	done
 
-# power split of the 2.1 layout, from its sign-off's power run
+# power split of the 2.2 layout, from its sign-off's power run
 .PHONY: lp4-power-split
 lp4-power-split:
 	@python3 scripts/power_split.py $(LP4_SIGNOFF) $(LP4_FLOW)/8_final.v $(LP4_BUILD)/power_split.txt

@@ -6,10 +6,10 @@ design = "$design"
 [vars]
 grid = "200"
 
-# release 1.2's layout and netlist; its RTL is the ECO's patched copy, with the same design copy
+# release 1.3's layout and netlist; its RTL is the ECO's copy with the mends
 flow = "build/lp/flow"
 synth = "build/lp/synth/mre.v"
-design = "build/eco/design.json"
+design = "build/lp/design.json"
 
 [files]
 synth = "$synth"
@@ -20,12 +20,12 @@ gds = "$flow/mre.gds"
 [frozen]
 start = "build/eco/flow/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 replaces release 1.1 in the chip's floorplan without a change to its pins"
+reason = "release 1.3 replaces release 1.1 or 1.2 in the chip's floorplan without a change to its pins"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mre_func.sdc"]
+sdc = ["constraints/mre_func_mend.sdc"]
 
 [[mode]]
 name = "shift"
@@ -112,7 +112,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through two-flop reset synchronizers"
+reason = "both resets assert asynchronously and release through two-flop reset synchronizers; the APB domain takes rst_n through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

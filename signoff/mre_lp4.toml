@@ -6,7 +6,7 @@ design = "$design"
 [vars]
 grid = "200"
 
-# release 2.1's layout and netlist; its RTL is the four-lane copy with 2.1's patches
+# release 2.2's layout and netlist; its RTL is the four-lane copy with 2.1's patches and the mends
 flow = "build/lp4/flow"
 synth = "build/lp4/synth/mre.v"
 design = "build/lp4/design.json"
@@ -20,12 +20,12 @@ gds = "$flow/mre.gds"
 [frozen]
 start = "build/eco/flow/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 replaces release 2.0 or 1.2 in the chip's floorplan without a change to its pins"
+reason = "release 2.2 replaces release 2.0, 2.1 or 1.3 in the chip's floorplan without a change to its pins"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mre_func.sdc"]
+sdc = ["constraints/mre_func_mend.sdc"]
 
 [[mode]]
 name = "shift"
@@ -112,7 +112,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through two-flop reset synchronizers"
+reason = "both resets assert asynchronously and release through two-flop reset synchronizers; the APB domain takes rst_n through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
