@@ -198,16 +198,17 @@ CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place
   l4-signoff-rtl l4-case-compare l4-gating-check l4-place-global l4-signoff-early l4-check-floorplan l4-bad-input-check \
   macro-power-bad-input-check \
   lp4-signoff-rtl lp4-case-compare lp4-gating-check lp4-gating-equiv lp4-place-global lp4-signoff-early lp4-check-floorplan \
-  lp4-side-by-side-bad-input lp4-random-starts-bad-input
+  lp4-side-by-side-bad-input lp4-random-starts-bad-input \
+  lp-worst-frames lp-reset-race lp4-worst-frames lp4-reset-race mend-bad-input
 
-# The cell list and the three patched source copies are read by several lanes, so they are built
+# The cell list and the five patched source copies are read by several lanes, so they are built
 # before the lanes start. The lanes then run side by side, each one its steps in order. Every call
 # of a release's synthesis, layout stages or early sign-off checks its stamps and digests again,
 # so these stay in the release's own lane, and signoff-rtl stays with signoff-early because both
 # write sign-off's folder build/signoff/mre. Where a copy failed, every lane would start to build
 # it again, so the lanes then run one after another.
 CI_FIRST := cells
-CI_LANES := lp base l4 lp4 checks sims
+CI_LANES := lp base l4 lp4 checks sims mend before
 CI_LANE_lp := lp-gating-check lp-place-global lp-signoff-early lp-check-floorplan lp-chain-ends-placed lp-bad-input-check \
   lp-gds lp-handoff-bad-input-check
 CI_LANE_base := synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan signoff-rtl xcheck
@@ -216,6 +217,8 @@ CI_LANE_l4 := l4-gating-check l4-place-global l4-signoff-early l4-check-floorpla
 CI_LANE_lp4 := lp4-gating-check lp4-place-global lp4-signoff-early lp4-check-floorplan lp4-signoff-rtl lp4-case-compare
 CI_LANE_checks := lp4-gating-equiv eco-signoff-rtl lp-signoff-rtl macro-power-bad-input-check
 CI_LANE_sims := lp4-random-starts-bad-input lp4-side-by-side-bad-input
+CI_LANE_mend := lp-worst-frames lp-reset-race lp4-worst-frames lp4-reset-race
+CI_LANE_before := mend-bad-input
 
 ci_placed = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 ci_unplaced = $(filter-out $(ci_placed),$(CI_STEPS))
@@ -242,7 +245,7 @@ ci:
 	@$(ci_step); \
 	began=$$(date +%s); sources=passed; \
 	lane $(CI_FIRST) & \
-	$(MAKE) --no-print-directory -j 3 eco-src l4-src lp4-src > $(BUILD)/ci/sources.log 2>&1 || sources=FAILED; \
+	$(MAKE) --no-print-directory -j 5 eco-src l4-src lp4-src lp-src l4m-src > $(BUILD)/ci/sources.log 2>&1 || sources=FAILED; \
 	wait; \
 	echo "source copies $$sources in $$(( $$(date +%s) - began )) s"; \
 	[ $$sources = passed ] || { tail -n 20 $(BUILD)/ci/sources.log; echo "the lanes run one after another"; }; \

@@ -63,7 +63,7 @@ lp-signoff-rtl: $(LP_DESIGN)
 # the project's own checks of the 1.3 layout, as for release 1.0
 LP_OWN_BUILD := $(LP_BUILD)/own
 LP_OWN := lp-pins lp-power-sources lp-banned-check lp-hold-share lp-utilization lp-scan-sim lp-xcheck-netlist \
-  lp-gating-final lp-chain-ends
+  lp-gating-final lp-chain-ends lp-worst-frames lp-reset-race
 .PHONY: $(LP_OWN)
 
 # the committed pin table equals the one generated from release 1.1's DEF

@@ -155,7 +155,8 @@ lp4-port-groups-bad-input: lp4-port-groups-signoff
 # the project's own checks of the 2.2 layout, as for release 2.0
 LP4_OWN_BUILD := $(LP4_BUILD)/own
 LP4_OWN := lp-pins lp4-power-sources lp4-banned-check lp4-hold-share lp4-utilization lp4-scan-sim lp4-xcheck \
-  lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare lp4-side-by-side lp4-gating-equiv lp4-random-starts
+  lp4-xcheck-netlist lp4-sim-latency lp4-gating-final lp4-chain-ends lp4-case-compare lp4-side-by-side lp4-gating-equiv lp4-random-starts \
+  lp4-worst-frames lp4-reset-race mend-bad-input
 .PHONY: lp4-own signoff-lp4 $(LP4_OWN)
 
 lp4-power-sources: $(LP4_FLOW)/8_final.odb
