@@ -14,12 +14,17 @@ write_summary $build_dir/7_route_global.rpt
 # repair on the global routes
 # Release 2.0 repairs drive limits with a margin, since the detailed route of a net that
 # crosses a macro comes out longer than its global route (run 30).
-if {$flow_derivative in {l4 lp4}} {
+# Releases 1.3 and 2.2 keep wider margins of their own (settings).
+if {$mend_parts} {
+  repair_design -slew_margin $mend_route_slew_margin -cap_margin $mend_route_slew_margin
+  repair_timing -setup -setup_margin $mend_route_setup_margin
+} elseif {$flow_derivative eq "l4"} {
   repair_design -slew_margin $l4_route_slew_margin -cap_margin $l4_route_slew_margin
+  repair_timing -setup
 } else {
   repair_design
+  repair_timing -setup
 }
-repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -47,3 +52,96 @@ check_placement
 
 estimate_parasitics -global_routing
 write_summary $build_dir/7_route.rpt
+
+# Releases 1.3 and 2.2: setup, slew and capacitance repaired on the extracted detailed routes,
+# by buffers alone, since the margins of the repair on the global routes do not cover every
+# path of the larger triangulation unit (run 47). Placed cells keep their masters and places,
+# and only the nets whose pins change are routed again.
+if {$mend_parts} {
+  proc read_routed_extraction {path} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $path.spef
+    set file [open $path.spef]
+    set nominal [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set spef ${path}_$corner.spef
+      set file [open $spef w]
+      puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+      close $file
+      foreach scene [list $corner shift_$corner capture_$corner] {
+        read_spef -corner $scene $spef
+      }
+    }
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
+
+  set block [ord::get_db_block]
+  remove_fillers
+  read_routed_extraction $build_dir/7_route_before_repair
+  write_summary $build_dir/7_route_before_repair.rpt
+  report_checks -path_delay max -group_path_count 5 -format end
+
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getPlacementStatus]
+  }
+
+  global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -start_incremental
+  foreach name [dict keys $placed] {
+    set_dont_touch [get_cells $name]
+  }
+  repair_design
+  repair_timing -setup -setup_margin $mend_routed_setup_margin -skip_buffer_removal -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  foreach name [dict keys $placed] {
+    unset_dont_touch [get_cells $name]
+  }
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      $inst setPlacementStatus [dict get $placed $name]
+    }
+  }
+
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      incr touched
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "route repair: [llength [$block getInsts]] instances, $touched nets routed again"
+  global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -end_incremental
+
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc $build_dir/7_route_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+  check_antennas -report_file $build_dir/7_route_antenna.rpt
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+
+  estimate_parasitics -global_routing
+  write_summary $build_dir/7_route.rpt
+}

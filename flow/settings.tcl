@@ -143,3 +143,14 @@ if {$flow_derivative eq "lp4"} {
   # aim at, in ns, well inside the bound of 0.10 ns, since the routed tree moves them
   set lp4_port_spread 0.03
 }
+# releases 1.3 and 2.2 (the variant lp without the derivative l4): margins of the repair after
+# global routing, in percent on slew and capacitance and in ns on setup, since the detailed
+# routes of the larger triangulation unit come out longer than their global routes (run 47)
+set mend_parts [expr {$flow_variant eq "lp" && $flow_derivative ne "l4"}]
+if {$mend_parts} {
+  set mend_route_slew_margin 30
+  set mend_route_setup_margin 0.5
+  # and of the setup repair on the extracted detailed routes, in ns, for the spread between the
+  # flow's extraction and sign-off's
+  set mend_routed_setup_margin 0.15
+}
