@@ -53,10 +53,10 @@ check_placement
 estimate_parasitics -global_routing
 write_summary $build_dir/7_route.rpt
 
-# Releases 1.3 and 2.2: setup, slew and capacitance repaired on the extracted detailed routes,
-# by buffers alone, since the margins of the repair on the global routes do not cover every
-# path of the larger triangulation unit (run 47). Placed cells keep their masters and places,
-# and only the nets whose pins change are routed again.
+# Releases 1.3 and 2.2: setup, slew, capacitance and hold repaired once more on the extracted
+# detailed routes, since the margins of the repair on the global routes do not cover every
+# path of the larger triangulation unit (run 47). Cells may be sized and buffers added; every
+# net whose pins, or whose cells' masters or places, changed is routed again.
 if {$mend_parts} {
   proc read_routed_extraction {path} {
     extract_parasitics -ext_model_file $::extraction_rules
@@ -81,6 +81,9 @@ if {$mend_parts} {
     }
     return [lsort $pins]
   }
+  proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 
   set block [ord::get_db_block]
   remove_fillers
@@ -92,46 +95,41 @@ if {$mend_parts} {
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
-  set placed [dict create]
+  set cells_before [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [$inst getPlacementStatus]
+    dict set cells_before [$inst getName] [cell_state $inst]
   }
 
   global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -start_incremental
-  foreach name [dict keys $placed] {
-    set_dont_touch [get_cells $name]
-  }
   repair_design
-  repair_timing -setup -setup_margin $mend_routed_setup_margin -skip_buffer_removal -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  foreach name [dict keys $placed] {
-    unset_dont_touch [get_cells $name]
-  }
-
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  repair_timing -setup -setup_margin $mend_routed_setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
+
+  set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      $inst setPlacementStatus [dict get $placed $name]
-    }
-  }
-
-  set touched 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      incr touched
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
       }
     }
   }
-  puts "route repair: [llength [$block getInsts]] instances, $touched nets routed again"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route repair: [llength [$block getInsts]] instances, [dict size $touched] nets routed again"
   global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -end_incremental
 
   repair_antennas $antenna_cell -ratio_margin $antenna_margin

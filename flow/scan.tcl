@@ -329,16 +329,30 @@ if {[placed_flops_exist] && ![already_stitched]} {
   }
 
   # each chain runs north along the west half of its strip and back south along the east half
+  # Releases 1.3 and 2.2: a chain other than the fixed one takes its southernmost APB flops
+  # after its first unit of core flops, so that no scan input but the fixed chain's reaches
+  # a pclk flop, and the functional arcs of the scan inputs stay those of release 1.1.
   set chains {}
+  set strip_index 0
   foreach strip $strips {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set entries [concat $west $east]
+    if {$mend_parts && $strip_index != $fixed_strip} {
+      set lead {}
+      while {[llength $entries] > 1 && [string match u_apb* [[lindex [lindex $entries 0] 2 0] getName]]} {
+        lappend lead [lindex $entries 0]
+        set entries [lrange $entries 1 end]
+      }
+      set entries [concat [lrange $entries 0 0] $lead [lrange $entries 1 end]]
+    }
     set flops {}
-    foreach entry [concat $west $east] {
+    foreach entry $entries {
       lappend flops {*}[lindex $entry 2]
     }
     lappend chains $flops
+    incr strip_index
   }
 
   # scan ports in order along the south edge, one pair for each strip

@@ -122,10 +122,15 @@ foreach row [split [string trim [read $file]] "\n"] {
   if {![string match "*arc without clock latency" $view]} {
     continue
   }
+  # the worst of the port's path ends to the clock, since a port that reaches a data pin
+  # through an inverter has one for each edge
   set top_slack ""
   foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 10] {
     if {[$path_end startpoint_clock] eq "NULL" && [$path_end target_clk] ne "NULL" && [get_name [$path_end target_clk]] eq $clock} {
-      set top_slack [format %.3f [expr {[$path_end slack] * 1e9}]]
+      set path_slack [format %.3f [expr {[$path_end slack] * 1e9}]]
+      if {$top_slack eq "" || $path_slack < $top_slack} {
+        set top_slack $path_slack
+      }
     }
   }
   if {$top_slack eq ""} {
