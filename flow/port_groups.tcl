@@ -124,7 +124,12 @@ proc try_change {change buffer} {
   set before [group_figures $arrivals]
   set before_shortfall [shortfall $before $arrivals]
   begin_trial
-  set result [{*}$change]
+  # a change that the resizer refuses, such as a buffer before a delay buffer kept in an
+  # earlier round, is not kept
+  if {[catch {{*}$change} result]} {
+    end_trial -undo
+    return 0
+  }
   estimate_parasitics $::port_parasitics
   set arrivals [group_arrivals]
   set after [group_figures $arrivals]

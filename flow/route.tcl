@@ -85,60 +85,71 @@ if {$mend_parts} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 
+  # 2.2's first pass routes about 4,900 nets again, which left one path under the bound
+  # (run 49), so it takes a second
+  set mend_routed_passes [expr {$flow_derivative eq "lp4" ? 2 : 1}]
   set block [ord::get_db_block]
-  remove_fillers
-  read_routed_extraction $build_dir/7_route_before_repair
-  write_summary $build_dir/7_route_before_repair.rpt
-  report_checks -path_delay max -group_path_count 5 -format end
+  for {set pass 1} {$pass <= $mend_routed_passes} {incr pass} {
+    remove_fillers
+    read_routed_extraction $build_dir/7_route_before_repair_$pass
+    write_summary $build_dir/7_route_before_repair_$pass.rpt
+    report_checks -path_delay max -group_path_count 5 -format end
 
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-  }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells_before [$inst getName] [cell_state $inst]
+    }
 
-  global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $mend_routed_setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
+    global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -start_incremental
+    # 2.2's nets routed again by this repair came out over the slew limit by the point list's
+    # SRAM (run 49), so its repair here keeps the margins of the repair on the global routes
+    if {$flow_derivative eq "lp4"} {
+      repair_design -slew_margin $mend_route_slew_margin -cap_margin $mend_route_slew_margin
+    } else {
+      repair_design
+    }
+    repair_timing -setup -setup_margin $mend_routed_setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
 
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set touched [[$iterm getNet] getName] 1
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+          }
         }
       }
     }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      dict set touched $name 1
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+      }
     }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach name [dict keys $touched] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-  }
-  puts "route repair: [llength [$block getInsts]] instances, [dict size $touched] nets routed again"
-  global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -end_incremental
+    puts "route repair, pass $pass: [llength [$block getInsts]] instances, [dict size $touched] nets routed again"
+    global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -end_incremental
 
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  check_placement
-  detailed_route -output_drc $build_dir/7_route_repair_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
-  check_antennas -report_file $build_dir/7_route_antenna.rpt
-  filler_placement $filler_cells
-  global_connect
-  check_placement
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    check_placement
+    detailed_route -output_drc $build_dir/7_route_repair_drc_$pass.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+    check_antennas -report_file $build_dir/7_route_antenna.rpt
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+  }
 
   estimate_parasitics -global_routing
   write_summary $build_dir/7_route.rpt
