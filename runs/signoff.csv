@@ -41,20 +41,20 @@ mre-l4,setup_slack_ns,0.547272
 mre-l4,synth_cells,51792
 mre-l4,timed_endpoints,58498
 mre-l4,wire_length_um,3.67739e+06
-mre-lp,bench_frame_cycles,291699
-mre-lp,cell_area_um2,969363
+mre-lp,bench_frame_cycles,230792
+mre-lp,cell_area_um2,1.55203e+06
 mre-lp,core_area_um2,3.82915e+06
 mre-lp,die_area_um2,3.89018e+06
-mre-lp,excepted_endpoints,900
-mre-lp,exceptions,21
-mre-lp,hold_slack_ns,0.064858
+mre-lp,excepted_endpoints,928
+mre-lp,exceptions,22
+mre-lp,hold_slack_ns,0.111834
 mre-lp,max_delays_ns,28.474
 mre-lp,period_ns,8.474
-mre-lp,power_mw,40.3909
-mre-lp,setup_slack_ns,1.21134
-mre-lp,synth_cells,44590
-mre-lp,timed_endpoints,55406
-mre-lp,wire_length_um,3.05234e+06
+mre-lp,power_mw,41.1867
+mre-lp,setup_slack_ns,0.154862
+mre-lp,synth_cells,72002
+mre-lp,timed_endpoints,83739
+mre-lp,wire_length_um,5.29692e+06
 mre-lp4,bench_frame_cycles,182941
 mre-lp4,cell_area_um2,1.07989e+06
 mre-lp4,core_area_um2,3.82915e+06
