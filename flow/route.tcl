@@ -85,9 +85,9 @@ if {$mend_parts} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 
-  # 2.2's first pass routes about 4,900 nets again, which left one path under the bound
-  # (run 49), so it takes a second
-  set mend_routed_passes [expr {$flow_derivative eq "lp4" ? 2 : 1}]
+  # 2.2's first pass routes about 4,900 nets again and leaves a few paths under the bound,
+  # and so does its second on the 580 nets that it routes again (run 49), so it takes three
+  set mend_routed_passes [expr {$flow_derivative eq "lp4" ? 3 : 1}]
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= $mend_routed_passes} {incr pass} {
     remove_fillers
