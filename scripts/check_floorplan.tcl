@@ -5,8 +5,13 @@ set target_aspect 1.5
 set aspect_tolerance 0.005
 set target_utilization 0.52
 # releases 2.0 and 2.1 take the four-lane netlist into the outline of 1.1 (physical plan, section
-# Release 2.0 four-lane derivative)
-set target_floorplan_utilization [expr {$flow_derivative in {l4 lp4} ? 0.5465 : $target_utilization}]
+# Release 2.0 four-lane derivative), and releases 1.3 and 2.2 the netlists with the larger
+# triangulation unit (physical plan, section Releases 1.3 and 2.2)
+if {$mend_parts} {
+  set target_floorplan_utilization [expr {$flow_derivative eq "lp4" ? 0.6725 : 0.6450}]
+} else {
+  set target_floorplan_utilization [expr {$flow_derivative in {l4 lp4} ? 0.5465 : $target_utilization}]
+}
 set utilization_tolerance 0.01
 set target_keepout_width 0.25
 set target_keepout_height [expr {1.0 / 3.0}]
