@@ -510,3 +510,62 @@ port group within 0.10 ns by itself: the skid buffer's gated branches spread the
 inputs over 0.152 ns, and the flow now balances each port group (0.099 ns at most, run 38).
 ``make signoff`` from an empty build folder rebuilt and signed off all five releases in
 3 hours 35 minutes (run 42).
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 and 2.2 replace the triangulation unit and the APB domain's copy of the core
+reset. The plan of both changes (the specification's worst frame and resets, the
+microarchitecture notes of the new unit and the interface's outcome table) was reviewed
+against the requirements alone, by working cases through it, after the unit had passed the
+bench and before the layouts that were signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``presetn`` rises with ``rst_n`` high and a write starts at once. Read as written, the
+       copy of the core reset was cleared to "in reset" by the APB reset, so the write would
+       be refused with PSLVERR two edges later, where the interface promises that the first
+       access after ``presetn`` completes normally.
+     - serious as written
+     - None in the design: the APB reset sets the copy to a running core, and the request
+       waits two edges after the APB reset for the acknowledge synchronizer, by which time
+       the copy holds ``rst_n``. The specification and the microarchitecture notes now say so.
+     - bench runs ``reset_apb`` and ``reset_both`` (access in the first cycle after each
+       reset), run 47
+   * - M2
+     - At two lanes 128 markers seen only by cameras 6 and 7 form 128 points late in the
+       frame, and camera 0's 128 groups are dropped as in the worst frame. The track unit's
+       274 cycles a point then end the frame at about 271,000 cycles, past the 253,730 that
+       the plan gave as the worst.
+     - moderate
+     - The specification gives this frame (B) beside the triangulation-bound one (A): 271,242
+       cycles at two lanes (limit 327,777), 189,066 at four, where A stays the worst at
+       191,874 (limit 200,000).
+     - derivation only; the worst frames run has no such frame (open item)
+   * - M3
+     - ``rst_n`` rises just before a ``pclk`` edge and the first copy flop resolves low, so
+       the APB side sees the reset end one edge later than the outcome table said.
+     - minor
+     - The table now gives the second edge, or the third if the first sample is metastable.
+     - reasoning; the reset race run drops ``rst_n`` only
+   * - M4
+     - The phases of a solve listed in the microarchitecture notes added up to 30 + 5n
+       cycles, where the table and the worst frame use 35 + 5n.
+     - minor
+     - The last phase is 12 cycles, from the last view's products to the decision.
+     - solve lengths traced on the strict frame, run 47
+
+Points found sound in the same review include t(V) for V = 2 to 8, the sums of frame A, the
+fall of a group's excess over its scan with the camera number, the exactness of a removal from
+the kept rows, the fill of the calibration cache before the first group, that the cache holds
+the frame's words, the order of points and releases, and the refusal of a request raised
+while the copy asserts. The review left open that the derivation takes the empty boundary
+(28 cycles), the line bubbles (381) and the drain (531) from one frame of the testbench.

@@ -1068,3 +1068,97 @@ Shift:
 Capture:
 
 .. include:: integration_arcs_capture_2_1.inc
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 (two lanes) and 2.2 (four lanes) replace 1.2 and 2.1 in the same place: the
+function, register map, ID words (0x4D520202 and 0x4D520204), results, ports, pin positions,
+outline, keep-out, macro places, supply pins and grid, modes and port budgets are those of
+1.2 and 2.1, and sign-off's frozen check holds the ports, pin shapes, pin order and outline
+to 1.1's DEF. ``make lp-handoff`` and ``make lp4-handoff`` write the views into
+``build/lp/handoff/`` and ``build/lp4/handoff/`` at hand-off level 2 and read each one back at
+all three corners; the pin tables and functional arc tables equal 1.1's row for row.
+
+Two things change at the pins. The frame time is bounded for every scene: a frame of eight
+cameras at 128 centroids takes at most 271,242 core cycles at two lanes and 191,874
+at four (specification, section Worst frame of releases 1.3 and 2.2), and the workload's frame
+230,792 and 116,156 cycles, against 291,699 and 182,941 before. And the APB side
+sees a core reset's assertion two ``pclk`` edges after ``rst_n`` falls, so an access that
+``rst_n`` interrupts ends one or two cycles later than in 1.2 and 2.1, with PSLVERR or with
+OKAY and the true read data (interface specification, section Resets and transfers).
+``rst_n`` also reaches the D pin of a ``pclk`` flop, bounded like the reset synchronizers,
+which the functional views give as the same ``rst_n`` to ``pclk`` arc as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (1.2)
+     - release 2.2 (2.1)
+   * - frame time, workload
+     - 230,792 cycles (291,699)
+     - 116,156 cycles (182,941)
+   * - worst frame, any scene
+     - 271,242 cycles (not bounded)
+     - 191,874 cycles (not bounded)
+   * - power, sustained workload, typical corner, to budget
+     - 47.079 mW own count; sign-off 41.187 (46.098; 40.391)
+     - 44.162 mW, both counts (40.502)
+   * - energy a frame at that power
+     - 92.1 uJ (114.0)
+     - 43.5 uJ (62.8)
+   * - standard cells, routed
+     - 91,133, 1,552,029 um2
+     - 103,569, 1,685,035 um2 (64,036, 1,079,887)
+   * - utilization, routed
+     - 68.08%
+     - 71.56% (60.77%)
+   * - hold buffers
+     - 2,647 (1.27%)
+     - 6,167 (2.75%; 1,598, 1.12%)
+   * - static IR drop, grid ``200``
+     - 0.057%
+     - 0.141% (0.063%)
+   * - scan chains
+     - 8, of 1,623 to 1,624 flops
+     - 8, of 1,686 to 1,688 flops (1,101 to 1,103)
+   * - chain 5's first and last flop
+     - ``u_apb.apb_rdata[19]``, ``u_apb.apb_rdata[1]``
+     - the same
+
+The chain order is new except for chain 5's ends, so a pattern generator takes it from each
+views folder's ``mre_scan_chains.txt`` (section Scan). In 2.2 the last flop of chain 3, which
+drives ``scan_out[3]``, is clocked 0.517 ns after the mean of the port registers of ``clk`` at
+the slow corner, and the scan group of ``clk`` spreads 0.267 ns there on sign-off's
+parasitics, over the bounds of 0.5 and 0.10 ns (release notes, section Port skew of 2.2's
+scan chain 3); a chip that times ``scan_out[3]`` in the functional mode sees that flop late by
+as much.
+
+Release 1.3:
+
+.. include:: integration_pins_1_3.inc
+
+.. include:: integration_arcs_1_3.inc
+
+Shift:
+
+.. include:: integration_arcs_shift_1_3.inc
+
+Capture:
+
+.. include:: integration_arcs_capture_1_3.inc
+
+Release 2.2:
+
+.. include:: integration_pins_2_2.inc
+
+.. include:: integration_arcs_2_2.inc
+
+Shift:
+
+.. include:: integration_arcs_shift_2_2.inc
+
+Capture:
+
+.. include:: integration_arcs_capture_2_2.inc

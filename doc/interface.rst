@@ -176,7 +176,8 @@ access while the core is in reset           PSLVERR, read data 0, no effect
 first access after ``presetn`` rises        completes normally, after any abandoned request
                                             has been acknowledged and released
 access after ``rst_n`` rises                the APB domain sees the core reset end at the
-                                            second rising ``pclk`` edge after ``rst_n`` rises.
+                                            second rising ``pclk`` edge after ``rst_n`` rises
+                                            (the third if the first sample is metastable).
                                             An access whose ``apb_ready`` rises at or before
                                             that edge gets PSLVERR; every later one completes
                                             normally

@@ -133,3 +133,50 @@ while the core reset is asserted. In silicon the reset clears these registers at
 but a simulation whose core reset is low from its first instant has no falling edge to act
 on, and then only a clock edge applies it. Release 2.0 left ENABLE at a random start value
 in such a simulation and refused every calibration access.
+
+Releases 1.3 and 2.2 replace the triangulation unit and the APB domain's copy of the core
+reset, with the same module ports. The unit has three lanes, each a 24 x 24 multiplier of one
+stage with a registered add stage behind it. An operation issues on all three lanes in one
+cycle, either as three independent multiply-adds into their own accumulators or as one
+three-term dot product, and its result can be used by an operation issued three cycles later.
+Three dividers give two quotient bits a cycle and divide the three coordinates together, or
+the view errors in turn, one divider for each view.
+
+The 96 words of P0 to P7 are read once a frame, after ``frame_start``, into a cache of
+registers that shifts only when a word arrives, and no group starts before it is full. The
+calibration RAM cannot change while the engine runs, because APB reaches it only while
+CAL_OPEN is set. The lanes read the words of the view in hand straight from the cache by a
+registered camera number. The shifted rows ``B`` of every view of the group are kept, so that
+a removal subtracts the products of the removed view from the sums without forming them again.
+A front end reads the next group's table entry, fetches its positions and forms its sums while
+the last solve of the group in hand waits for its errors, and the sequencer then takes that
+group. Groups still finish, write their points and issue their releases in table order.
+Registers that load only in some cycles sit behind clock gates of their own
+(``mre_tri_hold``).
+
+==========================================  ==========================================
+step                                        cycles
+==========================================  ==========================================
+solve of n active views, first cofactor     35 + 5n
+to decision
+removal, decision to the next cofactor      9
+front end of a group of V views, table      9V + 12
+request to its first cofactor
+==========================================  ==========================================
+
+A solve takes 4 cycles for the six cofactors, 3 for the last cofactor and its shift, 4 for D and
+Q as dot products, 2 for D to reach the dividers, 10 for the 18 coordinate bits, 5 a view for
+the reprojection and 12 from the last view's products to the decision, which its error
+division and the comparison take. The front end of the next group
+starts 35 cycles after the first cofactor of the last solve. The counts hold when no port makes
+the unit wait. The group table and the fetch port cost at most one cycle for each entry or
+source fetch that the group builder or the line unit makes in the same cycle, and only a
+group's first position is on its critical path. The specification derives the worst frame from
+these counts (section Throughput).
+
+The APB domain's copy of the core reset is the inverted ``rst_n`` passed through an
+``mre_sync`` on ``pclk``, whose flops the APB reset clears to a running core, so the request
+and the refusal of ``mre_apb`` see the core reset's assertion only through two ``pclk`` flops.
+The request also waits until the acknowledge synchronizer has sampled twice after an APB
+reset, by which time the copy holds ``rst_n``. In test mode the copy is the pin, as in the
+reset synchronizers.

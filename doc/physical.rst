@@ -1020,3 +1020,42 @@ that the gates remove. In the same outline the floorplan utilization is 55.75% a
 once routed (64,036 cells, 1,079,887 um2). The whole sign-off reads 40.502 mW with the macro
 correction, setup +1.300 ns and hold +0.025 ns in all three modes, and IR at most 0.410% on
 the coarsest chip grid (runs 38 to 40).
+
+Releases 1.3 and 2.2
+--------------------
+
+Releases 1.3 and 2.2 are the two parts laid out again with the new triangulation unit and the
+core reset copy of the APB domain (specification, sections Worst frame of releases 1.3 and 2.2
+and Resets). They run the flow as 1.2 (variant ``lp``) and 2.1 (derivative ``lp4``) do, in the
+same outline, pins, macro places and grid, and read ``constraints/mre_func_mend.sdc`` in the
+functional mode (section Timing constraints, item 18).
+
+Size
+~~~~
+
+The unit grows from 12,362 logic cells (208,397 um2) to about 640,000 um2, most of it in
+three lanes of multipliers, three dividers and a cache of the 96 calibration words. Synthesis
+gives 72,002 cells at two lanes and 80,164 at four, above the planned size of 62,000
+cells, and the floorplan utilization rises to 64.50% and 67.25% (68.08% and
+71.56% routed). Sign-off's size check allows 1.5 times the planned size. The floorplan
+check holds each part to its own utilization at the floorplan, as it holds 2.0 and 2.1 to
+54.65%.
+
+Repair
+~~~~~~
+
+The detailed routes of the unit come out longer than their global routes, and the repair on
+the global routes found a few paths met that failed after the detailed route, through weak
+gates on the select lines of the lane operands and chains of small rebuffers. The repair on
+the global routes therefore takes margins of 30% on slew and capacitance and 0.5 ns on setup
+for these parts, and the route stage repairs setup, slew, capacitance and hold once more on
+the extracted detailed routes, with 0.15 ns of setup margin. That repair adds buffers alone:
+every placed cell keeps its master and place, the new buffers are placed in the free sites,
+and only the nets whose pins changed are routed again, as in the ECO of release 1.1 (run 47).
+On 1.3 one pass took the worst setup slack on the flow's extraction from -0.351 ns to
++0.077 ns, over 2,919 nets routed again. On 2.2 the first pass took it from -1.150 ns to
+-0.049 ns over 4,878 nets, the second to -0.008 ns over 579 and the third to +0.229 ns over
+103, so 2.2 takes three passes and keeps the margins of 30% on slew and capacitance in them,
+since its first pass without them left slew over the limit by the point list's SRAM (runs 48
+and 49). Each pass also repairs hold, and 2.2 ends with 6,167 hold buffers (2.75% of the cell
+area).

@@ -1,12 +1,14 @@
 Release notes
 =============
 
-Five releases of ``mre`` stand in this repository, each named by the commit at which it was
-signed off. A new chip takes release 2.1 for four lanes or release 1.2 for two. Releases 1.0,
+Seven releases of ``mre`` stand in this repository, each named by the commit at which it was
+signed off. A new chip takes release 2.2 for four lanes or release 1.3 for two. Releases 1.0,
 1.1 and 2.0 are superseded, and ``make signoff`` still rebuilds and signs off each of them.
-Each section gives a release's description, its history and its targets against the
-measured results, with the run of every figure. The runs are listed in ``runs/runs.rst``,
-each with its record.
+Releases 1.2 and 2.1 are superseded by 1.3 and 2.2, which mend two of their faults, and are
+built at their own commits (3b4b55f and 9e25d83), since ``make`` now builds the two parts
+with the mends; every script and patch that they use is still in the tree. Each section gives
+a release's description, its history and its targets against the measured results, with the
+run of every figure. The runs are listed in ``runs/runs.rst``, each with its record.
 
 Release 1.0
 -----------
@@ -592,6 +594,250 @@ both counts.
      - none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges finds none
      - 38, 40
 
+Release 1.3
+-----------
+
+Release 1.3 is the two-lane part with two mends: a triangulation unit whose cycle counts bound
+the frame time for any scene, and a copy of the core reset in the APB domain whose assertion
+reaches the APB side through two ``pclk`` flops. It keeps the function, register map (ID word
+0x4D520202), ports, pin positions, outline, macro placement, power grid, modes and port budgets
+of releases 1.1 and 1.2, and 1.2's power recovery (clock gates inferred at synthesis, the flow
+variant ``lp``), so a chip takes it in place of either. Its sign-off configuration is
+``signoff/mre_lp.toml`` (``mre-lp``), its targets are in ``lp/lp.mk`` and ``mend/mend.mk``, and
+its layout and sign-off are of commit 932df66 (runs 47 and 48).
+
+Its copy of the sources takes the ECO's patches, 2.0's triangulation patch and the three
+patches of ``mend/``: the new triangulation unit, the core reset copy and the two bench runs
+(specification, sections Worst frame of releases 1.3 and 2.2 and Resets; microarchitecture
+notes, section Unit notes). On 1.2's copy the worst frames run took 742,709 cycles for its
+strict frame, and the reset race ended accesses with OKAY and read data 0, with a second
+``apb_ready`` pulse or with no response (run 47, ``make mend-bad-input``). On 1.3 the worst
+frame derived from the unit's cycle counts is 271,242 cycles against the limit of
+327,777, the strict frame takes 243,846 and the workload's frame 230,792 (291,699
+in 1.2), and the reset race passes six seeds. The unit is larger than the one it replaces, and
+the block's synthesis gives 72,002 cells against 44,590 for 1.2. The flow of the part
+repairs setup, slew and capacitance once more on the extracted detailed routes, by buffers
+alone (physical plan, section Releases 1.3 and 2.2). The whole sign-off gave ``SIGNOFF PASS mre-lp`` at 41.187 mW, under the goal of 42.50 mW set for 1.2, with setup +0.155 ns and hold +0.112 ns
+(run 48).
+
+Targets
+~~~~~~~
+
+Figures are from run 48 (the whole sign-off of ``signoff/mre_lp.toml`` on the 1.3 layout)
+unless the row names another run, over the functional, shift and capture modes at the three
+corners, with release 1.2's figure beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (1.2)
+     - run
+   * - frame time, workload (eight cameras at 128 centroids)
+     - 327,777 cycles
+     - 230,792 (291,699)
+     - 48
+   * - worst frame, derived from the unit's cycle counts
+     - 327,777 cycles
+     - 271,242 (not bounded)
+     - 47
+   * - worst frames run, strict frame
+     - 327,777 cycles
+     - 243,846 (742,709)
+     - 47, 48
+   * - reset race, six seeds
+     - PSLVERR and 0, or OKAY and the true data
+     - passes (fails on every seed)
+     - 47, 48
+   * - core clock, three modes and corners
+     - 118 MHz (8.474 ns)
+     - setup slack +0.155 ns (+1.211)
+     - 48
+   * - hold, three modes and corners
+     - 0 ns
+     - +0.112 ns (+0.065)
+     - 48
+   * - candidate bank read to match flag
+     - 7 cycles
+     - 7 (1.1's lanes)
+     - -
+   * - results, register map, ID word
+     - 1.1's, bit for bit
+     - every bench run passes with the model's cases; ID 0x4D520202
+     - 48
+   * - banned cells in every netlist
+     - 0
+     - 0
+     - 48
+   * - hold buffers
+     - under 8% of cell area
+     - 1.27% (2,647 buffers; 1.44%)
+     - 48
+   * - static IR drop
+     - under 3% a rail
+     - 0.057% on the 200 um grid; the other four grids not run (0.396% on ``south``)
+     - 48
+   * - outline, ports, pins, pin order
+     - those of 1.1
+     - unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's)
+     - 48
+   * - scan chains
+     - eight, within two flops; chain 5's ends as 1.1's
+     - 1,623 to 1,624 flops; chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``; no other chain starts on an APB flop
+     - 48
+   * - power on the sustained workload
+     - goal 42.50 mW on sign-off's figure
+     - 41.187 mW (40.391); own count 47.079 mW (46.098)
+     - 48
+   * - standard cells
+     - planned 62,000 at synthesis
+     - 69,340 logic cells, 72,002 at synthesis (42,220; 44,590)
+     - 48
+   * - cells and area, routed
+     - -
+     - 91,133 cells, 1,552,029 um2 (969,363 um2)
+     - 48
+   * - utilization
+     - -
+     - 64.50% at the floorplan, 68.08% routed
+     - 48
+   * - RTL coverage
+     - 90% lines and branches
+     - 99.70% lines, 98.56% branches
+     - 48
+   * - mutants caught
+     - 85% of all, 70% of control
+     - 28 of 30, 19 of 20
+     - 48
+   * - DRC, LVS, antenna, routing
+     - no marker
+     - none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges not run
+     - 48
+
+Release 2.2
+-----------
+
+Release 2.2 is the four-lane part with the same two mends as 1.3, on 2.1's power recovery of
+2.0's function. It keeps 2.1's function, register map (ID word 0x4D520204), ports, pin
+positions, outline, macro placement, power grid, modes and port budgets, so a chip takes it in
+place of 2.1, 2.0 or 1.3. Its sign-off configuration is ``signoff/mre_lp4.toml``
+(``mre-lp4``), its targets are in ``lp4/lp4.mk`` and ``mend/mend.mk``, and its layout and
+sign-off are of commit d75436a (runs 47 and 49).
+
+Its copy takes the patches of the ECO, of 2.0 and of 2.1 and then those of ``mend/``. The
+side-by-side compare now runs it beside 2.0 with the mends (``build/l4m``), which isolates
+2.1's own patches, and its cases equal that copy's. On 2.1's copy the worst frames run took
+207,995 cycles for its clean frame and 563,767 for its strict one, and the reset race failed
+as on 1.2 (run 47). On 2.2 the worst frame derived from the unit's cycle counts is
+191,874 cycles against the limit of 200,000, the strict frame takes 180,309 and the
+workload's frame 116,156 (182,941 in 2.1). The block's synthesis gives 80,164 cells
+against 52,646 for 2.1. The macro correction of sign-off's power was generated again from
+2.2's workload. The whole sign-off gave 29 passed checks and one failed item of the clock check, the port skew of the last flop of scan chain 3 (0.517 ns against 0.5 ns), which stands in ``signoff/pending`` (section Port skew of 2.2's scan chain 3); power 44.162 mW on both counts, under the goal of 48.0 mW set for 2.1, setup +0.222 ns and hold +0.097 ns (run 49).
+
+Targets
+~~~~~~~
+
+Figures are from run 49 (the whole sign-off of ``signoff/mre_lp4.toml`` on the 2.2 layout)
+unless the row names another run, over the functional, shift and capture modes at the three
+corners, with release 2.1's figure beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (2.1)
+     - run
+   * - frame time, workload (eight cameras at 128 centroids)
+     - 200,000 cycles
+     - 116,156 (182,941)
+     - 49
+   * - worst frame, derived from the unit's cycle counts
+     - 200,000 cycles
+     - 191,874 (not bounded)
+     - 47
+   * - worst frames run, strict frame
+     - 200,000 cycles
+     - 180,309 (563,767)
+     - 47, 49
+   * - reset race, six seeds
+     - PSLVERR and 0, or OKAY and the true data
+     - passes (fails on every seed)
+     - 47, 49
+   * - core clock, three modes and corners
+     - 118 MHz (8.474 ns)
+     - setup slack +0.222 ns (+1.300)
+     - 49
+   * - hold, three modes and corners
+     - 0 ns
+     - +0.097 ns (+0.025)
+     - 49
+   * - clock arrival at the port registers of ``clk``
+     - within 0.5 ns of their mean
+     - the last flop of scan chain 3 0.517 ns after the mean, a miss (pending); the other 159 within
+     - 49
+   * - candidate bank read to match flag
+     - 7 cycles
+     - 7
+     - 49 (latency bench)
+   * - results, register map, ID word
+     - 2.0's, bit for bit
+     - every bench run equal to 2.0 with the mends at every clock edge; ID 0x4D520204
+     - 49 (side by side)
+   * - banned cells in every netlist
+     - 0
+     - 0 (synthesis, every flow netlist and DEF)
+     - 49
+   * - hold buffers
+     - under 8% of cell area
+     - 2.75% (6,167 buffers; 1.12%)
+     - 49
+   * - static IR drop
+     - under 3% a rail
+     - 0.141% on the 200 um grid; the other four grids not run (0.410% on ``south``)
+     - 49
+   * - outline, ports, pins, pin order
+     - those of 1.1
+     - unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's)
+     - 49
+   * - scan chains
+     - eight, within two flops; chain 5's ends as 1.1's
+     - 1,686 to 1,688 flops; chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``; no other chain starts on an APB flop
+     - 49
+   * - power on the sustained workload, every macro at its simulated rate
+     - goal 48.0 mW
+     - 44.162 mW (40.502)
+     - 49
+   * - energy a frame
+     - -
+     - 43.5 uJ (62.8)
+     - 49
+   * - standard cells
+     - planned 62,000 at synthesis
+     - 77,321 logic cells, 80,164 at synthesis (49,999; 52,646)
+     - 49
+   * - cells and area, routed
+     - -
+     - 103,569 cells, 1,685,035 um2 (64,036; 1,079,887)
+     - 49
+   * - utilization
+     - -
+     - 67.25% at the floorplan, 71.56% routed (55.75%, 60.77%)
+     - 49
+   * - RTL coverage
+     - 90% lines and branches
+     - 99.71% lines, 98.40% branches
+     - 49
+   * - mutants caught
+     - 85% of all, 70% of control
+     - 29 of 30, 19 of 20
+     - 49
+   * - DRC, LVS, antenna, routing
+     - no marker
+     - none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges not run
+     - 49
+
 Power on two counts
 -------------------
 
@@ -604,9 +850,9 @@ position table of 2.0: the product of duties gives each instance's figure in sig
 table to the fifth decimal of a milliwatt. The project's own count (``scripts/macro_power.py``,
 run after each release's sign-off) counts the clock edges of the workload's waveform at
 which each condition holds and replaces sign-off's share for the nine macros, keeping the
-rest of sign-off's figure. From release 2.1 on, sign-off takes each macro's difference
-from a file generated from the release's own workload (``signoff/mre_lp4_macro.toml``), so
-its figure and the own count agree.
+rest of sign-off's figure. From release 2.1 on, the four-lane part passes sign-off each
+macro's difference from a file generated from its own workload (``signoff/mre_lp4_macro.toml``,
+generated again for 2.2), so its figure and the own count agree.
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +893,18 @@ its figure and the own count agree.
      - 62.8 / 62.8
      - 48.0 mW with the macro correction
      - 38
+   * - 1.3
+     - 41.187
+     - 47.079
+     - 80.6 / 92.1
+     - 42.50 mW on sign-off's figure (set for 1.2)
+     - 48
+   * - 2.2
+     - 44.162
+     - 44.162
+     - 43.5 / 43.5
+     - 48.0 mW with the macro correction (set for 2.1)
+     - 49
 
 The own count is the power that chip integration budgets (integration notes, section Power
 for the chip's budget). The goals of 1.2 and 2.0 were set on sign-off's figure, from sign-off
@@ -665,7 +923,7 @@ coverage, mutants), the four-state reset check, synthesis, the layout flow throu
 placement, the banned-cell report, equivalence of the placed netlist with the RTL, the scan
 shift simulation of the placed netlist, the early sign-off of the placed design, the
 floorplan check, the RTL checks of the release 1.1 configuration (lock, design, bench)
-on the patched copy of the sources, so that the patches keep applying, and for release 1.2
+on the patched copy of the sources, so that the patches keep applying, and for release 1.3
 the RTL checks of its configuration, the synthesis with inferred clock gates and its gating
 check, its flow through global placement with the early sign-off, the floorplan check and
 the chain-end check, the bad inputs of its two own checks, its layout to GDS with its
@@ -673,29 +931,30 @@ hand-off and the bad inputs of its read-backs, and for release 2.0 the RTL check
 configuration on the four-lane copy, the case compare, the gating check, its flow through
 global placement with the early sign-off and the floorplan check, and the bad inputs of the
 case compare, the chain-end and the gating checks, and the bad inputs of the macro power
-count, and for release 2.1 the RTL checks of its configuration, the case compare, the
-gating check, the proof of its gating patch against 2.0's copy, its flow through global
+count, and for release 2.2 the RTL checks of its configuration, the case compare, the
+gating check, the proof of 2.1's gating patch against 2.0's copy, its flow through global
 placement with the early sign-off and the floorplan check, and the bad inputs of the
-side-by-side compare and of the random starts. ``.ci/run`` installs what a fresh machine
-lacks and calls it.
+side-by-side compare and of the random starts, and for both 1.3 and 2.2 the worst frames
+run and the reset race, with their bad input, the parts as released before the mends
+(``make mend-bad-input``). ``.ci/run`` installs what a fresh machine lacks and calls it.
 
-``make ci`` builds the cell list and the three patched source copies first and then runs
-the steps in six lanes side by side, each lane in order (``CI_LANES`` in the Makefile). Each
+``make ci`` builds the cell list and the five patched source copies first and then runs
+the steps in eight lanes side by side, each lane in order (``CI_LANES`` in the Makefile). Each
 release's synthesis, layout stages and early sign-off stay in its own lane, since every step
 that calls them checks their stamps again, and a step in no lane or in two stops the run at
-once. From an empty ``build/`` it took 336 s (run 45), against 1,418 s one step after
-another.
+once. From an empty ``build/`` it took 705 s for its 42 steps beside a whole sign-off (run 50), against 336 s for the 37
+steps before the mends (run 45).
 
 ``make signoff`` builds every stage of release 1.0 to GDS, runs the project's own checks and
 the whole sign-off of ``signoff/mre.toml``, then builds the ECO on that database and runs the
-ECO's own checks and the whole sign-off of ``signoff/mre_eco.toml``, builds release 1.2 and
+ECO's own checks and the whole sign-off of ``signoff/mre_eco.toml``, builds release 1.3 and
 runs its own checks and the whole sign-off of ``signoff/mre_lp.toml``, then builds release 2.0
 and runs its own checks and the whole sign-off of ``signoff/mre_l4.toml``, checks the DEFs of
-1.0, 1.1, 1.2 and 2.0 against runs 13, 18, 24 and 31 (``make release-defs``), and last builds
-release 2.1 and runs its own checks and the whole sign-off of ``signoff/mre_lp4.toml``. After each release's sign-off the
+1.0, 1.1 and 2.0 against runs 13, 18 and 31 (``make release-defs``), and last builds
+release 2.2 and runs its own checks and the whole sign-off of ``signoff/mre_lp4.toml``. After each release's sign-off the
 own count of macro power runs on its workload waveform and sign-off's power folder (``make
 macro-power``, ``eco-macro-power``, ``lp-macro-power``, ``l4-macro-power``, ``lp4-macro-power``, with
-the report in ``build/power/RELEASE/``), and for 2.1 the committed macro correction is
+the report in ``build/power/RELEASE/``), and for 2.2 the committed macro correction is
 compared with that count (``make lp4-macro-mw-check``). Other targets of release
 1.0: ``make synth``, ``make place``, ``make sim-bench`` (every bench run in both simulators),
 ``make sim-latency``, ``make clock-insertion`` (insertion delay and skew at the port registers),
@@ -708,23 +967,27 @@ integration notes describe). Targets of release 1.1: ``make eco-src`` (the patch
 ``build/eco/flow``), ``make eco-own`` (its own checks, the 2^24-cycle saturation run among
 them), ``make eco-clock-bad-input-check``, ``make eco-handoff`` (the views of 1.1 with the
 constraints of all three modes, in ``build/eco/handoff/``) and ``make signoff-eco``. Targets of
-release 1.2 (``lp/lp.mk``, all output in ``build/lp/``): ``make lp-synth``, ``make lp-gds``,
+release 1.3 (``lp/lp.mk``, all output in ``build/lp/``): ``make lp-src``, ``make lp-synth``, ``make lp-gds``,
 ``make lp-own`` (its own checks), ``make lp-clock-insertion`` (beside 1.1's),
 ``make lp-handoff`` (its views with those of shift and capture, each read back),
 ``make lp-bad-input-check``, ``make lp-handoff-bad-input-check`` and ``make signoff-lp``.
 ``make lp-power-split`` splits the power of its sign-off run by class, unit and load-enable
-group, as ``scripts/power_split.py`` did for 1.1 in run 20. ``make handoff-digests`` builds the
+group, as ``scripts/power_split.py`` did for 1.1 in run 20. Targets of the mends
+(``mend/mend.mk``): ``make lp-worst-frames`` and ``make lp4-worst-frames`` (the worst frames
+against the frame limit), ``make lp-reset-race`` and ``make lp4-reset-race`` (the core reset
+racing ``pclk`` edges, six seeds), ``make mend-bad-input`` (both on the parts as released
+before the mends, where they must fail) and ``make l4m-src`` (2.0's copy with the mends). ``make handoff-digests`` builds the
 views of 1.0 and 1.1 and compares them with ``runs/handoff_views_1_0_1_1.sha256``. Targets of
 release 2.0 (``l4/l4.mk``, all output in ``build/l4/``): ``make l4-src`` (the four-lane copy and
 its cases), ``make l4-case-compare``, ``make l4-frame-split`` (and ``make eco-frame-split`` at two
 lanes), ``make l4-synth``, ``make l4-gds``, ``make l4-lane-report`` (lanes by place, slack at
 their registers and the trial route's guide cover over the bank column and the channels),
 ``make l4-own``, ``make l4-clock-insertion``, ``make l4-handoff``, ``make l4-bad-input-check`` and
-``make signoff-l4``. Targets of release 2.1 (``lp4/lp4.mk``, all output in ``build/lp4/``): ``make
+``make signoff-l4``. Targets of release 2.2 (``lp4/lp4.mk``, all output in ``build/lp4/``): ``make
 lp4-src``, ``make lp4-synth``, ``make lp4-gds``, ``make lp4-own`` (its own checks, among them ``make
-lp4-side-by-side``, every bench run on 2.0's copy and 2.1's with the outputs compared at every
-clock edge, ``make lp4-gating-equiv``, the proof of the gating patch, and ``make
-lp4-random-starts``, every bench run from 16 random starts), ``make lp4-clock-insertion``, ``make
+lp4-side-by-side``, every bench run on the copy of 2.0 with the mends and on 2.2's with the
+outputs compared at every clock edge, ``make lp4-gating-equiv``, the proof of 2.1's gating
+patch, and ``make lp4-random-starts``, every bench run from 16 random starts), ``make lp4-clock-insertion``, ``make
 lp4-handoff``, ``make lp4-power-split``, ``make lp4-macro-mw`` (writes the macro correction from
 the workload's count), ``make lp4-port-groups-signoff`` (the port groups on sign-off's
 parasitics beside the flow's, after the sign-off), ``make lp4-small-picture`` (the README's
@@ -735,10 +998,12 @@ Build output goes to ``build/``, which may be a link to a cache folder.
 Open items
 ----------
 
-Every check of sign-off passes and nothing is waived. ``signoff/pending`` holds one row of
-the project's own, for the centroid port group of 2.1 on sign-off's parasitics (section Port
-groups of 2.1 on sign-off's parasitics), since that group misses a target of release 2.1
-that the project's own script measures.
+Nothing is waived. One item of sign-off's clock check fails on release 2.2, and the project's
+own port-group measurement misses its bound on 2.2's scan group; both stand in
+``signoff/pending`` with their figures (section Port skew of 2.2's scan chain 3). Every other
+check of every release passes. The row that stood for the centroid port group of 2.1 on
+sign-off's parasitics was replaced, since ``make`` no longer builds 2.1 (section Port groups
+of 2.1 on sign-off's parasitics).
 What follows is what the checks do not cover, or a figure that misses an estimate or a
 release's own target.
 
@@ -970,11 +1235,77 @@ that changes outputs failing the same proof. It does not reach the pins of ``mre
 three proofs by hand, and takes the macros' read data as equal in both copies, so the
 mutant still counts as caught by no test.
 
-Frame time of 1.2
-~~~~~~~~~~~~~~~~~
+Frame time of 1.2 and 2.1, closed by 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The triangulation patch of 2.0 was not applied to 1.2, which keeps its 291,699-cycle frame;
-at two lanes the workload alone gave 268,085 cycles with it (run 28).
+The triangulation patch of 2.0 was not applied to 1.2, which keeps its 291,699-cycle frame.
+Neither 1.2 nor 2.1 bounds the frame for every scene: a frame in which every group runs all
+of its removals took 742,709 cycles on 1.2 and 563,767 on 2.1, and a clean frame of 0.5 pixel
+noise 207,995 on 2.1 (run 47). Releases 1.3 and 2.2 bound it by the cycle counts of their
+triangulation unit (sections Release 1.3 and Release 2.2).
+
+Worst frames beyond the testbench's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst frame of 1.3 and 2.2 is derived from the unit's cycle counts, and three of its
+terms (the empty boundary of 28 cycles, the line bubbles and the drain of a frame without
+points) are taken from the strict frame of the testbench. The worst frames run has no frame
+of the tracking-bound kind (B in the specification), whose points come from camera 6 at the
+end of the search, and the derivation's bounds on a group's way to the unit (100 cycles) and
+on the tail of a camera (50) are estimates, not measurements.
+
+Cell count above the planned size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The triangulation unit of 1.3 and 2.2 holds three multiply lanes, three dividers and a cache
+of the 96 calibration words, and the block's synthesis gives 72,002 cells at two lanes and
+80,164 at four, above the planned size of 62,000 that the earlier releases kept as a
+ceiling. Sign-off's size check allows 1.5 times it and passes. A smaller unit (573,659 um2
+against about 640,000) took 16 cycles a removal and put the derived worst frame at four lanes
+over the limit (run 47).
+
+Surviving mutants of 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutation check passes on 1.3 (28 of 30, 19 of 20) and 2.2 (29 of 30, 19 of 20)
+with survivors: the first flop of the core reset synchronizer never reset, which no bench run
+times to the cycle of the release (both), ``state == COFACTORS_WAIT`` stuck at 1 in the logic
+of the triangulation unit's cofactor shift (both), and ``valid[1] && dot_2`` stuck at 1 in the
+logic of its ``determinant_ready`` (1.3). The last two were not examined for an output that
+they change. No test has been added for any of them.
+
+Port skew of 2.2's scan chain 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.2's whole sign-off (run 49) the clock check failed on one item: the last flop of scan
+chain 3, ``u_line.lanes[3].lane_unit.low_magnitude[0]``, which drives ``scan_out[3]``,
+arrives 0.517 ns after the mean of the 160 port registers of ``clk`` at the slow corner
+(2.941 against 2.424 ns), over the bound of 0.5 ns. The flow balances the clock arrivals
+within each port group (the scan group to 0.087 ns on the global routes), not against the
+mean of all port registers, and the chain's end lies in the lane region. The same flop spreads
+the scan group of ``clk`` over 0.267 ns at the slow corner on sign-off's parasitics (0.245 ns on
+the flow's), over the 0.10 ns bound of the four-lane part, which ``make
+lp4-port-groups-signoff`` measures after the sign-off; the other groups stay within it (centroid
+inputs 0.094 ns, marker outputs 0.051 ns). Both stand in ``signoff/pending``, and 2.2 is not
+signed off; its layout has not been changed for them (run 49).
+
+Checks not run on 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR drop of 1.3 and 2.2 was run on the chip grid ``200`` only, in their whole
+sign-off; the other four grids of the earlier releases (``400``, ``800``, ``edges`` and
+``south``) were not run. The kit's DRC deck at the macro edges (``make kit-drc``), the
+insertion delay at the port registers (``make lp-clock-insertion``, ``make
+lp4-clock-insertion``) and the power split by unit were not run on their layouts, and their
+release runs (``signoff run ... --release``) were not made.
+
+Reset race of 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset race drops ``rst_n`` only. Its rise, an APB reset racing ``pclk``, and the flops of
+the core domain are not raced. 2.1's reset patch, which 2.2 keeps, enables configuration clock
+gates with the core reset's assertion in the core domain itself; every register on those
+clocks is held by the same reset, so a glitch there changes no register, by reasoning only.
 
 Trial layouts of the lane region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -306,6 +306,69 @@ still runs. Every operation issues in the same order with the same operands as b
 only earlier, so the results are those given above. A group then takes 667 cycles of
 triangulation instead of 820 in the workload's worst frame (run 28).
 
+Worst frame of releases 1.3 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit holds for every frame of up to eight cameras at 128 centroids, whatever the scene and
+the configuration registers. Releases 1.3 and 2.2 triangulate with the unit of the
+microarchitecture notes (section Unit notes), whose cycle counts give the worst frame. A group
+of V views that goes through all of its removals is solved V - 1 times. Counted from its
+first cofactor to that of the next group of V views, it holds triangulation for::
+
+    t(V) = sum over n = 3 .. V of (35 + 5n + 9)  +  35  +  9V + 12
+
+cycles: the solves of 3 to V views with their removals, the first 35 cycles of the last solve
+of two views, and the next group's front end, which runs beside the rest of that solve. So
+t(8) = 548 and t(7) = 455. A group with fewer views, fewer solves or an early point or drop
+takes less.
+
+The search forms at most one group per source and the table holds 256, so the most
+triangulation that a frame can hold is 128 groups of eight views, from camera 0, and 128 of
+seven, from camera 1. In that frame (A) every group of camera 0 is dropped after all its
+removals, so that camera 1's sources are unclaimed again and form the other 128, which are
+dropped likewise, and cameras 2 to 6 form no group. Each group takes longer than the scan that
+forms the next (``7 s`` and ``6 s`` cycles, with ``s = ceil(128 / L)``), so triangulation runs
+without a gap from camera 0's first group to camera 1's boundary. A group's excess over its
+scan falls with the camera number, so no other share of the 256 groups between the cameras
+waits longer. A frame that ends in points instead waits on the track unit, which takes 274
+cycles a point and 518 at the end of a frame (microarchitecture notes, section Unit notes).
+Its worst (B) has camera 0's 128 groups dropped as in A and camera 6 form 128 groups of two
+views with camera 7 that become points, whose tracking starts within camera 6's scan and ends
+128 x 274 cycles later. With ``p`` = 100 cycles to bound a group's way from its source's last
+line to the unit (line unit, lanes and group table) and ``q`` = 50 the drop and count of a
+camera's last group:
+
+=================================  ==================================  ==================================
+term                               A, cycles                           B, cycles
+=================================  ==================================  ==================================
+sync event to the first step       54                                  54
+camera 0                           ``7 s + p + 128 t(8) + q``          ``7 s + p + 128 t(8) + q``
+camera 1                           ``6 s + p + 128 t(7) + q``          ``6 x 128 s``
+cameras 2 to 5                     ``14 x 128 s``                      ``14 x 128 s``
+camera 6                           ``128 s``                           ``s + p + 30 + 45``, then
+                                                                       ``128 x 274 + 518``
+empty boundaries                   4 x 28                              5 x 28
+line bubbles                       381                                 381
+table and fetch waits              at most one a group, 256            256
+drain                              531                                 in camera 6's term
+=================================  ==================================  ==================================
+
+The boundary of an empty camera (28 cycles), the line bubbles (381) and the drain of a frame
+without points (531) are those of the strict frame below (run 47). The worst frame is the
+larger of A and B:
+
+====  ====  ============  ============  ==============
+L     s     A             B             limit
+====  ====  ============  ============  ==============
+2     64    253,730       271,242       327,777
+4     32    191,874       189,066       200,000
+====  ====  ============  ============  ==============
+
+The worst frames run of the testbench (``make lp-worst-frames``, ``make lp4-worst-frames``)
+sends such frames: with 0.5 pixel noise and 0, 10 and 20% of the views occluded, and a strict
+frame (DIST_THRESHOLD 40, ERROR_LIMIT 0) whose 256 groups run 1,557 solves, which took 243,846
+cycles at two lanes and 180,309 at four (run 47).
+
 Resets
 ------
 
@@ -313,8 +376,10 @@ Resets
 asynchronously and released through a two-flop synchronizer in its own domain. The APB
 domain also holds a copy of the core reset, so that it can refuse core accesses while the
 core is in reset. In releases 1.3 and 2.2 the copy is ``rst_n`` sampled by two ``pclk``
-flops that the APB reset clears, so both edges of ``rst_n`` reach the APB side two ``pclk``
-edges later, and no APB-side register sees the reset's assertion except through them. In
+flops, so both edges of ``rst_n`` reach the APB side two ``pclk`` edges later, and no
+APB-side register sees the reset's assertion except through them. An APB reset sets the copy
+to a running core, and the APB side takes no request until the copy has sampled ``rst_n``
+twice, so an access in the first cycles after ``presetn`` rises waits for the copy. In
 the earlier releases the copy is asserted asynchronously with ``rst_n`` and released
 through two ``pclk`` flops.
 

@@ -514,3 +514,44 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - 0
      - 980,727 / 992,328 / 969,360 / 1,072,218 / 1,079,887
      - ``r46_clean_rebuild.rst``
+   * - 47
+     - d41b994 to 2d30f45
+     - bench runs before and after the mends; trial layouts to GDS at two and four lanes
+     - -0.304 to +0.409 (trials)
+     - -
+     - -
+     - 0
+     - 0
+     - 1,211,088 to 1,743,827
+     - ``r47_mends.rst``
+   * - 48
+     - af40cd3, signed off at 932df66
+     - release 1.3 to GDS, whole sign-off, ``SIGNOFF PASS mre-lp``
+     - 0.155
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 1,552,029
+     - ``r48_lp_signoff.rst``
+   * - 49
+     - d75436a
+     - release 2.2 to GDS, whole sign-off, ``SIGNOFF FAIL mre-lp4`` on one item of the clock
+       check (port skew 0.517 ns, bound 0.5), now pending
+     - 0.222
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 1,685,035
+     - ``r49_lp4_signoff.rst``
+   * - 50
+     - b4e7360
+     - ``make ci`` from a clean worktree and an empty ``build/``: 42 of 42 steps in 705 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r49_lp4_signoff.rst``

@@ -5,65 +5,79 @@
 same marker along epipolar lines, triangulates each match in 3-D by least squares, and tracks
 every marker from frame to frame, at 360 frames/s. It is one flat block on IHP SG13G2 with a
 reduced cell list, clocked at 118 MHz (APB at 50 MHz), with nine SRAM macros, in an outline of
-2415.84 x 1610.28 um. Releases 1.0 to 1.2 have two lanes (`LANES` = 2), releases 2.0 and 2.1
+2415.84 x 1610.28 um. Releases 1.0 to 1.3 have two lanes (`LANES` = 2), releases 2.0 to 2.2
 four.
 
-![routed layout of release 2.1, drawn by make lp4-small-picture from the layout of run 42](runs/r42_lp4_small.png)
+![routed layout of release 2.2, drawn by make lp4-small-picture from the layout of run 49](runs/r49_lp4_small.png)
 
 ## Targets and results
 
-Every release below gave `SIGNOFF PASS` in its whole sign-off and in its release run, and all
-five were rebuilt from an empty `build/` and signed off again in one `make signoff` (run 42,
-commit 70840d6, and run 46, commit 778f0cf), with each DEF equal to its release's. Slack is
-in ns, at the slow (1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, with sign-off's
-extracted parasitics and 5% derates. In shift and capture the clock muxes give both domains
-the 25 MHz test clock. The release notes (`doc/releases.rst`) give each release's full table and history.
+Releases 1.3 and 2.2 are the parts that a new chip takes, each on a layout of its own with
+the two mends (run 47). 1.3 gave `SIGNOFF PASS` in its whole sign-off at commit 932df66 (run
+48). 2.2's whole sign-off at commit d75436a passed every check but one item of the clock
+check, the port skew of one scan register, 17 ps over its bound (run 49; section Closed and
+open). Releases 1.0, 1.1 and 2.0 gave `SIGNOFF PASS` in their whole sign-off and release
+run, and were rebuilt from an empty `build/` and signed off again in one `make signoff` (runs
+42 and 46), each DEF equal to its release's. Slack is in ns, at the slow (1.08 V, 125 C) and
+the fast (1.32 V, -40 C) corner, with sign-off's extracted parasitics and 5% derates. In shift
+and capture the clock muxes give both domains the 25 MHz test clock. The release notes
+(`doc/releases.rst`) give each release's full table and history, 1.2's and 2.1's among them.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
+| target | limit | 1.3 | 2.2 | 1.0 | 1.1 | 2.0 |
 |---|---|---|---|---|---|---|
-| release commit | - | 7c1d3e9 | aacae1a | 3b4b55f | 7ab53c0 | 9e25d83 |
-| runs of the figures | - | 10, 12 to 14, 35, 36, 42 | 17, 18, 27, 35, 36, 42 | 22 to 24, 27, 35, 36, 42 | 30 to 32, 35, 36, 42 | 38 to 40, 42, 43 |
-| setup, functional, core clock 118 MHz, slow / fast | 0 | 1.036 / 3.192 | 0.613 / 3.196 | 1.211 / 3.134 | 0.547 / 2.903 | 1.300 / 3.149 |
-| setup, functional, APB clock 50 MHz, slow / fast | 0 | 9.469 / 10.282 | 9.467 / 10.281 | 9.225 / 10.157 | 9.071 / 10.151 | 9.234 / 10.203 |
-| hold, functional, core clock 118 MHz, slow / fast | 0 | 0.196 / 0.056 | 0.318 / 0.101 | 0.227 / 0.065 | 0.192 / 0.058 | 0.118 / 0.025 |
-| hold, functional, APB clock 50 MHz, slow / fast | 0 | 0.431 / 0.138 | 0.431 / 0.138 | 0.416 / 0.134 | 0.307 / 0.099 | 0.384 / 0.120 |
-| setup, shift, slow / fast | 0 | 27.300 / 28.816 | 27.224 / 28.784 | 26.986 / 28.694 | 26.666 / 28.635 | 26.985 / 28.759 |
-| hold, shift, slow / fast | 0 | 0.196 / 0.056 | 0.318 / 0.101 | 0.227 / 0.065 | 0.192 / 0.058 | 0.118 / 0.025 |
-| setup, capture, slow / fast | 0 | not a mode of 1.0; no failing endpoint (run 14) | 27.224 / 28.784 | 26.986 / 28.694 | 26.666 / 28.635 | 26.985 / 28.759 |
-| hold, capture, slow / fast | 0 | as above | 0.318 / 0.101 | 0.227 / 0.065 | 0.192 / 0.058 | 0.118 / 0.025 |
+| lanes | 2 to 4 | 2 | 4 | 2 | 2 | 4 |
+| layout and sign-off commit | - | 932df66 | d75436a | 7c1d3e9 | aacae1a | 7ab53c0 |
+| runs of the figures | - | 47, 48 | 47, 49 | 10, 12 to 14, 35, 36, 42 | 17, 18, 27, 35, 36, 42 | 30 to 32, 35, 36, 42 |
+| setup, functional, core clock 118 MHz, slow / fast | 0 | 0.155 / 2.969 | 0.222 / 3.038 | 1.036 / 3.192 | 0.613 / 3.196 | 0.547 / 2.903 |
+| setup, functional, APB clock 50 MHz, slow / fast | 0 | 9.156 / 10.145 | 9.046 / 10.094 | 9.469 / 10.282 | 9.467 / 10.281 | 9.071 / 10.151 |
+| hold, functional, core clock 118 MHz, slow / fast | 0 | 0.381 / 0.112 | 0.236 / 0.097 | 0.196 / 0.056 | 0.318 / 0.101 | 0.192 / 0.058 |
+| hold, functional, APB clock 50 MHz, slow / fast | 0 | 0.393 / 0.128 | 0.352 / 0.115 | 0.431 / 0.138 | 0.431 / 0.138 | 0.307 / 0.099 |
+| setup, shift, slow / fast | 0 | 26.051 / 28.324 | 27.133 / 28.780 | 27.300 / 28.816 | 27.224 / 28.784 | 26.666 / 28.635 |
+| hold, shift, slow / fast | 0 | 0.382 / 0.112 | 0.236 / 0.097 | 0.196 / 0.056 | 0.318 / 0.101 | 0.192 / 0.058 |
+| setup, capture, slow / fast | 0 | 26.051 / 28.324 | 27.133 / 28.780 | not a mode of 1.0; no failing endpoint (run 14) | 27.224 / 28.784 | 26.666 / 28.635 |
+| hold, capture, slow / fast | 0 | 0.381 / 0.112 | 0.236 / 0.097 | as above | 0.318 / 0.101 | 0.192 / 0.058 |
 | banned cells in every netlist | 0 | 0 | 0 | 0 | 0 | 0 |
-| hold buffers, share of cell area | 8% | 1.63% | 1.67% | 1.44% | 0.92% | 1.12% |
-| static IR drop, worst of five chip grids (`south`), sign-off's power / own count | 3% | 0.442% / 0.501% | 0.445% / 0.503% | 0.396% / 0.454% | 0.503% / 0.561% | 0.410% / 0.410% |
-| bank read to match flag, cycles | 7 | 7 | 7 | 7 (1.1's RTL) | 7 | 7 |
-| frame time, eight cameras at 128 centroids, cycles | 327,777; 200,000 from 2.0 | 291,699 | 291,699 | 291,699 | 182,941 | 182,941 |
-| outline and pins | 3,890,200 um2; pins of 1.1 from 1.2 | 2415.84 x 1610.28 um | 1.0's (frozen check) | 1.1's (frozen check) | 1.1's (frozen check) | 1.1's (frozen check) |
+| hold buffers, share of cell area | 8% | 1.27% | 2.75% | 1.63% | 1.67% | 0.92% |
+| static IR drop, sign-off's power | 3% | 0.057% on grid `200`; other grids not run | 0.141% on grid `200`; other grids not run | 0.442% on the worst of five grids (`south`) | 0.445% (`south`) | 0.503% (`south`) |
+| bank read to match flag, cycles | 7 | 7 (1.1's lanes) | 7 | 7 | 7 | 7 |
+| frame time, workload (eight cameras at 128 centroids), cycles | 327,777 (2 lanes); 200,000 (4 lanes) | 230,792 | 116,156 | 291,699 | 291,699 | 182,941 |
+| frame time, strict frame of the worst frames run, cycles | as above | 243,846 | 180,309 | not bounded | not bounded | not bounded |
+| worst frame derived from the cycle counts, cycles | as above | 271,242 | 191,874 | none | none | none |
+| outline and pins | 3,890,200 um2; pins of 1.1 from 1.2 on | 1.1's (frozen check) | 1.1's (frozen check) | 2415.84 x 1610.28 um | 1.0's (frozen check) | 1.1's (frozen check) |
 | DRC and LVS (sign-off, macros as black boxes) | no marker | none | none | none | none | none |
-| kit's DRC deck at the macro edges | no marker | none | none | none | none | none |
-| power on sign-off's count, mW (goal) | goal of each release | 44.695 | 45.037 | 40.391 (42.50) | 50.223 (51.0) | 40.502 (48.0) |
-| power on the own count of the macros, mW (goal) | goal of each release | 50.402 | 50.743 | 46.098 (none) | 56.613 (none) | 40.502 (48.0) |
-| logic cells | estimate 31,000 | 42,444 (sign-off: 42,435) | 42,695 | 42,220 | 49,002 | 49,999 |
-| cells at synthesis, sign-off's count | 62,000 | 44,759 | 44,945 | 44,590 | 51,792 | 52,646 |
-| RTL coverage, lines / branches | 90% / 90% | 99.8% / 98.9% | 99.83% / 98.88% | 99.83% / 98.88% | 99.83% / 99.02% | 99.83% / 99.00% |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+| kit's DRC deck at the macro edges | no marker | not run | not run | none | none | none |
+| power on sign-off's count, mW (goal) | goal of each release | 41.187 (42.50) | 44.162 (48.0) | 44.695 | 45.037 | 50.223 (51.0) |
+| power on the own count of the macros, mW (goal) | goal of each release | 47.079 (none) | 44.162 (48.0) | 50.402 | 50.743 | 56.613 (none) |
+| logic cells | estimate 31,000 | 69,340 | 77,321 | 42,444 (sign-off: 42,435) | 42,695 | 49,002 |
+| cells at synthesis, sign-off's count | planned 62,000 (sign-off: at most 1.5 times) | 72,002 | 80,164 | 44,759 | 44,945 | 51,792 |
+| RTL coverage, lines / branches | 90% / 90% | 99.70% / 98.56% | 99.71% / 98.40% | 99.8% / 98.9% | 99.83% / 98.88% | 99.83% / 99.02% |
+| mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
 
-The goals of 1.2 and 2.0 were set and met on sign-off's count. Sign-off's power check counts
-a macro's read condition as the product of two nearly equal duties, so it undercounts the
-macros, and the own count (`scripts/macro_power.py`, run 35) is the figure that chip
-integration budgets. From 2.1 on, sign-off takes the own count's correction, so both counts
-agree. The 2.1 column's port groups are in the open items below.
+The goals of 1.3 (set for 1.2) and 2.0 were set and met on sign-off's count. Sign-off's power
+check counts a macro's read condition as the product of two nearly equal duties, so it
+undercounts the macros, and the own count (`scripts/macro_power.py`, run 35) is the figure
+that chip integration budgets. 2.2 passes sign-off the own count's correction, generated
+from its own workload, so both counts agree. The cell counts of 1.3 and 2.2 are above the
+planned size, which the earlier releases kept as a ceiling, because of the triangulation unit
+that bounds the frame time (release notes, section Cell count above the planned size).
 
 ## Which release to take
 
-A new chip takes release 2.1 for four lanes or release 1.2 for two. Both keep 1.1's ports,
+A new chip takes release 2.2 for four lanes or release 1.3 for two. Both keep 1.1's ports,
 pin positions, outline, macro places and power grid, so either drops into the same place.
-Releases 1.0, 1.1 and 2.0 are superseded and stay buildable.
+They mend two faults of 1.2 and 2.1: a frame whose groups run many removals could exceed the
+frame limit, and an `rst_n` falling just before a `pclk` edge could end an APB access with
+OKAY and read data 0. 1.3 is signed off; 2.2 misses one clock item of sign-off and its scan
+port group, both at the last flop of scan chain 3 (section Closed and open). Releases 1.0, 1.1 and 2.0 are superseded and stay buildable. Releases
+1.2 and 2.1 are superseded by 1.3 and 2.2 and are built at their own commits, 3b4b55f and
+9e25d83, whose scripts and patches are all still in the tree.
 
 | release | lanes | use | hand-off target | views folder | sign-off configuration |
 |---|---|---|---|---|---|
-| 2.1 | 4 | new chips, four lanes | `make lp4-handoff` | `build/lp4/handoff/` | `signoff/mre_lp4.toml` |
-| 1.2 | 2 | new chips, two lanes | `make lp-handoff` | `build/lp/handoff/` | `signoff/mre_lp.toml` |
-| 2.0 | 4 | superseded by 2.1 | `make l4-handoff` | `build/l4/handoff/` | `signoff/mre_l4.toml` |
-| 1.1 | 2 | superseded by 1.2 | `make eco-handoff` | `build/eco/handoff/` | `signoff/mre_eco.toml` |
+| 2.2 | 4 | new chips, four lanes | `make lp4-handoff` | `build/lp4/handoff/` | `signoff/mre_lp4.toml` |
+| 1.3 | 2 | new chips, two lanes | `make lp-handoff` | `build/lp/handoff/` | `signoff/mre_lp.toml` |
+| 2.0 | 4 | superseded by 2.2 | `make l4-handoff` | `build/l4/handoff/` | `signoff/mre_l4.toml` |
+| 1.1 | 2 | superseded by 1.3 | `make eco-handoff` | `build/eco/handoff/` | `signoff/mre_eco.toml` |
 | 1.0 | 2 | superseded by 1.1 | `make handoff` | `build/handoff/` | `signoff/mre.toml` |
 
 Each views folder holds the GDS, the final netlist and DEF, SPEF and Liberty views at the
@@ -75,11 +89,12 @@ integration notes (`doc/integration.rst`) describe them.
 
 The test command is `make ci`. It runs the RTL checks of sign-off, the four-state reset
 check, synthesis and the layout flow of every release through global placement with the
-early sign-off, equivalence, the floorplan and scan check, 1.2's layout to GDS with its
-hand-off, and the bad inputs of the project's own checks. It builds the cell list and the
-patched source copies first and then runs its 37 steps in six lanes side by side, which
-takes 336 s on this machine's 15 cores from an empty `build/` (run 45). `.ci/run` installs
-what a fresh machine lacks and calls it.
+early sign-off, equivalence, the floorplan and scan check, 1.3's layout to GDS with its
+hand-off, the worst frames and the reset race on 1.3 and 2.2, and the bad inputs of the
+project's own checks, among them both runs on the parts as released before the mends. It
+builds the cell list and the five patched source copies first and then runs its 42
+steps in eight lanes side by side, which takes 705 s on this machine's 15 cores from an
+empty `build/`, beside a whole sign-off of 2.2 (run 50). `.ci/run` installs what a fresh machine lacks and calls it.
 
 `make signoff` rebuilds every release from the checkout to GDS, runs the project's own
 checks and the whole sign-off of each configuration in `signoff/`, and after each sign-off
@@ -106,23 +121,33 @@ that names the four tools is in `tools/`.
 
 ## Closed and open
 
-Closed: every release gave `SIGNOFF PASS` and passed its release run with nothing open, and
-one `make signoff` rebuilds all five from an empty `build/` (runs 42 and 46). The capture cycle that
+Closed: releases 1.3 and 2.2 mend the two faults of 1.2 and 2.1. Their triangulation unit
+bounds the frame for every scene, and the worst frame derived from its cycle counts is
+271,242 cycles at two lanes and 191,874 at four, within the limits; the APB domain sees the
+core reset's assertion only through two `pclk` flops. The worst frames run and the reset race
+fail on 1.2 and 2.1 and pass on 1.3 and 2.2 (runs 47 to 49). 1.3 gave `SIGNOFF PASS` in its
+whole sign-off (run 48), and `make lp-handoff` and `make lp4-handoff` read back every view of
+both parts. Releases 1.0, 1.1 and 2.0 gave `SIGNOFF PASS` and passed their release runs, and one
+`make signoff` rebuilt them from an empty `build/` (runs 42 and 46). The capture cycle that
 1.0 did not time is a mode from 1.1 on (runs 14 and 17). Every hand-off target writes its
-scan chain definition as a view and reads it back from the final netlist (run 44). 2.1's
-port groups are measured on sign-off's parasitics beside the flow's (run 43).
+scan chain definition as a view and reads it back from the final netlist (run 44).
 
-Releases 1.0 to 2.0 are signed off. Release 2.1 misses one target of its own by 1 ps on
-sign-off's parasitics (the first item below), found after its release run, so it is signed
-off by the command but not by the project's own scripts. Its layout is not changed for it.
+Releases 1.0, 1.1, 2.0 and 1.3 are signed off. Release 2.2 fails one item of sign-off's clock
+check by 17 ps: the last flop of scan chain 3 arrives 0.517 ns after the mean of the port
+registers, over the 0.5 ns bound, and the same flop spreads its port group over 0.267 ns on
+sign-off's parasitics, over the part's 0.10 ns bound (the first item below; both stand in
+`signoff/pending`), so it is not signed off. Every other check of 2.2 passes, and its
+hand-off views read back.
 
-Open, each with its section of the release notes (section Open items). The first is a miss
-of a target that the project's own script measures, and stands in `signoff/pending`, which
-holds no row of a sign-off check:
+Open, each with its section of the release notes (section Open items):
 
-- 2.1's centroid port group spreads 0.101 ns on sign-off's parasitics, 1 ps over its bound (Port groups of 2.1 on sign-off's parasitics)
-- 2.1's fast-corner hold is +0.025 ns (Fast-corner hold of 2.1)
-- 2.1's reset patch rests on the side-by-side compare and random starts, not on the proof (Reset patch of 2.1 and the equivalence proof)
+- 2.2's last flop of scan chain 3 arrives 0.517 ns after the mean of the port registers, over the 0.5 ns bound, and spreads the scan group over 0.267 ns, over 0.10 ns (Port skew of 2.2's scan chain 3)
+- the cell counts of 1.3 and 2.2 are above the planned size of 62,000 (Cell count above the planned size)
+- the worst frame rests on three terms measured in one frame, and the worst frames run has no tracking-bound frame (Worst frames beyond the testbench's)
+- mutants survive sign-off's check on 1.3 and 2.2 (Surviving mutants of 1.3 and 2.2)
+- the reset race drops rst_n only (Reset race of 1.3 and 2.2)
+- 1.3 and 2.2 have IR on one chip grid, no kit's deck at the macro edges and no insertion delay tables (Checks not run on 1.3 and 2.2)
+- 2.1's reset patch, kept in 2.2, rests on the side-by-side compare and random starts, not on the proof (Reset patch of 2.1 and the equivalence proof)
 - 2.0's RTL fails 50 of 192 random-start simulations (Random starts of 2.0's RTL)
 - 2.0's mutant `u_group.member[59]` is caught by no test (Surviving mutant of 2.0)
 - 2.0's centroid inputs spread 0.251 ns (Centroid port group of 2.0)
@@ -145,7 +170,6 @@ holds no row of a sign-off check:
 - 1.2 leaves wide groups ungated (Groups left ungated in 1.2)
 - 1.2's capture hold is 0.065 ns (Capture hold of 1.2)
 - 1.2 has 2,731 tie cells (Tie cells of 1.2)
-- 1.2 keeps the 291,699-cycle frame (Frame time of 1.2)
 - power recovery by sizing was taken out (Power recovery by sizing)
 - the lane region's trial layouts carry no power figure (Trial layouts of the lane region)
 - GDS files differ between builds in their time stamps (Release digests)
