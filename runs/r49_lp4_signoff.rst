@@ -55,8 +55,9 @@ The failed item is the clock arrival of the last flop of scan chain 3, which dri
 ``scan_out[3]``, 0.517 ns after the mean of the 160 port registers of ``clk`` at the slow
 corner (bound 0.5 ns). The flow balances each port group's arrivals within the group, not
 against the mean of all port registers, and the chain ends in the lane region. The item now
-stands in ``signoff/pending``; no run with that row has been made, and the layout has not been
-changed for it. The survivors of the mutation check are the first flop of the core reset
+stands in ``signoff/pending``, and ``signoff run signoff/mre_lp4.toml --only clocks`` with
+that row reads ``OPEN  clocks  17 of 18 items passed`` (a whole run would then end in
+``SIGNOFF OPEN``; none was made). The layout has not been changed for it. The survivors of the mutation check are the first flop of the core reset
 synchronizer never reset (23) and ``state == COFACTORS_WAIT`` stuck at 1 in the logic of the
 unit's ``cofactor_shift`` (93). After the sign-off ``make lp4-macro-mw-check`` found the
 committed correction equal to the count (44.162 mW on both counts, 43.47 uJ a frame), and
