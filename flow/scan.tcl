@@ -128,6 +128,39 @@ proc sole_follower {net} {
   return ""
 }
 
+# a flop whose clock reaches it through a clock gate, or that the APB clock drives
+proc gated_or_apb {inst} {
+  if {[string match u_apb* [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# entries with the first one whose flop at the given end of its unit is free moved to the
+# front; a chain with no such unit keeps its order
+proc free_end {entries end} {
+  set at [lsearch -exact [lmap entry $entries {gated_or_apb [lindex $entry 2 $end]}] 0]
+  if {$at <= 0} {
+    return $entries
+  }
+  return [concat [lrange $entries $at $at] [lreplace $entries $at $at]]
+}
+
 proc placed_flops_exist {} {
   foreach inst [scan_flops] {
     if {[$inst getPlacementStatus] ne "NONE"} {
@@ -346,6 +379,18 @@ if {[placed_flops_exist] && ![already_stitched]} {
         set entries [lrange $entries 1 end]
       }
       set entries [concat [lrange $entries 0 0] $lead [lrange $entries 1 end]]
+    }
+    # Release 2.2: the tree builder leaves the branches behind the RTL's clock gates up to
+    # 0.5 ns later than the free tree, and a chain's first and last flops are port registers,
+    # so a chain other than the fixed one starts and ends on the nearest ungated core flops.
+    if {$flow_derivative eq "lp4" && $strip_index != $fixed_strip} {
+      set entries [free_end [lreverse $entries] end]
+      set entries [free_end [lreverse $entries] 0]
+      foreach inst [list [lindex $entries 0 2 0] [lindex $entries end 2 end]] {
+        if {[gated_or_apb $inst]} {
+          error "scan: chain of strip $strip_index has a gated or APB flop at an end ([$inst getName])"
+        }
+      }
     }
     set flops {}
     foreach entry $entries {
