@@ -86,28 +86,11 @@ proc group_arrivals {} {
   dict for {interface members} $::groups {
     foreach name $members {
       if {![dict exists $arrivals $name]} {
-        set offset [expr {[dict exists $::port_offsets $name] ? [dict get $::port_offsets $name] : 0.0}]
-        dict set arrivals $name [expr {[port_arrival [dict get $::clock_registers $name] slow] + $offset}]
+        dict set arrivals $name [port_arrival [dict get $::clock_registers $name] slow]
       }
     }
   }
   return $arrivals
-}
-
-# Release 2.2: on the routed database each register's arrival on the loaded extraction less
-# its arrival on the estimate is kept, and every later arrival is the estimate plus that
-# difference, since balancing on the estimate alone left the groups at up to 0.17 ns (run 51).
-set ::port_offsets {}
-if {[info exists port_extracted] && $port_extracted} {
-  set extracted [group_arrivals]
-  estimate_parasitics $port_parasitics
-  set estimated [group_arrivals]
-  dict for {name arrival} $extracted {
-    dict set ::port_offsets $name [expr {$arrival - [dict get $estimated $name]}]
-  }
-  set offsets [dict values $::port_offsets]
-  puts [format "port groups: extraction less estimate from %.3f to %.3f ns" \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 proc group_figures {arrivals} {
   set figures {}

@@ -116,14 +116,6 @@ if {$mend_parts} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
 
-    # Release 2.2: port groups of the core tree on the extraction of this pass
-    if {$flow_derivative eq "lp4"} {
-      set port_parasitics -global_routing
-      set port_extracted 1
-      source $flow_dir/port_groups.tcl
-      set port_extracted 0
-    }
-
     set touched [dict create]
     foreach inst [$block getInsts] {
       set name [$inst getName]
