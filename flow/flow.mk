@@ -71,7 +71,7 @@ $(FLOW_BUILD)/6_cts.sum: $(flow_common) $(flow_timing) flow/cts.tcl FORCE
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sum $(FLOW_BUILD)/5_place.odb
 	$(call flow_stage,5_place,cts.tcl,6_cts)
 
-$(FLOW_BUILD)/7_route.sum: $(flow_common) $(flow_timing) flow/route.tcl FORCE
+$(FLOW_BUILD)/7_route.sum: $(flow_common) $(flow_timing) flow/route.tcl flow/port_sinks.tcl FORCE
 	$(flow_digest)
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sum $(FLOW_BUILD)/6_cts.odb

@@ -105,6 +105,15 @@ if {$mend_parts} {
     }
 
     global_route {*}$::env(FLOW_GLOBAL_ROUTE_OPTIONS) -start_incremental
+
+    # Release 2.2: port registers moved toward their group's median on this pass's
+    # extraction, ahead of the repair, so that it times the new arrivals
+    if {$flow_derivative eq "lp4"} {
+      set lp4_sink_window 0.025
+      set lp4_sink_reach 80
+      source $flow_dir/port_sinks.tcl
+    }
+
     # 2.2's nets routed again by this repair came out over the slew limit by the point list's
     # SRAM (run 49), so its repair here keeps the margins of the repair on the global routes
     if {$flow_derivative eq "lp4"} {
