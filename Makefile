@@ -175,9 +175,9 @@ signoff-own:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The DEFs of releases 1.0, 1.1, 1.2 and 2.0 must equal those of runs 13, 18, 24 and 31, since the
-# switches of 1.2, 2.0 and 2.1 sit in scripts that the earlier releases read too. The check
-# needs all four layouts, so make signoff runs it after 2.0's sign-off.
+# The DEFs of releases 1.0, 1.1, 2.0, 1.3 and 2.2 must equal those of runs 13, 18, 31, 48 and 51,
+# since the switches of the later releases sit in scripts that the earlier ones read too. The
+# check needs all five layouts, so make signoff runs it after 2.2's sign-off.
 release-defs:
 	sha256sum -c runs/release_defs.sha256
 
@@ -188,8 +188,8 @@ signoff: $(FLOW_FINAL)
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-lp
 	$(MAKE) --no-print-directory signoff-l4
-	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory signoff-lp4
+	$(MAKE) --no-print-directory release-defs
 
 # every ci step runs, and the run fails if any of them failed
 CI_STEPS := cells signoff-rtl xcheck synth place-global banned-check equiv-place scan-sim-placed signoff-early check-floorplan \
