@@ -56,16 +56,16 @@ mre-lp,synth_cells,72002
 mre-lp,timed_endpoints,83739
 mre-lp,wire_length_um,5.29692e+06
 mre-lp4,bench_frame_cycles,116156
-mre-lp4,cell_area_um2,1.68504e+06
+mre-lp4,cell_area_um2,1.68293e+06
 mre-lp4,core_area_um2,3.82915e+06
 mre-lp4,die_area_um2,3.89018e+06
 mre-lp4,excepted_endpoints,932
 mre-lp4,exceptions,22
-mre-lp4,hold_slack_ns,0.097225
+mre-lp4,hold_slack_ns,0.099562
 mre-lp4,max_delays_ns,28.474
 mre-lp4,period_ns,8.474
-mre-lp4,power_mw,44.1616
-mre-lp4,setup_slack_ns,0.222441
+mre-lp4,power_mw,44.3164
+mre-lp4,setup_slack_ns,0.114076
 mre-lp4,synth_cells,80164
 mre-lp4,timed_endpoints,86824
-mre-lp4,wire_length_um,6.08534e+06
+mre-lp4,wire_length_um,6.08001e+06
