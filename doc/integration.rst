@@ -1104,22 +1104,22 @@ which the functional views give as the same ``rst_n`` to ``pclk`` arc as before.
      - 191,874 cycles (not bounded)
    * - power, sustained workload, typical corner, to budget
      - 47.079 mW own count; sign-off 41.187 (46.098; 40.391)
-     - 44.162 mW, both counts (40.502)
+     - 44.316 mW, both counts (40.502)
    * - energy a frame at that power
      - 92.1 uJ (114.0)
-     - 43.5 uJ (62.8)
+     - 43.6 uJ (62.8)
    * - standard cells, routed
      - 91,133, 1,552,029 um2
-     - 103,569, 1,685,035 um2 (64,036, 1,079,887)
+     - 102,641, 1,682,929 um2 (64,036, 1,079,887)
    * - utilization, routed
      - 68.08%
-     - 71.56% (60.77%)
+     - 71.50% (60.77%)
    * - hold buffers
      - 2,647 (1.27%)
-     - 6,167 (2.75%; 1,598, 1.12%)
+     - 6,287 (2.78%; 1,598, 1.12%)
    * - static IR drop, grid ``200``
      - 0.057%
-     - 0.141% (0.063%)
+     - 0.178% (0.063%)
    * - scan chains
      - 8, of 1,623 to 1,624 flops
      - 8, of 1,686 to 1,688 flops (1,101 to 1,103)
@@ -1128,12 +1128,13 @@ which the functional views give as the same ``rst_n`` to ``pclk`` arc as before.
      - the same
 
 The chain order is new except for chain 5's ends, so a pattern generator takes it from each
-views folder's ``mre_scan_chains.txt`` (section Scan). In 2.2 the last flop of chain 3, which
-drives ``scan_out[3]``, is clocked 0.517 ns after the mean of the port registers of ``clk`` at
-the slow corner, and the scan group of ``clk`` spreads 0.267 ns there on sign-off's
-parasitics, over the bounds of 0.5 and 0.10 ns (release notes, section Port skew of 2.2's
-scan chain 3); a chip that times ``scan_out[3]`` in the functional mode sees that flop late by
-as much.
+views folder's ``mre_scan_chains.txt`` (section Scan). In 2.2 every chain but chain 5 starts
+and ends on a core flop whose clock passes no clock gate, so the scan ports' registers sit
+near the mean arrival of the port registers. The core tree's spread over each port group of
+2.2 at the slow corner is at most 0.099 ns on sign-off's parasitics (scan; centroid input
+0.085, marker output 0.082, frame sync and irq 0.071 ns). On the hand-off SPEF, the flow's
+extraction, the scan group spreads 0.112 ns and the others 0.056 to 0.097 ns (release notes,
+section Port groups of 2.2 on the flow's extraction).
 
 Release 1.3:
 

@@ -1037,7 +1037,7 @@ The unit grows from 12,362 logic cells (208,397 um2) to about 640,000 um2, most 
 three lanes of multipliers, three dividers and a cache of the 96 calibration words. Synthesis
 gives 72,002 cells at two lanes and 80,164 at four, above the planned size of 62,000
 cells, and the floorplan utilization rises to 64.50% and 67.25% (68.08% and
-71.56% routed). Sign-off's size check allows 1.5 times the planned size. The floorplan
+71.50% routed). Sign-off's size check allows 1.5 times the planned size. The floorplan
 check holds each part to its own utilization at the floorplan, as it holds 2.0 and 2.1 to
 54.65%.
 
@@ -1053,9 +1053,38 @@ the extracted detailed routes, with 0.15 ns of setup margin. That repair adds bu
 every placed cell keeps its master and place, the new buffers are placed in the free sites,
 and only the nets whose pins changed are routed again, as in the ECO of release 1.1 (run 47).
 On 1.3 one pass took the worst setup slack on the flow's extraction from -0.351 ns to
-+0.077 ns, over 2,919 nets routed again. On 2.2 the first pass took it from -1.150 ns to
--0.049 ns over 4,878 nets, the second to -0.008 ns over 579 and the third to +0.229 ns over
-103, so 2.2 takes three passes and keeps the margins of 30% on slew and capacitance in them,
-since its first pass without them left slew over the limit by the point list's SRAM (runs 48
-and 49). Each pass also repairs hold, and 2.2 ends with 6,167 hold buffers (2.75% of the cell
-area).
++0.077 ns, over 2,919 nets routed again. On 2.2 the first pass of run 49's layout took it from -1.150 ns to -0.049 ns over 4,878
+nets, the second to -0.008 ns over 579 and the third to +0.229 ns over 103, so 2.2 takes
+three passes and keeps the margins of 30% on slew and capacitance in them, since its first
+pass without them left slew over the limit by the point list's SRAM (runs 48 and 49). On the
+released layout the passes took it from -1.245 ns to +0.139, +0.153 and +0.153 ns, over 4,594,
+1,051 and 382 nets with the port register moves below (run 51). Each pass also repairs hold,
+and 2.2 ends with 6,287 hold buffers (2.78% of the cell area).
+
+Scan chain ends of 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+A chain's first and last flops are port registers of the scan ports, so their clock
+arrivals count in sign-off's port skew against the mean of all port registers of ``clk``.
+The tree builder leaves the branches behind the RTL's clock gates later than the free tree
+(behind the lane gates 0.42 ns later on average at the slow corner, run 49), and a chain
+that ended on a lane register put that register 0.517 ns after the mean. Every chain of 2.2
+but chain 5 therefore starts and ends on the nearest core flop whose clock passes no gate,
+and the stitching stops if a chain cannot (run 51).
+
+Port groups on the extracted routes of 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port groups are balanced in the tree stage and on the global routes as in 2.1 (section
+Port groups of the core tree), but on 2.2's extracted detailed routes each register arrives
+0.13 to 0.23 ns later than on the global routes, and several delay buffers of the balance
+overshoot. The groups then spread up to 0.171 ns at the slow corner. Each repair pass on the detailed routes of 2.2 therefore starts
+by moving every port register that lies more than 0.025 ns from its group's median on that
+pass's extraction (``flow/port_sinks.tcl``). An early register gets a delay buffer of its own,
+and a late one loses the delay buffer that drives it or trades leaves with a register
+outside the groups, within 80 um on an earlier leaf of the same branch, so that every leaf
+keeps its load count within the fanout limit of 8. A change is made only where the arrival
+that it gives lies nearer the median, and the repair of the same pass times the new
+arrivals. The scan group keeps five registers on full leaves of the free tree that no move
+brings nearer, so it ends at 0.112 ns on the flow's extraction and 0.099 ns on sign-off's;
+the other groups end within 0.085 ns on sign-off's (run 51).

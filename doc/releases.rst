@@ -604,7 +604,7 @@ reaches the APB side through two ``pclk`` flops. It keeps the function, register
 of releases 1.1 and 1.2, and 1.2's power recovery (clock gates inferred at synthesis, the flow
 variant ``lp``), so a chip takes it in place of either. Its sign-off configuration is
 ``signoff/mre_lp.toml`` (``mre-lp``), its targets are in ``lp/lp.mk`` and ``mend/mend.mk``, and
-its layout and sign-off are of commit 932df66 (runs 47 and 48).
+its layout is of commit af40cd3 and its sign-off of commit 2a38f16 (runs 47, 48 and 52).
 
 Its copy of the sources takes the ECO's patches, 2.0's triangulation patch and the three
 patches of ``mend/``: the new triangulation unit, the core reset copy and the two bench runs
@@ -617,13 +617,15 @@ frame derived from the unit's cycle counts is 271,242 cycles against the limit o
 in 1.2), and the reset race passes six seeds. The unit is larger than the one it replaces, and
 the block's synthesis gives 72,002 cells against 44,590 for 1.2. The flow of the part
 repairs setup, slew and capacitance once more on the extracted detailed routes, by buffers
-alone (physical plan, section Releases 1.3 and 2.2). The whole sign-off gave ``SIGNOFF PASS mre-lp`` at 41.187 mW, under the goal of 42.50 mW set for 1.2, with setup +0.155 ns and hold +0.112 ns
-(run 48).
+alone (physical plan, section Releases 1.3 and 2.2). The whole sign-off gave ``SIGNOFF PASS mre-lp`` at 41.187 mW, under the goal of 42.50 mW
+set for 1.2, with setup +0.155 ns and hold +0.112 ns (run 48), and again with the copy's
+``reset_core`` run timing the core reset's release to the edge, with every recorded figure
+unchanged (run 52).
 
 Targets
 ~~~~~~~
 
-Figures are from run 48 (the whole sign-off of ``signoff/mre_lp.toml`` on the 1.3 layout)
+Figures are from runs 48 and 52 (the whole sign-offs of ``signoff/mre_lp.toml`` on the 1.3 layout)
 unless the row names another run, over the functional, shift and capture modes at the three
 corners, with release 1.2's figure beside.
 
@@ -708,8 +710,8 @@ corners, with release 1.2's figure beside.
      - 48
    * - mutants caught
      - 85% of all, 70% of control
-     - 28 of 30, 19 of 20
-     - 48
+     - 29 of 30, 19 of 20
+     - 52
    * - DRC, LVS, antenna, routing
      - no marker
      - none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges not run
@@ -722,8 +724,8 @@ Release 2.2 is the four-lane part with the same two mends as 1.3, on 2.1's power
 2.0's function. It keeps 2.1's function, register map (ID word 0x4D520204), ports, pin
 positions, outline, macro placement, power grid, modes and port budgets, so a chip takes it in
 place of 2.1, 2.0 or 1.3. Its sign-off configuration is ``signoff/mre_lp4.toml``
-(``mre-lp4``), its targets are in ``lp4/lp4.mk`` and ``mend/mend.mk``, and its layout and
-sign-off are of commit d75436a (runs 47 and 49).
+(``mre-lp4``), its targets are in ``lp4/lp4.mk`` and ``mend/mend.mk``, and its layout is of
+commit 2123b3e and its sign-off of commit 9d3ace5 (runs 47 and 51).
 
 Its copy takes the patches of the ECO, of 2.0 and of 2.1 and then those of ``mend/``. The
 side-by-side compare now runs it beside 2.0 with the mends (``build/l4m``), which isolates
@@ -733,12 +735,17 @@ as on 1.2 (run 47). On 2.2 the worst frame derived from the unit's cycle counts 
 191,874 cycles against the limit of 200,000, the strict frame takes 180,309 and the
 workload's frame 116,156 (182,941 in 2.1). The block's synthesis gives 80,164 cells
 against 52,646 for 2.1. The macro correction of sign-off's power was generated again from
-2.2's workload. The whole sign-off gave 29 passed checks and one failed item of the clock check, the port skew of the last flop of scan chain 3 (0.517 ns against 0.5 ns), which stands in ``signoff/pending`` (section Port skew of 2.2's scan chain 3); power 44.162 mW on both counts, under the goal of 48.0 mW set for 2.1, setup +0.222 ns and hold +0.097 ns (run 49).
+2.2's workload. The first layout of 2.2 missed one item of sign-off's clock check, at a
+scan chain's last flop behind a lane's clock gate (run 49). Every chain but chain 5 now
+starts and ends on an ungated flop, and the route stage moves the port registers toward
+their group's median on each repair pass's extraction (physical plan, section Releases 1.3
+and 2.2). The whole sign-off gave ``SIGNOFF PASS mre-lp4`` at 44.316 mW on both counts, under
+the goal of 48.0 mW set for 2.1, with setup +0.114 ns and hold +0.100 ns (run 51).
 
 Targets
 ~~~~~~~
 
-Figures are from run 49 (the whole sign-off of ``signoff/mre_lp4.toml`` on the 2.2 layout)
+Figures are from run 51 (the whole sign-off of ``signoff/mre_lp4.toml`` on the 2.2 layout)
 unless the row names another run, over the functional, shift and capture modes at the three
 corners, with release 2.1's figure beside.
 
@@ -752,7 +759,7 @@ corners, with release 2.1's figure beside.
    * - frame time, workload (eight cameras at 128 centroids)
      - 200,000 cycles
      - 116,156 (182,941)
-     - 49
+     - 51
    * - worst frame, derived from the unit's cycle counts
      - 200,000 cycles
      - 191,874 (not bounded)
@@ -760,83 +767,87 @@ corners, with release 2.1's figure beside.
    * - worst frames run, strict frame
      - 200,000 cycles
      - 180,309 (563,767)
-     - 47, 49
+     - 47, 51
    * - reset race, six seeds
      - PSLVERR and 0, or OKAY and the true data
      - passes (fails on every seed)
-     - 47, 49
+     - 47, 51
    * - core clock, three modes and corners
      - 118 MHz (8.474 ns)
-     - setup slack +0.222 ns (+1.300)
-     - 49
+     - setup slack +0.114 ns (+1.300)
+     - 51
    * - hold, three modes and corners
      - 0 ns
-     - +0.097 ns (+0.025)
-     - 49
+     - +0.100 ns (+0.025)
+     - 51
    * - clock arrival at the port registers of ``clk``
      - within 0.5 ns of their mean
-     - the last flop of scan chain 3 0.517 ns after the mean, a miss (pending); the other 159 within
-     - 49
+     - every one of the 160 within (run 49: the last flop of scan chain 3 0.517 ns after the mean)
+     - 51
+   * - core tree spread over each port group of ``clk``, slow corner
+     - 0.10 ns
+     - 0.099 ns (scan) at most on sign-off's parasitics; 0.112 ns (scan) on the flow's extraction (0.101)
+     - 51
    * - candidate bank read to match flag
      - 7 cycles
      - 7
-     - 49 (latency bench)
+     - 51 (latency bench)
    * - results, register map, ID word
      - 2.0's, bit for bit
      - every bench run equal to 2.0 with the mends at every clock edge; ID 0x4D520204
-     - 49 (side by side)
+     - 51 (side by side)
    * - banned cells in every netlist
      - 0
      - 0 (synthesis, every flow netlist and DEF)
-     - 49
+     - 51
    * - hold buffers
      - under 8% of cell area
-     - 2.75% (6,167 buffers; 1.12%)
-     - 49
+     - 2.78% (6,287 buffers; 1.12%)
+     - 51
    * - static IR drop
      - under 3% a rail
-     - 0.141% on the 200 um grid; the other four grids not run (0.410% on ``south``)
-     - 49
+     - 0.178% on the 200 um grid; the other four grids not run (0.410% on ``south``)
+     - 51
    * - outline, ports, pins, pin order
      - those of 1.1
      - unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's)
-     - 49
+     - 51
    * - scan chains
      - eight, within two flops; chain 5's ends as 1.1's
-     - 1,686 to 1,688 flops; chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``; no other chain starts on an APB flop
-     - 49
+     - 1,686 to 1,688 flops; chain 5 from ``u_apb.apb_rdata[19]`` to ``u_apb.apb_rdata[1]``; no other chain starts on an APB flop, and each of those starts and ends on an ungated flop
+     - 51
    * - power on the sustained workload, every macro at its simulated rate
      - goal 48.0 mW
-     - 44.162 mW (40.502)
-     - 49
+     - 44.316 mW (40.502)
+     - 51
    * - energy a frame
      - -
-     - 43.5 uJ (62.8)
-     - 49
+     - 43.6 uJ (62.8)
+     - 51
    * - standard cells
      - planned 62,000 at synthesis
      - 77,321 logic cells, 80,164 at synthesis (49,999; 52,646)
-     - 49
+     - 51
    * - cells and area, routed
      - -
-     - 103,569 cells, 1,685,035 um2 (64,036; 1,079,887)
-     - 49
+     - 102,641 cells, 1,682,929 um2 (64,036; 1,079,887)
+     - 51
    * - utilization
      - -
-     - 67.25% at the floorplan, 71.56% routed (55.75%, 60.77%)
-     - 49
+     - 67.25% at the floorplan, 71.50% routed (55.75%, 60.77%)
+     - 51
    * - RTL coverage
      - 90% lines and branches
      - 99.71% lines, 98.40% branches
-     - 49
+     - 51
    * - mutants caught
      - 85% of all, 70% of control
-     - 29 of 30, 19 of 20
-     - 49
+     - 30 of 30, 19 of 20
+     - 51
    * - DRC, LVS, antenna, routing
      - no marker
      - none (sign-off, the kit's extra rules in the whole run); the kit's deck at the macro edges not run
-     - 49
+     - 51
 
 Power on two counts
 -------------------
@@ -900,11 +911,11 @@ generated again for 2.2), so its figure and the own count agree.
      - 42.50 mW on sign-off's figure (set for 1.2)
      - 48
    * - 2.2
-     - 44.162
-     - 44.162
-     - 43.5 / 43.5
+     - 44.316
+     - 44.316
+     - 43.6 / 43.6
      - 48.0 mW with the macro correction (set for 2.1)
-     - 49
+     - 51
 
 The own count is the power that chip integration budgets (integration notes, section Power
 for the chip's budget). The goals of 1.2 and 2.0 were set on sign-off's figure, from sign-off
@@ -998,12 +1009,10 @@ Build output goes to ``build/``, which may be a link to a cache folder.
 Open items
 ----------
 
-Nothing is waived. One item of sign-off's clock check fails on release 2.2, and the project's
-own port-group measurement misses its bound on 2.2's scan group; both stand in
-``signoff/pending`` with their figures (section Port skew of 2.2's scan chain 3). Every other
-check of every release passes. The row that stood for the centroid port group of 2.1 on
-sign-off's parasitics was replaced, since ``make`` no longer builds 2.1 (section Port groups
-of 2.1 on sign-off's parasitics).
+Nothing is waived, and ``signoff/pending`` is empty: every check of every release passes.
+The centroid port group of 2.1 misses the part's own bound by 1 ps on sign-off's parasitics
+(section Port groups of 2.1 on sign-off's parasitics), and 2.2's scan group misses it on the
+flow's extraction (section Port groups of 2.2 on the flow's extraction).
 What follows is what the checks do not cover, or a figure that misses an estimate or a
 release's own target.
 
@@ -1267,27 +1276,26 @@ over the limit (run 47).
 Surviving mutants of 1.3 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutation check passes on 1.3 (28 of 30, 19 of 20) and 2.2 (29 of 30, 19 of 20)
-with survivors: the first flop of the core reset synchronizer never reset, which no bench run
-times to the cycle of the release (both), ``state == COFACTORS_WAIT`` stuck at 1 in the logic
-of the triangulation unit's cofactor shift (both), and ``valid[1] && dot_2`` stuck at 1 in the
-logic of its ``determinant_ready`` (1.3). The last two were not examined for an output that
-they change. No test has been added for any of them.
+Sign-off's mutation check passes on 1.3 (29 of 30, 19 of 20, run 52) and 2.2 (30 of 30, 19
+of 20, run 51). The first flop of the core reset synchronizer never reset, a survivor of
+runs 48 and 49, now fails the copies' ``reset_core`` run, which times the release to the
+edge. Two survive: ``state == COFACTORS_WAIT`` stuck at 1 in the logic of the triangulation
+unit's cofactor shift (both) and ``valid[1] && dot_2`` stuck at 1 in the logic of its
+``determinant_ready`` (1.3). By a reading of the RTL neither changes an output in the
+functional mode: the shift is loaded again with the same cofactors while nothing writes
+them, and the ready term is read only where both versions agree. The first differs only
+with ``scan_en`` high, when the cofactor gates open. A k-induction proof on the unit alone
+did not close, so both rest on that reading (run 52), and no test can tell them apart.
 
-Port skew of 2.2's scan chain 3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Port groups of 2.2 on the flow's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In 2.2's whole sign-off (run 49) the clock check failed on one item: the last flop of scan
-chain 3, ``u_line.lanes[3].lane_unit.low_magnitude[0]``, which drives ``scan_out[3]``,
-arrives 0.517 ns after the mean of the 160 port registers of ``clk`` at the slow corner
-(2.941 against 2.424 ns), over the bound of 0.5 ns. The flow balances the clock arrivals
-within each port group (the scan group to 0.087 ns on the global routes), not against the
-mean of all port registers, and the chain's end lies in the lane region. The same flop spreads
-the scan group of ``clk`` over 0.267 ns at the slow corner on sign-off's parasitics (0.245 ns on
-the flow's), over the 0.10 ns bound of the four-lane part, which ``make
-lp4-port-groups-signoff`` measures after the sign-off; the other groups stay within it (centroid
-inputs 0.094 ns, marker outputs 0.051 ns). Both stand in ``signoff/pending``, and 2.2 is not
-signed off; its layout has not been changed for them (run 49).
+On sign-off's parasitics every ``clk`` port group of 2.2 lies within the part's 0.10 ns at
+the slow corner, the scan group by 1 ps (0.099 ns). On the flow's extraction, which the
+hand-off SPEF carries, the scan group spreads 0.112 ns and the others 0.056 to 0.097 ns
+(run 51). Five of the group's fourteen registers sit on full leaves of the free tree, where
+the route stage's moves find no change that brings them nearer the median. A chip that
+times 2.2 with the hand-off SPEF sees that spread.
 
 Checks not run on 1.3 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

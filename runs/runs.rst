@@ -555,3 +555,34 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
      - -
      - -
      - ``r49_lp4_signoff.rst``
+   * - 51
+     - 2123b3e, signed off at 9d3ace5
+     - release 2.2 to GDS with scan chains ending on ungated flops and port registers moved on
+       the extracted routes, whole sign-off, ``SIGNOFF PASS mre-lp4``
+     - 0.114
+     - 0
+     - 0.100
+     - 0
+     - 0
+     - 1,682,929
+     - ``r51_lp4_signoff.rst``
+   * - 52
+     - 2a38f16
+     - release 1.3, whole sign-off with the timed core reset release, ``SIGNOFF PASS mre-lp``
+     - 0.155
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 1,552,029
+     - ``r52_lp_signoff.rst``
+   * - 53
+     - 1a680fa
+     - ``make ci`` from a clean worktree and an empty ``build/``: 42 of 42 steps in 805 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r51_lp4_signoff.rst``
