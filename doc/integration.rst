@@ -185,26 +185,36 @@ grid         release  runs     ``VDD`` drop        ``VSS`` drop
 ``200``      1.2      27       0.042% (0.50 mV)    0.040% (0.48 mV)
 ``200``      2.0      30       0.119% (1.43 mV)    0.094% (1.13 mV)
 ``200``      2.1      38, 39   0.056% (0.67 mV)    0.063% (0.76 mV)
+``200``      1.3      48, 52   0.050% (0.60 mV)    0.057% (0.69 mV)
+``200``      2.2      51       0.178% (2.13 mV)    0.087% (1.04 mV)
 ``400``      1.0      10, 12   0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.1      27       0.059% (0.71 mV)    0.063% (0.76 mV)
 ``400``      1.2      27       0.048% (0.58 mV)    0.057% (0.68 mV)
 ``400``      2.0      32       0.136% (1.63 mV)    0.103% (1.24 mV)
 ``400``      2.1      40       0.063% (0.75 mV)    0.072% (0.87 mV)
+``400``      1.3      54       0.059% (0.71 mV)    0.074% (0.89 mV)
+``400``      2.2      54       0.195% (2.35 mV)    0.088% (1.05 mV)
 ``800``      1.0      10, 12   0.102% (1.22 mV)    0.081% (0.98 mV)
 ``800``      1.1      27       0.102% (1.22 mV)    0.084% (1.01 mV)
 ``800``      1.2      27       0.095% (1.14 mV)    0.071% (0.86 mV)
 ``800``      2.0      32       0.162% (1.95 mV)    0.145% (1.74 mV)
 ``800``      2.1      40       0.090% (1.07 mV)    0.104% (1.25 mV)
+``800``      1.3      54       0.120% (1.44 mV)    0.109% (1.30 mV)
+``800``      2.2      54       0.218% (2.61 mV)    0.145% (1.74 mV)
 ``edges``    1.0      10, 12   0.208% (2.50 mV)    0.200% (2.40 mV)
 ``edges``    1.1      27       0.211% (2.53 mV)    0.205% (2.46 mV)
 ``edges``    1.2      27       0.189% (2.27 mV)    0.173% (2.07 mV)
 ``edges``    2.0      32       0.249% (2.99 mV)    0.264% (3.17 mV)
 ``edges``    2.1      40       0.200% (2.40 mV)    0.198% (2.37 mV)
+``edges``    1.3      54       0.197% (2.36 mV)    0.184% (2.21 mV)
+``edges``    2.2      54       0.253% (3.03 mV)    0.174% (2.08 mV)
 ``south``    1.0      10, 12   0.442% (5.30 mV)    0.423% (5.08 mV)
 ``south``    1.1      27       0.445% (5.34 mV)    0.426% (5.11 mV)
 ``south``    1.2      27       0.396% (4.75 mV)    0.376% (4.51 mV)
 ``south``    2.0      32       0.503% (6.04 mV)    0.499% (5.99 mV)
 ``south``    2.1      40       0.410% (4.92 mV)    0.407% (4.89 mV)
+``south``    1.3      54       0.394% (4.73 mV)    0.373% (4.47 mV)
+``south``    2.2      54       0.420% (5.04 mV)    0.393% (4.72 mV)
 ===========  =======  =======  ==================  ==================
 
 At the own count's power the drop was analysed again on every grid (run 36), with each
@@ -1117,9 +1127,9 @@ which the functional views give as the same ``rst_n`` to ``pclk`` arc as before.
    * - hold buffers
      - 2,647 (1.27%)
      - 6,287 (2.78%; 1,598, 1.12%)
-   * - static IR drop, grid ``200``
-     - 0.057%
-     - 0.178% (0.063%)
+   * - static IR drop, worst of five grids (``south``)
+     - 0.394% (0.396%)
+     - 0.420% (0.410%)
    * - scan chains
      - 8, of 1,623 to 1,624 flops
      - 8, of 1,686 to 1,688 flops (1,101 to 1,103)

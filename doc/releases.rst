@@ -678,8 +678,8 @@ corners, with release 1.2's figure beside.
      - 48
    * - static IR drop
      - under 3% a rail
-     - 0.057% on the 200 um grid; the other four grids not run (0.396% on ``south``)
-     - 48
+     - 0.057% on the 200 um grid, at most 0.394% (``south``) (0.396% on ``south``)
+     - 48, 54
    * - outline, ports, pins, pin order
      - those of 1.1
      - unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's)
@@ -806,8 +806,8 @@ corners, with release 2.1's figure beside.
      - 51
    * - static IR drop
      - under 3% a rail
-     - 0.178% on the 200 um grid; the other four grids not run (0.410% on ``south``)
-     - 51
+     - 0.178% on the 200 um grid, at most 0.420% (``south``) (0.410% on ``south``)
+     - 51, 54
    * - outline, ports, pins, pin order
      - those of 1.1
      - unchanged (frozen check against the 1.1 DEF; pin and functional arc tables of the views equal 1.1's)
@@ -1300,12 +1300,11 @@ times 2.2 with the hand-off SPEF sees that spread.
 Checks not run on 1.3 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The static IR drop of 1.3 and 2.2 was run on the chip grid ``200`` only, in their whole
-sign-off; the other four grids of the earlier releases (``400``, ``800``, ``edges`` and
-``south``) were not run. The kit's DRC deck at the macro edges (``make kit-drc``), the
-insertion delay at the port registers (``make lp-clock-insertion``, ``make
-lp4-clock-insertion``) and the power split by unit were not run on their layouts, and their
-release runs (``signoff run ... --release``) were not made.
+The static IR drop of 1.3 and 2.2 was run on all five chip grids, the worst at 0.394% and
+0.420% on ``south`` (run 54), and the power split by unit is in ``runs/r54_lp_power_split.txt``
+and ``runs/r54_lp4_power_split.txt``. The kit's DRC deck at the macro edges (``make kit-drc``) was started on both layouts but had not finished when these notes were written, so it is not counted. The insertion delay tables of 1.3 (``make
+lp-clock-insertion``) were not made, since the target builds the 1.3 layout again first, and
+the release runs of both parts (``signoff run ... --release``) were not made.
 
 Reset race of 1.3 and 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~

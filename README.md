@@ -25,7 +25,7 @@ and capture the clock muxes give both domains the 25 MHz test clock. The release
 |---|---|---|---|---|---|---|
 | lanes | 2 to 4 | 2 | 4 | 2 | 2 | 4 |
 | layout and sign-off commit | - | af40cd3, signed off at 2a38f16 | 2123b3e, signed off at 9d3ace5 | 7c1d3e9 | aacae1a | 7ab53c0 |
-| runs of the figures | - | 47, 48, 52 | 47, 51 | 10, 12 to 14, 35, 36, 42 | 17, 18, 27, 35, 36, 42 | 30 to 32, 35, 36, 42 |
+| runs of the figures | - | 47, 48, 52, 54 | 47, 51, 54 | 10, 12 to 14, 35, 36, 42 | 17, 18, 27, 35, 36, 42 | 30 to 32, 35, 36, 42 |
 | setup, functional, core clock 118 MHz, slow / fast | 0 | 0.155 / 2.969 | 0.114 / 2.987 | 1.036 / 3.192 | 0.613 / 3.196 | 0.547 / 2.903 |
 | setup, functional, APB clock 50 MHz, slow / fast | 0 | 9.156 / 10.145 | 8.842 / 10.039 | 9.469 / 10.282 | 9.467 / 10.281 | 9.071 / 10.151 |
 | hold, functional, core clock 118 MHz, slow / fast | 0 | 0.381 / 0.112 | 0.340 / 0.100 | 0.196 / 0.056 | 0.318 / 0.101 | 0.192 / 0.058 |
@@ -36,7 +36,7 @@ and capture the clock muxes give both domains the 25 MHz test clock. The release
 | hold, capture, slow / fast | 0 | 0.381 / 0.112 | 0.340 / 0.100 | as above | 0.318 / 0.101 | 0.192 / 0.058 |
 | banned cells in every netlist | 0 | 0 | 0 | 0 | 0 | 0 |
 | hold buffers, share of cell area | 8% | 1.27% | 2.78% | 1.63% | 1.67% | 0.92% |
-| static IR drop, sign-off's power | 3% | 0.057% on grid `200`; other grids not run | 0.178% on grid `200`; other grids not run | 0.442% on the worst of five grids (`south`) | 0.445% (`south`) | 0.503% (`south`) |
+| static IR drop, sign-off's power | 3% | 0.394% on the worst of five grids (`south`) | 0.420% on the worst of five grids (`south`) | 0.442% on the worst of five grids (`south`) | 0.445% (`south`) | 0.503% (`south`) |
 | bank read to match flag, cycles | 7 | 7 (1.1's lanes) | 7 | 7 | 7 | 7 |
 | frame time, workload (eight cameras at 128 centroids), cycles | 327,777 (2 lanes); 200,000 (4 lanes) | 230,792 | 116,156 | 291,699 | 291,699 | 182,941 |
 | frame time, strict frame of the worst frames run, cycles | as above | 243,846 | 180,309 | not bounded | not bounded | not bounded |
@@ -141,7 +141,7 @@ Open, each with its section of the release notes (section Open items):
 - the worst frame rests on three terms measured in one frame, and the worst frames run has no tracking-bound frame (Worst frames beyond the testbench's)
 - two mutants of the triangulation unit survive on 1.3 and one on 2.2, judged unobservable by reading only (Surviving mutants of 1.3 and 2.2)
 - the reset race drops rst_n only (Reset race of 1.3 and 2.2)
-- 1.3 and 2.2 have IR on one chip grid, no kit's deck at the macro edges and no insertion delay tables (Checks not run on 1.3 and 2.2)
+- 1.3 and 2.2 have no finished run of the kit's deck at the macro edges, no insertion delay tables of 1.3 and no release runs (Checks not run on 1.3 and 2.2)
 - 2.1's reset patch, kept in 2.2, rests on the side-by-side compare and random starts, not on the proof (Reset patch of 2.1 and the equivalence proof)
 - 2.0's RTL fails 50 of 192 random-start simulations (Random starts of 2.0's RTL)
 - 2.0's mutant `u_group.member[59]` is caught by no test (Surviving mutant of 2.0)
