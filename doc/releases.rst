@@ -1302,7 +1302,8 @@ Checks not run on 1.3 and 2.2
 
 The static IR drop of 1.3 and 2.2 was run on all five chip grids, the worst at 0.394% and
 0.420% on ``south`` (run 54), and the power split by unit is in ``runs/r54_lp_power_split.txt``
-and ``runs/r54_lp4_power_split.txt``. The kit's DRC deck at the macro edges (``make kit-drc``) was started on both layouts but had not finished when these notes were written, so it is not counted. The insertion delay tables of 1.3 (``make
+and ``runs/r54_lp4_power_split.txt``. The kit's DRC deck at the macro edges (``make kit-drc``) was started on both layouts and
+stopped before its single-threaded rules had finished on the windows, so it gave no result. The insertion delay tables of 1.3 (``make
 lp-clock-insertion``) were not made, since the target builds the 1.3 layout again first, and
 the release runs of both parts (``signoff run ... --release``) were not made.
 

@@ -35,8 +35,8 @@ The kit's deck at the macro edges
 ``make kit-drc FLOW_BUILD=build/lp4/flow LAYOUT_CHECK_THREADS=4`` and the same for
 ``build/lp/flow`` ran the deck on each macro alone (about 23 minutes) and then on the 8
 windows 20 um around the 9 macros (33.6% of each layout), where its rules of the extra set
-run on one thread. That part had not finished after 30 minutes, so this run gives no result
-of the deck.
+run on one thread. That part had not finished after 62 minutes on 2.2 and 46 minutes on
+1.3, and both runs were stopped, so this run gives no result of the deck.
 
 Power split
 -----------

@@ -589,7 +589,7 @@ clocks. Area is standard-cell area. Each run has a record beside this table.
    * - 54
      - c20132e
      - IR on five chip grids and power split of 1.3 and 2.2; the kit's deck at the macro
-       edges started, not finished
+       edges stopped unfinished
      - -
      - -
      - -
